@@ -1,0 +1,390 @@
+.. ============================================================================
+.. specification.rst  Datasheet of the CXL bifurcation ingress
+.. ============================================================================
+
+=========================================
+CXL bifurcation ingress (``cxl_ingress``)
+=========================================
+
+1 Design
+========
+
+``cxl_ingress`` is the receive side of one x16 CXL port of a memory-pooling
+switch. It takes one 512-bit word per link clock from the logical PHY, with
+FEC already corrected, splits the word into the subports of the configured
+bifurcation, tracks flit boundaries in each subport, checks each flit's CRC
+and writes the payload into one of two buffers. CXL.cache and CXL.mem
+payload goes to the flit buffer, which is read on the core clock onto four
+256-bit fabric channels. CXL.io payload goes to the io buffer, which is read
+on the io clock onto one 256-bit io channel. Freed buffer space is returned
+to the link layer as credits. The block is hardened once on ASAP7 and placed
+16 times in the switch.
+
+Flit formats follow the Compute Express Link Specification, Revision 3.0,
+Section 6.2 (68-byte flits) and Section 6.2.3 (256-byte flits). The
+protocol ID codes, the CRC conventions and the configuration message layout
+below are this block's contract with the logical PHY and the link layer.
+
+1.1 Bifurcations
+----------------
+
+A subport is named by the first 16-byte quarter of the word that it owns.
+Quarter q holds bytes 16q to 16q+15, and byte i of the word is
+``rx_data_i[8i+7:8i]``. The table below gives the four bifurcations.
+
+========  ====  =========================================  ==================
+Mode      Code  Subports (bytes of the word)               Engines in order
+========  ====  =========================================  ==================
+x16       0     0 (0 to 63)                                0
+2x8       1     0 (0 to 31), 2 (32 to 63)                  0, 1
+x8+2x4    2     0 (0 to 31), 2 (32 to 47), 3 (48 to 63)    0, 1, 2
+4x4       3     0, 1, 2, 3 (16 bytes each)                 0, 3, 1, 2
+========  ====  =========================================  ==================
+
+Each framing engine has a fixed slice start and a width set by the mode, as
+listed below.
+
+======  ==========  ===========================  ======================
+Engine  Slice start  Width by mode (bytes)        Subport it serves
+======  ==========  ===========================  ======================
+0       byte 0       64 (x16), 32 (x8), 16 (x4)   0
+1       byte 32      32 (2x8, x8+2x4), 16 (4x4)   2
+2       byte 48      16 (x8+2x4, 4x4)             3
+3       byte 16      16 (4x4)                     1
+======  ==========  ===========================  ======================
+
+The sizing parameter ``FRAMERS`` (2 to 4, default 4) sets the number of
+engines. At 3 the 4x4 mode is dropped, and at 2 the x8+2x4 mode is dropped
+as well. A configuration that names a dropped mode is ignored.
+
+A subport with a slice of w quarters owns banks s to s+w-1 of the flit
+buffer and fabric channels s to s+w-1.
+
+1.2 Flit formats
+----------------
+
+Bytes are numbered in the order of arrival, and a flit is taken as a bit
+string with byte 0 first and bit 7 of each byte first. The two formats are
+listed below.
+
+==============  ==========  ============  ==========  ===========  ========
+Format          Protocol ID  Payload       CRC         FEC          Entries
+==============  ==========  ============  ==========  ===========  ========
+68-byte flit    bytes 0-1    bytes 2-65    bytes 66-67  none         2
+256-byte flit   bytes 0-1    bytes 2-241   bytes 242-249 bytes 250-255 8
+==============  ==========  ============  ==========  ===========  ========
+
+The protocol ID is a 16-bit value with byte 0 as its high byte. The codes
+are listed below. Any other value is dropped, and takes or returns no
+credit.
+
+=======  ===========  ======================================
+Code     Protocol     Destination
+=======  ===========  ======================================
+0xFFFF   CXL.io       io buffer (or configuration capture)
+0x5555   CXL.cache    flit buffer, ``fab*_mem_o`` low
+0xAAAA   CXL.mem      flit buffer, ``fab*_mem_o`` high
+0x9999   NULL         dropped, no credit
+=======  ===========  ======================================
+
+The CRC of a 68-byte flit is CRC-16 with polynomial 0x1F053 (x^16 + x^15 +
+x^14 + x^13 + x^12 + x^6 + x^4 + x + 1). The CRC of a 256-byte flit is CRC-64
+with polynomial 0x42F0E1EBA9EA3693 (ECMA-182). Both use a zero initial value,
+no reflection and no final inversion. The CRC field holds the remainder of
+the bytes before it, most significant byte first, so a clean flit leaves a
+zero remainder over its protocol ID, payload and CRC field. In a 256-byte
+flit the FEC bytes are ignored, and the block checks the remainder over all
+256 bytes with the FEC bytes taken as zero, which is zero exactly when the
+remainder over bytes 0 to 249 is zero.
+
+Payload is stored in 32-byte entries. Entry e of a flit holds payload bytes
+32e to 32e+31, which are flit bytes 32e+2 to 32e+33. Entry 7 of a 256-byte
+flit holds the last 16 payload bytes in its low half and zeros in its high
+half. Bit j of an entry is bit j of the 256-bit channel word, and byte i of
+the entry is bits 8i+7 to 8i.
+
+1.3 Framing
+-----------
+
+A subport's flits are contiguous in its slice from the first valid slice
+after its link comes up. A slice is valid when ``rx_valid_i`` is high for
+every quarter of the slice; the quarter valids of one subport are asserted
+together. With 256-byte flits every flit starts on a slice boundary. With
+68-byte flits the boundary moves by 4 bytes a flit against the slice, so a
+flit can start at any multiple of 4 bytes. The engine keeps the boundary
+offset, the number of bytes of the current flit already held (0 to 64 in
+steps of 4), and rotates each slice by that offset. The offset is held in
+one copy for each 64-bit group of the rotator, and every copy computes its
+own next value, so that the update stays inside one link clock.
+
+``lnk_replay_i[s]`` is sampled with each valid slice of subport s and marks
+the flit whose first byte lies in that slice as the first replayed flit. A
+slice holds the first byte of at most one flit in every mode.
+
+2 Data path and buffers
+=======================
+
+2.1 Pipeline
+------------
+
+The cycle timing below is what the latency figures rest on. Edge k is the
+link clock edge at which ``rx_data_i`` is sampled.
+
+=====  ======================================================================
+Edge   Event
+=====  ======================================================================
+k      ``igr_rx`` registers the word and its quarter valids
+k+1    the engine registers complete entries of the flit (up to 3 a clock)
+k+2    the writers register the macro write inputs (bank, address, data)
+k+3    the macro captures the entry (the write)
+k+4    the flit's CRC result is registered (3 clocks after its last entry)
+k+5    the committed pointer moves for a clean flit
+=====  ======================================================================
+
+A 68-byte flit is emitted by its engine as two entries in the clock in which
+its last byte arrives. A 256-byte flit is emitted entry by entry as each
+entry's last byte arrives, so a 64-byte slice can complete up to three
+entries. A single-bank subport (x4) that completes two entries in one clock
+writes the second one a clock later.
+
+2.2 Flit buffer
+---------------
+
+The flit buffer has four banks of 128 entries. Bank b is four
+``fakeregfile_128x64`` macros, and macro k of the bank holds bits 64k to
+64k+63 of each entry. Every bank has one write and one read port, written on
+clk_lnk and read on clk_core.
+
+A subport of w banks keeps its entries in one sequence with 128w places.
+Place p of that sequence is address p div w of bank s + (p mod w), so
+consecutive entries go to the subport's banks in turn. Three pointers count
+places modulo 256w (one lap bit above the place): the tentative write
+pointer T, the committed pointer C and, for each bank, the read address. A
+flit's entries take the next n places (n = 2 or 8), and every flit starts at
+a multiple of n.
+
+Payload is written as it arrives, behind T, before the CRC result is known.
+A clean flit moves C to T at the end of that flit, and only C is visible to
+the read side. A failed flit moves T back to C. A write is refused when the
+subport's sequence has no free place (T minus the oldest unread place equals
+128w); the rest of that flit is then dropped and the flit is treated as
+failed, whatever its CRC.
+
+2.3 Fabric channels
+-------------------
+
+Channel c carries the entries of bank c, in bank address order, and each
+channel transfers on its own valid and ready. A subport's entries therefore
+leave on its channels in turn, starting at its lowest channel after link up
+or reset, and a receiver that takes one entry from each channel in turn
+rebuilds the subport's sequence. A beat is one entry, with ``sof`` on a
+flit's entry 0, ``eof`` on its last entry and ``mem`` for CXL.mem. The read
+side reads place p of bank c as soon as C has passed it and the channel has
+room, so a bank is read every core clock while its channel is ready.
+
+2.4 io buffer
+-------------
+
+The io buffer has 64 entries of 32 bytes in four ``fakeregfile_64x64``
+macros, macro k holding bits 64k to 64k+63. It is written on clk_lnk and read
+on clk_io. It is split into four partitions, one per subport, of 8, 16, 24
+... 64 entries (sizes in units of 8, summing to at most 8 units), placed in
+subport order from entry 0. An io flit writes its entries into its
+partition behind a tentative pointer, commits and rewinds as the flit buffer
+does, and is refused in the same way when its partition is full.
+
+The write path takes one entry a link clock, while the ingress can bring two
+in a burst. A 16-entry staging FIFO on clk_lnk therefore sits in front of the
+io buffer. It is bypassed when empty, so the first entry of a lone io flit is
+written 3 link clocks after its word, and the last entry of a 256-byte io
+flit at x16 is written 7 link clocks after the word that carried it. A
+partition's committed entries become visible to the io side only once they
+are written. Entries of a rewound flit still in the staging FIFO are
+dropped there.
+
+The io channel sends one entry an io clock, with ``sof``, ``eof`` and the
+subport number, and takes whole flits from the partitions in turn, so the
+entries of one flit are never split by another subport's.
+
+3 Credits and configuration
+===========================
+
+3.1 Credits
+-----------
+
+Credits count flits of the subport's flit mode, separately for CXL.cache and
+CXL.mem together (cm) and for CXL.io. ``lnk_crd_cm_o[s]`` and
+``lnk_crd_io_o[s]`` return one credit of subport s in each link clock in
+which they are high.
+
+The block keeps, for each subport and class, the number P of credits that
+the partner holds or has spent on flits not yet committed. It returns a
+credit whenever
+
+    (P + 1) x n + (committed entries not yet read) <= allotment x n
+
+and the subport is up, then adds one to P. P falls by one when a clean flit
+of that class is committed, or when a clean configuration message is
+captured (Section 3.3). A failed flit, a refused flit and every flit of a
+discard window leave P as it is, because the replay uses the same credit.
+NULL flits and flits with an unknown protocol ID take no credit.
+
+At link up P starts at zero, so the subport returns its allotment less the
+entries still held as ordinary returns, and the rest as they are read.
+
+The allotments are capped. The cm allotment of a subport is at most 128w/n
+flits. The io allotment of a subport times n is at most its partition size,
+and the sum over the subports of io allotment times n is at most 32 entries,
+so that a line-rate burst of every outstanding io credit fits in the staging
+FIFO (it fills at two entries a clock and drains at one). A configuration
+that breaks a cap is ignored.
+
+3.2 Link down and up
+--------------------
+
+``lnk_up_i[s]`` is read for each present subport s and ignored for the other
+bits. A falling ``lnk_up_i[s]`` takes the subport down. The engine then
+drops its partial flit, its boundary offset and its CRC state, the discard
+window closes, and T moves back to C in both buffers. The partner's credits
+P are cleared. On the read side, the flits up to and including the last one
+that any channel has started are delivered, and the later committed flits
+are discarded, in both buffers.
+
+``lnk_busy_o[s]`` is high while subport s is down and that drain is
+unfinished, or while a pending setting that affects the subport waits. The
+link layer must hold ``lnk_up_i[s]`` low until ``lnk_busy_o[s]`` is low, and
+the block takes the subport up only when ``lnk_up_i[s]`` is high,
+``lnk_busy_o[s]`` is low and ``lnk_up_i[s]`` has been seen low since the last
+master reset. While a subport is down it takes no input and returns no
+credit.
+
+3.3 Configuration message
+-------------------------
+
+Configuration arrives in band as a CXL.io vendor-defined message with local
+routing (terminate at receiver) and the vendor ID given by the parameter
+``CFG_VENDOR``. It is held in entry 0 of one io flit, as listed below.
+
+==============  ========================================================
+Payload bytes   Content
+==============  ========================================================
+0               0x74 (message with data, routed local)
+7               0x7F (vendor-defined message, type 1)
+10 to 11        vendor ID, byte 10 high
+16              bifurcation code (Section 1.1)
+17              bits 3 to 0: flit mode of subports 3 to 0 (1 = 256 bytes)
+18 to 21        io partition size of subports 0 to 3, in units of 8 entries
+22 to 25        cm allotment of subports 0 to 3, in flits
+26 to 29        io allotment of subports 0 to 3, in flits
+==============  ========================================================
+
+A clean configuration flit is consumed. It is not written to the io buffer,
+never appears on the io channel and returns its io credit at once. The
+setting is checked against the caps of Section 3.1 and the engines present,
+and otherwise becomes the pending setting, replacing any earlier one.
+
+A subport is affected by a pending setting when any of its flit mode, banks,
+partition or allotments would change, or when the bifurcation changes (then
+every subport is affected). The pending setting takes effect once every
+affected subport is down with its drain finished. The pointers of the
+affected subports then restart at zero.
+
+The default setting, after a master reset, is x16 with 68-byte flits, the
+whole io buffer in partition 0, a cm allotment of 256 and an io allotment of
+16 on subport 0.
+
+3.4 CRC failures and replay
+---------------------------
+
+A flit whose CRC fails outside a discard window, or whose write was refused,
+pulses ``lnk_crc_err_o[s]`` for one link clock, moves T back to C and opens
+the subport's discard window. Every later flit of the subport is dropped,
+clean or not, until the flit marked by ``lnk_replay_i[s]``, which closes the
+window and is treated as a new flit. ``lnk_replay_i[s]`` outside a window is
+ignored.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are listed below.
+
+=========  ===============================  ===========  ==================
+Clock      Source                           Period (ps)  Setup uncertainty
+=========  ===============================  ===========  ==================
+clk_lnk    port ``clk_lnk``                 709          21.3 ps
+clk_core   clock gate on clk_lnk, 1 in 2    1418         42.5 ps
+clk_io     clock gate on clk_lnk, 1 in 4    2836         85.1 ps
+clk_scan   port ``clk_scan``, shift only    10000        300 ps
+=========  ===============================  ===========  ==================
+
+Hold uncertainty is 8 ps for every clock. All paths among clk_lnk, clk_core
+and clk_io are timed as synchronous paths. The divided clocks come from
+integrated clock gates whose enables are decoded from a two-bit phase counter
+on clk_lnk. Their rising edges coincide with rising edges of clk_lnk, with a
+high time of half a link period, and their extra latency is one clock gate.
+The phase counter has no reset, since every state is legal, and keeps
+counting through every reset, so the divided clocks run at their own rates
+at all times. ``lnk_core_ph_o`` is high in each link clock that begins with a
+rising edge of clk_core. clk_io is forwarded to the management complex on
+``io_clk_o``.
+
+A clock mux at the root selects ``clk_scan`` while ``scan_mode`` is high,
+and the clock gates' test enables follow ``scan_mode``, so that in scan shift
+every register runs on clk_scan.
+
+4.2 Resets
+----------
+
+There are three asynchronous resets, asserted low, each synchronized into
+its own domain with an asynchronous assert and a synchronous release. Every
+other flip-flop has a synchronous reset. The table below gives the effect of
+each reset alone and its minimum length.
+
+============  ==============================================================  ===================
+Reset         Effect                                                          Minimum length
+============  ==============================================================  ===================
+rst_lnk_n     Resets every domain and restores the default setting. It        32 link clocks
+              counts as a link down on every subport, and a subport takes
+              no input and returns no credit until it has seen ``lnk_up_i``
+              low and then high.
+rst_core_n    Resets the core domain and empties the flit buffer. CRC         16 link clocks
+              checks, discard windows and replay go on, and the link side
+              returns at once the credit of every discarded clean flit,
+              held or arriving, outside a discard window.
+rst_io_n      The same for the io domain, the io buffer, the staging FIFO    32 link clocks
+              and io credits. The flit path runs on.
+============  ==============================================================  ===================
+
+A cm flit that starts while the core domain is in reset is dropped whole,
+with its credit returned if it is clean and outside a discard window. The
+same holds for io flits and the io domain. No port accepts or offers a
+transfer while the logic behind it is in reset. The lengths cover the
+three-stage synchronizers on the slowest clock of each domain and the
+handshakes that the reset clears.
+
+4.3 Modes
+---------
+
+The two modes are ``func`` (``scan_mode`` 0, ``scan_en`` 0) and ``shift``
+(``scan_mode`` 1, ``scan_en`` 1, clk_scan at 100 MHz).
+
+5 Latency and throughput
+========================
+
+The flit path sustains one word per link clock of CXL.cache and CXL.mem in
+every bifurcation. At x16 with 256-byte flits, a flit arrives every 4 link
+clocks, fills 8 entries and leaves in 2 core clocks over four channels, so
+the read side has no spare slot.
+
+The uncontended write latency is counted from the link edge at which the
+word carrying an entry's last byte is sampled to the link edge at which the
+macro captures that entry. Its limit is 7 link clocks, and the lone 256-byte
+io flit at x16 reaches exactly 7.
+
+The uncontended fabric latency is counted from the link edge at which the
+last word of a clean flit is sampled to the core edge at which its first
+beat transfers, with the channel ready and the buffer otherwise empty,
+rounded up to whole core clocks. Its limit is 6 core clocks.
