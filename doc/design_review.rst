@@ -1,0 +1,174 @@
+.. ============================================================================
+.. design_review.rst  Findings of the design review and their fixes
+.. ============================================================================
+
+============================================
+Design review of the CXL bifurcation ingress
+============================================
+
+1 Findings
+==========
+
+The plan was reviewed before any design work, with only the requirements and
+the plan as input. Concrete cases were worked through it step by step, its
+budgets were recomputed, and only faults that could be shown with a failing
+case were kept. The plan was then fixed, and the fixes stand in the
+specification, whose sections the table names. The corrected plan was
+reviewed a second time, and the six cases that held are entered as SR-1 to
+SR-6. A finding is serious when its case loses, duplicates or corrupts data,
+breaks a target or leaves an interface untimed, and minor when it costs
+margin only.
+
+The covering runs are testbench runs, named by their ``+test`` argument, and
+layout checks. None of them has run yet, so every one is marked planned. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The io buffer had no tentative pointer. A 256-byte io flit at x4
+       gets its CRC result about 13 link clocks after its first entries are
+       written, so a failed flit and its replay both reached the io channel.
+     - serious
+     - Each io partition has a tentative and a committed pointer. A failed
+       flit rewinds the tentative pointer, and the subport discards until
+       the replay (sections 2.4 and 3.4).
+     - ``+test=crc`` and ``+test=replay``, planned
+   * - DR-2
+     - A lone 256-byte io flit at x16 brings 8 entries at 32 bytes a link
+       clock. With one register per unit, the last entry reached the io
+       buffer 8 link clocks after its word was sampled, one more than the
+       write latency allows.
+     - serious
+     - A staging FIFO in front of the io buffer is bypassed when empty, and
+       the first io entry is written within 3 link clocks of its word
+       (section 2.4).
+     - ``+test=workload``, planned
+   * - DR-3
+     - The management complex received neither clk_io nor its phase, so it
+       could neither sample the io channel nor launch ``io_ready_i`` on the
+       io clock.
+     - serious
+     - clk_io is forwarded on ``io_clk_o`` beside the io pins, and
+       ``lnk_core_ph_o`` sits beside the fabric pins (section 4.1).
+     - ``+test=workload`` with the io sink on ``io_clk_o``, planned
+   * - DR-4
+     - A link that went down and up while its bank was full and fabric
+       ready was low got its whole allotment back. The partner then
+       overwrote flits not yet read, and a pending setting never took
+       effect.
+     - serious
+     - A link down discards the committed flits that no channel has
+       started and finishes a started one. A setting takes effect once no
+       started flit remains. Link up returns the allotment less the entries
+       still held (sections 3.1 and 3.2).
+     - ``+test=linkdown`` and ``+test=config``, planned
+   * - DR-5
+     - A link down kept the discard window, the boundary offset, the CRC
+       state and the tentative pointer. After retraining, every flit was
+       discarded for a replay that never came, or was framed as the rest of
+       an old flit.
+     - serious
+     - A falling ``lnk_up_i`` clears the window, the offset and the CRC
+       state and moves the tentative pointer back to the committed one
+       (section 3.2).
+     - ``+test=linkdown`` and ``+test=replay``, planned
+   * - DR-6
+     - The master reset stopped the divided clocks, so the core and io
+       registers, which have synchronous resets, were never reset.
+     - serious
+     - The plan opened both clock gates during the reset. That fix was
+       replaced by the one of SR-2, with which the divided clocks keep
+       their rates through every reset.
+     - ``+test=resets_alone`` and ``+test=resets_min``, planned
+   * - DR-7
+     - A master reset with ``lnk_up_i`` held high restored the default
+       bifurcation under links that were still up.
+     - serious
+     - The master reset counts as a link down on every subport, and a
+       subport comes up only after ``lnk_up_i`` has been low and then high
+       (section 4.2).
+     - ``+test=master_up_high``, planned
+   * - DR-8
+     - A CRC failure during a core reset returned the credits of the failed
+       flit and of the flits discarded after it, and their replays returned
+       the same credits again.
+     - serious
+     - CRC checks, discard windows and replay run on through a core reset,
+       and only clean flits outside a window return their credit at once
+       (section 4.2).
+     - ``+test=resets_alone``, planned
+   * - DR-9
+     - The channels between macro columns were 14 um wide. The 2 um halos
+       left rows of 10 um, which get no taps, so the flops placed there
+       failed the tap rule.
+     - serious
+     - The channels are at least 18 um wide edge to edge, and the macro
+       array is about 87 um wide.
+     - Floorplan check script and ``signoff --early`` taps, planned
+   * - DR-10
+     - The four engines may fill the southern band to 70% at synthesis and
+       to more than 80% after scan insertion and repair, which costs timing
+       in legalization.
+     - minor
+     - The engine area is checked against the band after trial synthesis,
+       and the engines may grow north along the west edge.
+     - Floorplan check script, planned
+   * - SR-1
+     - In a full bank, a failed flit whose protocol ID was corrupted from
+       CXL.io to CXL.mem holds no cm credit. Its entries were written behind
+       a tentative pointer that had wrapped onto committed entries not yet
+       read. An io partition had the same fault.
+     - serious
+     - A write is refused when the subport's sequence has no free place,
+       and the flit is treated as failed. io partitions refuse in the same
+       way (sections 2.2 and 2.4).
+     - ``+test=overrun``, planned
+   * - SR-2
+     - With both gates open, the master reset drove ``io_clk_o`` at
+       1.41 GHz. The core and io synchronizers then released on clocks that
+       changed their rate at the same edge, so the release of those domains
+       was not safe.
+     - serious
+     - The phase counter has no reset and divides through every reset, and
+       the minimum reset lengths cover the synchronizers on the divided
+       clocks (sections 4.1 and 4.2).
+     - ``+test=resets_alone`` and ``+test=resets_min``, planned
+   * - SR-3
+     - No constraint timed the io channel against ``io_clk_o``, so a
+       failure of the io pins against the forwarded clock at either corner
+       would have gone unseen.
+     - serious
+     - The functional constraints create a generated clock on
+       ``io_clk_o``, and the io pins are checked against it at SS and FF.
+     - Sign-off timing of the io pins at SS and FF, planned
+   * - SR-4
+     - A link could come back up in its new bifurcation before the block
+       had applied the pending setting, so its flits were framed and stored
+       under the old one.
+     - serious
+     - ``lnk_busy_o`` keeps the subport down until the setting has taken
+       effect (section 3.2).
+     - ``+test=config`` and ``+test=linkdown``, planned
+   * - SR-5
+     - The plan ganged the fabric channels without a handshake rule or an
+       order, so a receiver could not rebuild a subport's entries when the
+       readies differed.
+     - serious
+     - Each channel transfers on its own valid and ready, and the entries
+       follow bank order (section 2.3).
+     - ``+test=backpressure``, planned
+   * - SR-6
+     - A configuration message took an io credit that was never returned,
+       so each message lowered the partner's io credits by one.
+     - serious
+     - A clean configuration flit is consumed and returns its io credit
+       (section 3.3).
+     - ``+test=config``, planned

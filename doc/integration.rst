@@ -1,0 +1,207 @@
+.. ============================================================================
+.. integration.rst  Integration notes for the chip team
+.. ============================================================================
+
+==========================================
+Integration of the CXL bifurcation ingress
+==========================================
+
+1 Block
+=======
+
+``cxl_ingress`` is the receive side of one x16 CXL port. It is hardened once
+on ASAP7 as one flat level and placed 16 times in the switch. Each copy
+contains 16 ``fakeregfile_128x64`` macros for the flit buffer and four
+``fakeregfile_64x64`` macros for the io buffer. The outline is a 2:1
+rectangle with the long edges west and east. Its ports and transfers are
+described in Interface of the CXL bifurcation ingress, and its behaviour in
+the specification.
+
+The main figures are listed below. The figures that come from layout do not
+exist yet.
+
+============================  =============================  ==========================================
+Figure                        Target                         Value
+============================  =============================  ==========================================
+Outline (width by height)     2:1, long edge west            to be filled from the first routed run
+Synthesized cells             at most 160,000                to be filled from the first routed run
+Insertion delay, clk_lnk      at most 380 ps                 to be filled from the first routed run
+Insertion delay, divided      at most 450 ps                 to be filled from the first routed run
+Static IR drop                at most 3% per rail            to be filled from the first routed run
+Power per copy                                               to be filled from the first routed run
+============================  =============================  ==========================================
+
+2 Clocks
+========
+
+2.1 Link clock
+--------------
+
+``clk_lnk`` enters on the east edge at 1.41 GHz (709 ps) from the port PLL.
+The core clock (705 MHz) and the io clock (352.5 MHz) are divided from it
+inside the block by clock gates, and their rising edges coincide with
+rising edges of clk_lnk (the specification, section 4.1). The chip must clock
+the link layer and the fabric stub from the same clk_lnk. The port
+budgets count from the mean clock arrival at the block's port registers,
+so the chip must balance the neighbours' clock arrival against the
+insertion delay of the block, which the Liberty views give.
+
+The budgets and loads by interface are listed below. The external delay is
+the share of the clock period that the neighbour may use outside the pin,
+for inputs and for outputs alike. Every input is timed as driven by a
+``BUFx4_ASAP7_75t_R``.
+
+=======================  ============  ==============  =====
+Interface                Clock         External delay  Load
+=======================  ============  ==============  =====
+``rx_`` and ``lnk_``     clk_lnk       284 ps (40%)    2 fF
+``fab0_`` to ``fab3_``   clk_core      709 ps (50%)    4 fF
+``io_``                  ``io_clk_o``  1.56 ns (55%)   10 fF
+Every port in shift      clk_scan      5 ns (50%)      4 fF
+=======================  ============  ==============  =====
+
+2.2 Core phase
+--------------
+
+The fabric stub runs on clk_lnk and must transfer on the fabric channels only
+at rising edges of clk_core. ``lnk_core_ph_o`` is high in each link clock
+that begins with a core edge, so a link edge at which the stub samples it
+low is a core edge. The stub must sample the ``fab`` outputs and change
+``fab<c>_ready_i`` only at those edges. The phase counter of each copy has
+no reset and starts in any state, so the core phase can differ from copy to
+copy. Each stub must take the phase from its own copy, and the phase stays
+fixed for as long as clk_lnk runs.
+
+2.3 Forwarded io clock
+----------------------
+
+clk_io leaves the block on ``io_clk_o`` beside the io pins. The management
+complex must sample the io outputs and launch ``io_ready_i`` on rising edges
+of ``io_clk_o`` as it arrives there. The functional constraints time the io
+pins against a generated clock on ``io_clk_o`` at the pin, at SS and FF.
+The chip must route ``io_clk_o`` with the io channel and keep the skew
+between them within its own share of the budget. The path of
+``io_ready_i`` runs from ``io_clk_o`` at the pin through the chip wiring and
+the complex's register and back, and all of it counts against the input
+budget. ``io_clk_o`` runs through every reset at its own rate.
+
+3 Resets
+========
+
+The three resets are asserted asynchronously and released inside the block
+through three-stage synchronizers, so the chip may drive them from any
+source without timing them to clk_lnk. clk_lnk must run while a reset is
+asserted, because the minimum lengths count link clocks. The lengths are
+those of the specification, section 4.2, and are repeated below with what
+the neighbours must do.
+
+==============  ==============  ===========================================================
+Reset           Minimum length  Neighbours
+==============  ==============  ===========================================================
+``rst_lnk_n``   32 link clocks  Every link must retrain. The fabric receivers and the
+                                management complex must drop a partial flit.
+``rst_core_n``  16 link clocks  The fabric receivers must drop a partial flit. The link
+                                layer carries on and receives the freed credits.
+``rst_io_n``    32 link clocks  The management complex must drop a partial flit. The link
+                                layer carries on and receives the freed credits.
+==============  ==============  ===========================================================
+
+No order between the resets is required, and they may overlap.
+``rst_lnk_n`` alone resets every domain, so it is enough at power-up.
+After a master reset the link layer must hold ``lnk_up_i`` low for at least
+4 link clocks after ``rst_lnk_n`` rises and then raise it when the link has
+trained (Interface of the CXL bifurcation ingress, section 2.6).
+
+4 Link-layer obligations
+========================
+
+The link layer abuts the ingress pins and must keep the following rules.
+
+- The quarter valids of one subport are asserted together.
+- A flit is sent only on a credit of its class. Credits start at zero at
+  link up and are counted from ``lnk_crd_cm_o`` and ``lnk_crd_io_o``, one
+  per clock in which the bit is high. A configuration message needs an io
+  credit. NULL flits need none.
+- After a pulse on ``lnk_crc_err_o[s]`` the link layer requests a replay
+  and marks the first replayed flit with ``lnk_replay_i[s]`` in the slice
+  that holds its first byte.
+- At a link down the link layer discards its credit count and ignores the
+  error pulses and credit returns that it samples at the first two link
+  edges after it drops ``lnk_up_i[s]``.
+- ``lnk_up_i[s]`` stays low for at least two link clocks and then until
+  ``lnk_busy_o[s]`` is sampled low. A high ``lnk_busy_o[s]`` on a subport
+  that is up means that a pending setting waits for that link to go down.
+
+5 Floorplan and pins
+====================
+
+The signal pins are on the west edge. From the south corner they are placed
+in the order listed below, which is the order of the neighbours.
+
+#. ``rx_data_i`` bytes 0 to 63, with each subport's ``lnk_`` pins and its
+   quarter valid beside its quarter
+#. ``lnk_core_ph_o`` and fabric channels 0 to 3
+#. the io channel with ``io_clk_o``
+
+The link layer and the fabric stub share the channel west of the pin stack.
+The east edge carries the clocks, the resets and the scan ports. The north
+and south edges abut the neighbouring copies and carry no pins. The order
+assumes that every copy is placed R0. A copy flipped north to south reverses
+the west-edge order, and its neighbours must be flipped with it. The pin
+layers and positions are to be filled from the first routed run, and the
+LEF gives them.
+
+6 Power
+=======
+
+The supply pins are the block's straps on M8 and M9, which carry no signal.
+The block routes signals on M2 to M7, and its standard cells take their
+rails on M1 and M2. The chip grid must land on the M8 and M9 straps over the
+whole block and route no signal across it.
+
+The block's static IR-drop limit is 3% per rail, taken with its own power
+(1.5 mW for each ``fakeregfile_128x64`` and 0.8 mW for each
+``fakeregfile_64x64``, at SS) and fed at the points where the chip grid
+lands. The drops of the chip grid and of the block add at the cells. The
+chip must therefore budget its own share of its drop limit so that its drop
+at the block's supply pins plus the block's 3% stays within the limit of the
+chip.
+
+7 Hand-off views
+================
+
+The views handed to the chip are listed below. The kit's Liberty for both
+register-file macros is a typical-only view (0.7 V, 25 C). The block's
+timing on macro paths is therefore derated by 10% at sign-off, and every
+figure that rests on those paths is an estimate.
+
+=========  ===============================================================
+View       Content
+=========  ===============================================================
+GDS        Layout of the block with the macros merged in
+LEF        Abstract with pins, obstructions on M1 to M7 and supply pins on
+           M8 and M9
+Liberty    Timing model for each mode (func, shift) at SS and FF
+Netlist    Verilog netlist after routing, scan chains included
+SPEF       Parasitics of the routed block at SS and FF
+SDC        Constraints for each mode (func, shift)
+=========  ===============================================================
+
+8 Test modes
+============
+
+The block has the two modes listed below.
+
+=========  =============  ===========  ==========================================
+Mode       ``scan_mode``  ``scan_en``  Clocks
+=========  =============  ===========  ==========================================
+func       0              0            clk_lnk with clk_core and clk_io divided
+shift      1              1            clk_scan at 100 MHz on every register
+=========  =============  ===========  ==========================================
+
+In shift, a clock mux at the root selects ``clk_scan``, and the clock gates
+pass it, so every register shifts on clk_scan through the 16 chains from
+``scan_in`` to ``scan_out``. ``io_clk_o`` then carries clk_scan, and
+``lnk_core_ph_o`` has no meaning, so the neighbours must ignore both. A
+capture with ``scan_en`` low is not one of the timed modes, and its timing
+is unchecked. The chain lengths are to be filled from the first routed run.
