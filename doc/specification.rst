@@ -53,9 +53,13 @@ Engine  Slice start  Width by mode (bytes)        Subport it serves
 3       byte 16      16 (4x4)                     1
 ======  ==========  ===========================  ======================
 
-The sizing parameter ``FRAMERS`` (2 to 4, default 4) sets the number of
-engines. At 3 the 4x4 mode is dropped, and at 2 the x8+2x4 mode is dropped
-as well. A configuration that names a dropped mode is ignored.
+The sizing parameter ``FRAMERS`` (2 to 4) sets the number of engines. At 3
+the 4x4 mode is dropped, and at 2 the x8+2x4 mode is dropped as well. A
+configuration that names a dropped mode is ignored. The block is built with
+``FRAMERS`` at 2, because trial synthesis gave about 120,000 cells with four
+engines against a planned block of about 80,000 instances (the record of
+that run is kept with the runs). Subports 1 and 3 then do not exist, and no
+logic is built for them.
 
 A subport with a slice of w quarters owns banks s to s+w-1 of the flit
 buffer and fabric channels s to s+w-1.
@@ -137,8 +141,9 @@ k      ``igr_rx`` registers the word and its quarter valids
 k+1    the engine registers complete entries of the flit (up to 3 a clock)
 k+2    the writers register the macro write inputs (bank, address, data)
 k+3    the macro captures the entry (the write)
-k+4    the flit's CRC result is registered (3 clocks after its last entry)
-k+5    the committed pointer moves for a clean flit
+k+4    the flit's CRC result is registered (3 clocks after its last entry),
+       and for a clean flit the committed pointer moves and is visible to
+       the read side in the same clock
 =====  ======================================================================
 
 A 68-byte flit is emitted by its engine as two entries in the clock in which
@@ -167,8 +172,8 @@ Payload is written as it arrives, behind T, before the CRC result is known.
 A clean flit moves C to T at the end of that flit, and only C is visible to
 the read side. A failed flit moves T back to C. A write is refused when the
 subport's sequence has no free place (T minus the oldest unread place equals
-128w); the rest of that flit is then dropped and the flit is treated as
-failed, whatever its CRC.
+128w, which is the same as the target bank being full); the rest of that
+flit is then dropped and the flit is treated as failed, whatever its CRC.
 
 2.3 Fabric channels
 -------------------
@@ -203,8 +208,10 @@ are written. Entries of a rewound flit still in the staging FIFO are
 dropped there.
 
 The io channel sends one entry an io clock, with ``sof``, ``eof`` and the
-subport number, and takes whole flits from the partitions in turn, so the
-entries of one flit are never split by another subport's.
+subport number, and takes whole flits from the partitions in turn (round
+robin by flit), so the entries of one flit are never split by another
+subport's. If the next entry of the flit in progress is not yet visible, the
+channel waits for it.
 
 3 Credits and configuration
 ===========================
@@ -229,8 +236,12 @@ captured (Section 3.3). A failed flit, a refused flit and every flit of a
 discard window leave P as it is, because the replay uses the same credit.
 NULL flits and flits with an unknown protocol ID take no credit.
 
-At link up P starts at zero, so the subport returns its allotment less the
-entries still held as ordinary returns, and the rest as they are read.
+At most one credit of each class and subport is returned in a link clock,
+and none in the clock in which the subport comes up. At link up P starts at
+zero, so the subport returns its allotment less the entries still held as
+ordinary returns, and the rest as they are read. Because every drain ends
+with the subport's buffers empty (Section 3.2), the whole allotment is
+returned after a link up.
 
 The allotments are capped. The cm allotment of a subport is at most 128w/n
 flits. The io allotment of a subport times n is at most its partition size,
@@ -248,15 +259,21 @@ drops its partial flit, its boundary offset and its CRC state, the discard
 window closes, and T moves back to C in both buffers. The partner's credits
 P are cleared. On the read side, the flits up to and including the last one
 that any channel has started are delivered, and the later committed flits
-are discarded, in both buffers.
+are discarded, in both buffers. A flit counts as started once a read of
+any of its entries has been issued to a macro. The drain is finished when
+the delivered flits have left the channel's output and skid registers, so
+``lnk_busy_o`` stays high while the channel's ready is held low. The
+subport's pointers then restart at zero in both buffers.
 
 ``lnk_busy_o[s]`` is high while subport s is down and that drain is
 unfinished, or while a pending setting that affects the subport waits. The
 link layer must hold ``lnk_up_i[s]`` low until ``lnk_busy_o[s]`` is low, and
 the block takes the subport up only when ``lnk_up_i[s]`` is high,
-``lnk_busy_o[s]`` is low and ``lnk_up_i[s]`` has been seen low since the last
-master reset. While a subport is down it takes no input and returns no
-credit.
+``lnk_busy_o[s]`` is low and ``lnk_up_i[s]`` has been sampled low since the
+last master reset ended. A subport that is up stays up while ``lnk_up_i[s]``
+is high, even while a pending setting raises ``lnk_busy_o[s]``; the setting
+waits for the link layer to take the link down. While a subport is down it
+takes no input and returns no credit.
 
 3.3 Configuration message
 -------------------------
@@ -278,10 +295,15 @@ Payload bytes   Content
 26 to 29        io allotment of subports 0 to 3, in flits
 ==============  ========================================================
 
-A clean configuration flit is consumed. It is not written to the io buffer,
-never appears on the io channel and returns its io credit at once. The
-setting is checked against the caps of Section 3.1 and the engines present,
-and otherwise becomes the pending setting, replacing any earlier one.
+A clean configuration flit is consumed, also while the io domain is in
+reset. It is not written to the io buffer, never appears on the io channel
+and returns its io credit at once. The setting is checked against the caps of
+Section 3.1 and the engines present, and otherwise becomes the pending
+setting, replacing any earlier one. The checks also require the unused bits
+of bytes 16 and 18 to 21 to be zero and every present subport to have a
+partition of at least one unit; fields of subports absent from the new
+bifurcation are ignored and held as zero. If two clean messages are captured
+in one clock, the one of the lower subport wins.
 
 A subport is affected by a pending setting when any of its flit mode, banks,
 partition or allotments would change, or when the bifurcation changes (then
@@ -290,8 +312,9 @@ affected subport is down with its drain finished. The pointers of the
 affected subports then restart at zero.
 
 The default setting, after a master reset, is x16 with 68-byte flits, the
-whole io buffer in partition 0, a cm allotment of 256 and an io allotment of
-16 on subport 0.
+whole io buffer in partition 0, a cm allotment of 255 and an io allotment of
+16 on subport 0. The allotments are single bytes in the message, so 255 is
+the largest that can be set.
 
 3.4 CRC failures and replay
 ---------------------------
@@ -301,7 +324,11 @@ pulses ``lnk_crc_err_o[s]`` for one link clock, moves T back to C and opens
 the subport's discard window. Every later flit of the subport is dropped,
 clean or not, until the flit marked by ``lnk_replay_i[s]``, which closes the
 window and is treated as a new flit. ``lnk_replay_i[s]`` outside a window is
-ignored.
+ignored. Whether a flit lies in the window is decided at its first entry.
+Flits already in the pipeline when a failure result arrives are dropped with
+the window, and a flit that starts in the clock of the failure ignores its
+replay mark. A failed NULL flit or flit with an unknown protocol ID also
+opens the window, since the link layer replays it.
 
 4 Clocks, resets and modes
 ==========================
