@@ -169,8 +169,8 @@ flit's entries take the next n places (n = 2 or 8), and every flit starts at
 a multiple of n.
 
 Payload is written as it arrives, behind T, before the CRC result is known.
-A clean flit moves C to T at the end of that flit, and only C is visible to
-the read side. A failed flit moves T back to C. A write is refused when the
+A clean flit moves C to the end of that flit (T may already cover younger
+flits), and only C is visible to the read side. A failed flit moves T back to C. A write is refused when the
 subport's sequence has no free place (T minus the oldest unread place equals
 128w, which is the same as the target bank being full); the rest of that
 flit is then dropped and the flit is treated as failed, whatever its CRC.
@@ -180,9 +180,10 @@ flit is then dropped and the flit is treated as failed, whatever its CRC.
 
 Channel c carries the entries of bank c, in bank address order, and each
 channel transfers on its own valid and ready. A subport's entries therefore
-leave on its channels in turn, starting at its lowest channel after link up
-or reset, and a receiver that takes one entry from each channel in turn
-rebuilds the subport's sequence. A beat is one entry, with ``sof`` on a
+leave on its channels in turn, and a receiver that takes one entry from each
+channel in turn rebuilds the subport's sequence. The turn starts at the
+subport's lowest channel after a master reset, a core reset or a new
+setting, and is kept across a link down (Section 3.2). A beat is one entry, with ``sof`` on a
 flit's entry 0, ``eof`` on its last entry and ``mem`` for CXL.mem. The read
 side reads place p of bank c as soon as C has passed it and the channel has
 room, so a bank is read every core clock while its channel is ready.
@@ -262,8 +263,12 @@ that any channel has started are delivered, and the later committed flits
 are discarded, in both buffers. A flit counts as started once a read of
 any of its entries has been issued to a macro. The drain is finished when
 the delivered flits have left the channel's output and skid registers, so
-``lnk_busy_o`` stays high while the channel's ready is held low. The
-subport's pointers then restart at zero in both buffers.
+``lnk_busy_o`` stays high while the channel's ready is held low. T and C
+then move back to the end of the last delivered flit, so the places of the
+discarded flits are used again and the channels keep their turn. The
+flit-buffer model found that restarting the pointers at zero, or skipping the
+discarded places, lets a receiver that takes the channels in turn see two
+flits out of order after a link down at x16 with 68-byte flits.
 
 ``lnk_busy_o[s]`` is high while subport s is down and that drain is
 unfinished, or while a pending setting that affects the subport waits. The
@@ -273,7 +278,14 @@ the block takes the subport up only when ``lnk_up_i[s]`` is high,
 last master reset ended. A subport that is up stays up while ``lnk_up_i[s]``
 is high, even while a pending setting raises ``lnk_busy_o[s]``; the setting
 waits for the link layer to take the link down. While a subport is down it
-takes no input and returns no credit.
+takes no input and returns no credit. The link layer ignores credit returns
+while it holds ``lnk_up_i[s]`` low and starts from zero credits when it
+raises it, because the block sees the fall one clock late and may return a
+credit in that clock. A master reset must also take every subport of the
+link layer down, and the link layer holds ``lnk_up_i`` low for at least 5
+link clocks after ``rst_lnk_n`` rises (three synchronizer stages and the
+input register), so that the block samples it low; otherwise the subport
+never comes up.
 
 3.3 Configuration message
 -------------------------
