@@ -18,10 +18,12 @@ module igr_crc64 #(
   output logic                 zero
 );
 
-  localparam int          BITS = 8 * BYTES;
-  localparam logic [63:0] POLY = 64'h42F0E1EBA9EA3693;
+  localparam int          BITS   = 8 * BYTES;
+  localparam int          GROUPS = BYTES / 16;
+  localparam int          WIDTHS = (BYTES >= 64) ? 3 : (BYTES >= 32) ? 2 : 1;
+  localparam logic [63:0] POLY   = 64'h42F0E1EBA9EA3693;
 
-  // Row b of the data matrix, right-aligned vector
+  // Row b of the data matrix over the whole vector
   function automatic logic [BITS-1:0] data_row(input int bit_index);
     logic [63:0]     power;
     logic [BITS-1:0] row;
@@ -50,142 +52,154 @@ module igr_crc64 #(
   endfunction
 
   // ==========================================================================
-  // Right alignment and FEC mask
+  // Stage 1  masked copy of the slice
   // ==========================================================================
 
-  logic [BYTES-1:0][7:0] aligned;
+  // The slice stays in the low bytes of the vector and the bytes above its
+  // width are masked, so no alignment mux sits in front of the XOR trees.
+  // The state then runs multiplied by x^(8 * (BYTES - width)) modulo the
+  // polynomial. That factor is invertible and fixed for a flit, so the state
+  // is zero exactly when the true remainder is.
 
-  for (genvar p = 0; p < BYTES; p++) begin : g_align
-    logic [7:0] from_64;
-    logic [7:0] from_32;
-    logic [7:0] from_16;
-    logic       fec;
+  logic [GROUPS-1:0][127:0] mask;
+  logic [BITS-1:0]          copy_q;
+  logic                     valid_1_q;
+  logic                     first_1_q;
+  logic                     last_1_q;
 
-    if (BYTES == 64) begin : g_64
-      assign from_64 = data[8*p +: 8];
-    end else begin : g_no_64
-      assign from_64 = 8'h00;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_mask
+    logic used;
+    logic top;
+
+    if (g == 0) begin : g_first
+      assign used = 1'b1;
+      assign top  = !width_64 && !width_32;
+    end else if (g == 1) begin : g_second
+      assign used = width_64 || width_32;
+      assign top  = width_32 && !width_64;
+    end else begin : g_upper
+      assign used = width_64;
+      assign top  = width_64 && (g == 3);
     end
 
-    if (BYTES >= 32 && p >= BYTES - 32) begin : g_32
-      assign from_32 = data[8*(p-BYTES+32) +: 8];
-    end else begin : g_no_32
-      assign from_32 = 8'h00;
+    // FEC bytes 250 to 255 are bytes 10 to 15 of the top group in the last slice
+    assign mask[g] = {{48{used && !(last && top)}}, {80{used}}};
+  end
+
+  always_ff @(posedge clk) begin
+    copy_q <= data & mask;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      valid_1_q <= 1'b0;
+    end else begin
+      valid_1_q <= valid;
     end
+  end
 
-    if (p >= BYTES - 16) begin : g_16
-      assign from_16 = data[8*(p-BYTES+16) +: 8];
-    end else begin : g_no_16
-      assign from_16 = 8'h00;
-    end
+  always_ff @(posedge clk) begin
+    first_1_q <= first;
+    last_1_q  <= last;
+  end
 
-    // FEC bytes 250 to 255 are the last six of the vector
-    assign fec = last && (p >= BYTES - 6);
+  // ==========================================================================
+  // Stage 2  partial data terms per 16-byte group
+  // ==========================================================================
 
-    always_comb begin
-      if (fec) begin
-        aligned[p] = 8'h00;
-      end else if (width_64) begin
-        aligned[p] = from_64;
-      end else if (width_32) begin
-        aligned[p] = from_32;
-      end else begin
-        aligned[p] = from_16;
+  logic [GROUPS-1:0][63:0] partial_q;
+  logic                    valid_2_q;
+  logic                    first_2_q;
+  logic                    last_2_q;
+
+  for (genvar b = 0; b < 64; b++) begin : g_term
+    localparam logic [BITS-1:0] ROW = data_row(b);
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      always_ff @(posedge clk) begin
+        partial_q[g][b] <= ^(copy_q[128*g +: 128] & ROW[128*g +: 128]);
       end
     end
   end
 
-  // ==========================================================================
-  // Stage 1  data term
-  // ==========================================================================
-
-  logic [63:0] term_q;
-  logic        valid_q;
-  logic        first_q;
-  logic        last_q;
-
-  for (genvar b = 0; b < 64; b++) begin : g_term
-    localparam logic [BITS-1:0] ROW = data_row(b);
-    always_ff @(posedge clk) begin
-      term_q[b] <= ^(aligned & ROW);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      valid_q <= 1'b0;
+      valid_2_q <= 1'b0;
     end else begin
-      valid_q <= valid;
+      valid_2_q <= valid_1_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    first_q <= first;
-    last_q  <= last;
+    first_2_q <= first_1_q;
+    last_2_q  <= last_1_q;
   end
 
   // ==========================================================================
-  // Stage 2  state update
+  // Stage 3  state update
   // ==========================================================================
 
-  logic [63:0] state_q;
-  logic [63:0] shifted_64;
-  logic [63:0] shifted_32;
-  logic [63:0] shifted_16;
-  logic [63:0] shifted;
-  logic        last_state_q;
+  // Copy w of the state feeds only the shift by 16 << w bytes, to keep the
+  // fan-out of each state register low. Every copy takes the same value.
 
-  for (genvar b = 0; b < 64; b++) begin : g_state
-    localparam logic [63:0] ROW_64 = state_row(b, 512);
-    localparam logic [63:0] ROW_32 = state_row(b, 256);
-    localparam logic [63:0] ROW_16 = state_row(b, 128);
-    assign shifted_64[b] = ^(state_q & ROW_64);
-    assign shifted_32[b] = ^(state_q & ROW_32);
-    assign shifted_16[b] = ^(state_q & ROW_16);
+  logic [WIDTHS-1:0][63:0] state_q;
+  logic [WIDTHS-1:0][63:0] shifted;
+  logic [WIDTHS-1:0]       width_sel;
+  logic [63:0]             term;
+  logic [63:0]             state_next;
+  logic                    run;
+  logic                    hold;
+  logic                    add;
+  logic                    step;
+
+  for (genvar w = 0; w < WIDTHS; w++) begin : g_shift
+    for (genvar b = 0; b < 64; b++) begin : g_bit
+      localparam logic [63:0] ROW = state_row(b, 128 << w);
+      assign shifted[w][b] = ^(state_q[w] & ROW);
+    end
+  end
+
+  assign width_sel[0] = !width_64 && !width_32;
+  if (WIDTHS > 1) begin : g_sel_32
+    assign width_sel[1] = width_32 && !width_64;
+  end
+  if (WIDTHS > 2) begin : g_sel_64
+    assign width_sel[2] = width_64;
   end
 
   always_comb begin
-    if (first_q) begin
-      shifted = '0;
-    end else if (width_64) begin
-      shifted = shifted_64;
-    end else if (width_32) begin
-      shifted = shifted_32;
-    end else begin
-      shifted = shifted_16;
+    term = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      term = term ^ partial_q[g];
     end
+  end
+
+  // Reset, hold and the first slice fold into the selects of the state mux
+  assign run  = rst_n && !clear;
+  assign hold = run && !valid_2_q;
+  assign add  = run && valid_2_q;
+  assign step = add && !first_2_q;
+
+  always_comb begin
+    state_next = {64{hold}} & state_q[0];
+    for (int w = 0; w < WIDTHS; w++) begin
+      state_next = state_next | ({64{step && width_sel[w]}} & shifted[w]);
+    end
+    state_next = state_next ^ ({64{add}} & term);
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      state_q <= '0;
-    end else if (valid_q) begin
-      state_q <= shifted ^ term_q;
-    end
+    state_q <= {WIDTHS{state_next}};
   end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
-      last_state_q <= 1'b0;
-    end else begin
-      last_state_q <= valid_q && last_q;
-    end
-  end
-
-  // ==========================================================================
-  // Stage 3  zero test
-  // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       done <= 1'b0;
     end else begin
-      done <= last_state_q;
+      done <= valid_2_q && last_2_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    zero <= ~|state_q;
-  end
+  // Zero test on the final state, registered by the framer
+  assign zero = ~|state_q[0];
 
 endmodule

@@ -48,7 +48,6 @@ module igr_framer
   logic                  width_64;
   logic                  width_32;
   logic                  width_16;
-  logic [4:0]            step;
   logic [3:0]            quarter_mask;
   logic                  up;
   logic                  take;
@@ -62,13 +61,10 @@ module igr_framer
 
   always_comb begin
     if (width_64) begin
-      step         = 5'd16;
       quarter_mask = 4'b1111 << FIRST_QUART;
     end else if (width_32) begin
-      step         = 5'd8;
       quarter_mask = 4'b0011 << FIRST_QUART;
     end else begin
-      step         = 5'd4;
       quarter_mask = 4'b0001 << FIRST_QUART;
     end
   end
@@ -93,7 +89,9 @@ module igr_framer
 
   // The offset counts the dwords of the current 68-byte flit already held
   // (0 to 16). Each copy drives the rotator and merge selects of its own
-  // output dwords only, so the copies must not be merged.
+  // output dwords only, so the copies must not be merged. A copy is held
+  // one-hot so that its register drives the rotator selects without a
+  // decoder, and it steps by a rotation modulo 17.
 
   logic [COPIES-1:0][16:0] select;
   logic [COPIES-1:0][16:0] below;
@@ -101,27 +99,49 @@ module igr_framer
   logic [COPIES-1:0]       empty;
 
   for (genvar g = 0; g < COPIES; g++) begin : g_offset
-    logic [4:0] offset_q;
-    logic [5:0] sum;
+    logic [16:0] offset_q;
+    logic [16:0] offset_next;
 
-    assign sum      = {1'b0, offset_q} + {1'b0, step};
-    assign full[g]  = sum >= 6'(RING);
-    assign empty[g] = offset_q == 5'd0;
+    assign select[g] = offset_q;
+    assign empty[g]  = offset_q[0];
 
-    for (genvar k = 0; k < RING; k++) begin : g_decode
-      assign select[g][k] = offset_q == 5'(k);
-      assign below[g][k]  = offset_q > 5'(k);
+    // The flit completes when offset plus step reaches 17
+    always_comb begin
+      if (width_64) begin
+        full[g] = |offset_q[16:1];
+      end else if (width_32) begin
+        full[g] = |offset_q[16:9];
+      end else begin
+        full[g] = |offset_q[16:13];
+      end
+    end
+
+    for (genvar k = 0; k < RING; k++) begin : g_below
+      if (k < RING - 1) begin : g_some
+        assign below[g][k] = |offset_q[16:k+1];
+      end else begin : g_none
+        assign below[g][k] = 1'b0;
+      end
+    end
+
+    // Step by 16, 8 or 4 dwords
+    always_comb begin
+      for (int k = 0; k < RING; k++) begin
+        if (width_64) begin
+          offset_next[(k + 16) % RING] = offset_q[k];
+        end else if (width_32) begin
+          offset_next[(k + 8) % RING] = offset_q[k];
+        end else begin
+          offset_next[(k + 4) % RING] = offset_q[k];
+        end
+      end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n || !up) begin
-        offset_q <= 5'd0;
+        offset_q <= 17'd1;
       end else if (take && !cfg_flit256) begin
-        if (full[g]) begin
-          offset_q <= 5'(sum - 6'(RING));
-        end else begin
-          offset_q <= sum[4:0];
-        end
+        offset_q <= offset_next;
       end
     end
   end
@@ -283,24 +303,27 @@ module igr_framer
   // Output registers
   // ==========================================================================
 
-  logic [15:0] crc_field_q;
-  logic        crc16_go_q;
+  logic [2:0]        valid_q;
+  logic [1:0][255:0] entry_q;
+  logic [127:0]      entry_2_q;
+  logic [15:0]       crc_field_q;
+  logic              crc16_go_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !take) begin
-      ent_valid   <= 3'b000;
+      valid_q     <= 3'b000;
       flit_sof    <= 1'b0;
       flit_eof    <= 1'b0;
       flit_replay <= 1'b0;
       crc16_go_q  <= 1'b0;
     end else if (cfg_flit256) begin
-      ent_valid   <= valid_256;
+      valid_q     <= valid_256;
       flit_sof    <= sof_256;
       flit_eof    <= last_chunk;
       flit_replay <= width_64 ? replay_in : replay_hold_q;
       crc16_go_q  <= 1'b0;
     end else begin
-      ent_valid   <= valid_68;
+      valid_q     <= valid_68;
       flit_sof    <= full[0];
       flit_eof    <= full[0];
       flit_replay <= replay_hold_q;
@@ -309,10 +332,25 @@ module igr_framer
   end
 
   always_ff @(posedge clk) begin
-    ent_data    <= slot;
+    entry_q     <= slot[1:0];
     flit_pid    <= pid;
     crc_field_q <= {flit_bytes[66], flit_bytes[67]};
   end
+
+  // Slot 2 is used by 64-byte slices only, and its high half is always zero,
+  // so the constant bits take no register
+  if (MAX_BYTES >= 64) begin : g_slot_2
+    always_ff @(posedge clk) begin
+      entry_2_q <= slot[2][127:0];
+    end
+
+    assign ent_valid = valid_q;
+  end else begin : g_no_slot_2
+    assign entry_2_q = 128'h0;
+    assign ent_valid = {1'b0, valid_q[1:0]};
+  end
+
+  assign ent_data = {128'h0, entry_2_q, entry_q};
 
   // ==========================================================================
   // CRC checks
