@@ -1,0 +1,206 @@
+.. ============================================================================
+.. testplan.rst  Testplan of the cxl_ingress top-level bench
+.. ============================================================================
+
+==================================
+cxl_ingress top-level bench (plan)
+==================================
+
+1 Bench
+=======
+
+The bench ``cxl_ingress_tb`` drives the block only through its ports and
+checks it against a reference model written from the datasheet of the CXL
+bifurcation ingress. It is built by Verilator with ``--binary --timing`` and
+run by ``tests/run_bench.sh``, which builds into
+``/var/cache/cxl_ingress/build/bench`` (or ``$BUILD_DIR``) and runs every run
+with ``+period_ns=0.709``. Each run prints ``BENCH PASS`` as its last line, or
+``BENCH FAIL`` with ``$error`` on the first mismatches. A watchdog ends a run
+after 120 000 link clocks. Randomness comes from ``$urandom`` seeded by
+``+seed``.
+
+The files are listed below.
+
+=========================  ===================================================
+File                       Content
+=========================  ===================================================
+tb/igr_tb_pkg.sv           flit builder, CRC-16 and CRC-64, settings and caps
+tb/cxl_ingress_tb.sv       clocks, link models, sinks, scoreboards, runs
+tests/run_bench.sh         build and run of every run
+=========================  ===================================================
+
+1.1 Stimulus
+------------
+
+clk_lnk runs at ``+period_ns``. The bench keeps one link-layer model per
+present subport. It streams flits of the subport's flit mode into its slice
+of ``rx_data_i``, spends one credit per new flit and class, and sends NULL
+flits or idles (at a slice boundary) when it has no credit. Idle slices
+inside a flit can be inserted. After ``lnk_crc_err_o`` it finishes the
+current flit and resends every real flit from the failed one, with
+``lnk_replay_i`` set in the slice of the first replayed byte and no new
+credit. After a link down it holds ``lnk_up_i`` low until ``lnk_busy_o`` is
+low. Settings arrive as configuration messages, then the affected subports
+are taken down and brought up again.
+
+Every cache, mem and io entry carries a tag in its first four bytes (subport,
+entry, sequence number), and the rest of the payload is random, so that the
+sinks identify each beat. Configuration flits carry the layout of the
+datasheet and vendor ID 0xABCD.
+
+The fabric sinks sample on the link clock that precedes each core edge, which
+the bench finds from ``lnk_core_ph_o`` (high in a link clock that begins a
+core cycle, so the next link edge is a core edge when it is low). Readies
+change between core edges, each channel with its own percentage. The io sink
+runs on ``io_clk_o``.
+
+1.2 Checks
+----------
+
+The checks kept in every run are listed below.
+
+=====================  ======================================================
+Check                  Rule
+=====================  ======================================================
+fabric scoreboard      each owed cm flit arrives whole, with its payload,
+                       sof, eof and mem, on its subport's channels, entry e
+                       on channel s + (base + e) mod w, the base following
+                       the previous flit and 0 after link up or reset, each
+                       channel in order, no beat of a failed, discarded,
+                       dropped or delivered flit
+io scoreboard          each owed io flit arrives whole on the io channel with
+                       its subport, entries of one flit not interleaved,
+                       each subport in order
+CRC error              exactly one pulse for each predicted failure, within
+                       12 link clocks of its last word, none otherwise
+credits                held plus owed entries never above allotment times n
+                       (plus 4 entries of read-ahead a channel), never more
+                       credits than the allotment, none while down or absent,
+                       exactly the allotment once quiescent
+resets                 no fabric or io valid from the first edge of the
+                       domain after a reset is asserted until after release,
+                       and no unknown output after reset
+clock phase            ``lnk_core_ph_o`` alternates every link clock
+=====================  ======================================================
+
+The model predicts the outcome of every transmission: clean and committed,
+failed (CRC error or refused), discarded (inside a discard window), dropped
+(NULL, unknown protocol ID, domain in reset) or captured (configuration).
+Flits close to a reset or a link down, whose fate the datasheet leaves to
+the timing, are owed as optional: they may be absent, but if they arrive they
+must be whole and in order.
+
+1.3 Figures
+-----------
+
+The workload run prints three figures, listed below.
+
+=======================  ====================================================
+Figure                   Measurement
+=======================  ====================================================
+cm_rate_pct              lowest share of cache and mem flit bytes in the
+                         word, in %, over every bifurcation and flit mode,
+                         400 link clocks at line rate with every ready high
+write_latency_lnk        largest count of link clocks from the edge of the
+                         word with an entry's last byte to the macro write
+                         of that entry, for lone cm and io flits of every
+                         subport, taken from the macro write log
+fabric_latency_core      largest count of core clocks, rounded up, from the
+                         edge of a lone flit's last word to its first beat
+=======================  ====================================================
+
+The bench fails a run when a write latency exceeds 7 link clocks or a fabric
+latency exceeds 6 core clocks.
+
+2 Runs
+======
+
+The runs are listed below, one a line, as the run script starts them.
+
+======================  ============================  ==========================  ==========
+Run                     Drives                        Checks                      Sections
+======================  ============================  ==========================  ==========
+test=workload           every bifurcation in both     throughput, latencies,      1.1, 1.2,
+                        flit modes at line rate,      scoreboards, credits;       2.1, 2.4,
+                        mixed cm and io, lone flits   the three figures           5
+                        of each subport
+test=crc                CRC failures at every         one pulse a failure,        1.2, 3.4
+                        position of both formats      no failed or discarded
+                        (FEC bytes stay clean),       flit delivered, io flits
+                        inside a window, on the       never reach the io
+                        replayed flit, on io and      channel, replay mark
+                        configuration flits, a        outside a window ignored,
+                        replay mark outside a window  failed configuration not
+                                                      captured
+test=replay +seed=2     random traffic with 8%        scoreboards and credits     1.3, 3.1,
+                        failures and random readies   through repeated replays    3.4
+                        in 2x8, x8+2x4, 4x4, x16
+test=linkdown           link down mid-flit on each    partial flit dropped,       3.2, 3.3
+                        subport while others stream,  started flits delivered,
+                        inside a discard window,      busy high while the drain
+                        with the bank full, ready     and the setting wait,
+                        low and a setting pending,    input ignored while down,
+                        junk words while down         clean traffic after
+test=config             every bifurcation, uneven     busy for affected           3.1, 3.3
+                        partitions and allotments,    subports only, illegal
+                        illegal settings, a           settings ignored,
+                        replaced setting, more        allotments in effect,
+                        messages than the io          messages never stall
+                        allotment without a link
+                        down
+test=backpressure       unequal readies on ganged     scoreboards and credits     2.3, 2.4,
++seed=3                 channels, io ready low,       under back-pressure         3.1
+                        tiny allotments with NULL
+                        fill and idles
+test=pidswap            io flit corrupted to mem      failure and replay, no      1.2, 2.2,
+                        (and cache) with the flit     write into the full         3.4
+                        buffer full, mem and cache    buffer, credits unchanged
+                        corrupted to io with the
+                        io partition full
+test=resets             each reset alone mid-traffic  no valid in reset, no       4.2
+                        in 2x8 and 4x4, CRC failures  double credit, traffic
+                        inside the core and io        resumes at the first
+                        resets, traffic and readies   cycle
+                        in the first cycle after
+test=resetmin +seed=4   minimum-length resets alone   recovery from a random      4.2
+                        and together from a random    state, each cycle of the
+                        state, and a sweep of the     link to core and link to
+                        assertion over each cycle of  io crossing
+                        a flit's crossing
+test=masterup           master reset with every       no credit and no input      3.2, 4.2
+                        ``lnk_up_i`` high in 4x4,     until ``lnk_up_i`` has
+                        then retrain                  been low, default setting
+test=mixed +seed=5      random settings, traffic,     all checks                  all
+test=mixed +seed=6      readies, resets and link
+                        downs
+======================  ============================  ==========================  ==========
+
+3 Design-review findings
+========================
+
+Each finding of the design review is covered by the run listed below.
+
+=======  ==================================================  =================
+Finding  Subject                                             Run
+=======  ==================================================  =================
+DR-1     io flit CRC failure never reaches the io channel     test=crc
+DR-2     lone 256-byte io flit at x16 written in 7 clocks     test=workload
+DR-3     io sink clocked by ``io_clk_o``                      every run
+DR-4     link down and up with the bank full, ready low       test=linkdown
+         and a setting pending
+DR-5     link down in a discard window and mid-flit, clean    test=linkdown
+         traffic after retraining
+DR-6     master reset mid-traffic, no valid in reset, no X    test=resets
+DR-7     master reset with ``lnk_up_i`` high in 4x4, retrain  test=masterup
+DR-8     core reset with CRC failures inside it               test=resets
+=======  ==================================================  =================
+
+4 Limits
+========
+
+The bench is 2-state in Verilator, so the check for unknown outputs acts
+only in a 4-state simulator. The read-ahead of a fabric channel is not given
+by the datasheet, so the running credit check allows 4 entries a channel and
+the exact check waits for quiescence. The write latency is matched by the
+data of macros 0 and 1 of each entry, so a write with a partial mask is not
+matched.
