@@ -1,0 +1,59 @@
+# ==============================================================================
+# shift.sdc  Scan shift constraints of cxl_ingress
+# ==============================================================================
+
+# Times in ps, capacitances in fF
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+
+set_clock_uncertainty -setup 300 [get_clocks clk_scan]
+set_clock_uncertainty -hold    8 [get_clocks clk_scan]
+
+# ------------------------------------------------------------------------------
+# Case analysis
+# ------------------------------------------------------------------------------
+
+# Shift holds scan_mode high, which selects clk_scan at the root mux and opens
+# both clock gates, so every register runs on clk_scan.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Shift holds scan_en high, so scan flops load from the chain.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Drivers, loads and derates
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+set_load  4 [concat [all_inputs] [all_outputs]]
+set_load  2 [get_ports {rx_* lnk_*}]
+set_load 10 [get_ports io_*]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The register files have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+set inputs  [delete_from_list [all_inputs] [get_ports clk_scan]]
+set outputs [all_outputs]
+
+set scan_clock [at_mean_arrival clk_scan]
+set_input_delay  {*}$scan_clock -max 5000 $inputs
+set_input_delay  {*}$scan_clock -min    0 $inputs
+set_output_delay {*}$scan_clock -max 5000 $outputs
+set_output_delay {*}$scan_clock -min    0 $outputs
