@@ -1,0 +1,154 @@
+# ============================================================================
+# Makefile  Synthesis and layout stages of cxl_ingress
+# ============================================================================
+
+REPO      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD     := $(REPO)/build
+LAYOUT    := $(BUILD)/layout
+FLOW      := $(REPO)/flow
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+# Synthesis, and the layout tool where it names one, come from the tools
+# include. Its paths count from the repository, so make runs from there.
+-include $(REPO)/tools/tools.mk
+-include $(REPO)/ci.mk
+OPENROAD_EXE ?= $(shell command -v openroad)
+NETLIST   ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/cxl_ingress.v)
+FUNC_SDC  ?= $(REPO)/constraints/func.sdc
+
+ORFS_VARS := DESIGN_CONFIG=$(FLOW)/config.mk WORK_HOME=$(LAYOUT) \
+             SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
+             NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
+ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
+RESULTS   := $(LAYOUT)/results/asap7/cxl_ingress/base
+
+.PHONY: all synth floorplan place cts route gds check check-bad image outline clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the content of its inputs or settings
+# changes, so a stage reruns on new content and never on a newer date.
+# Settings given on the command line count too, but for the checks' own.
+STAGE_OVERRIDES = $(filter-out CHECK_ARGS=%,$(MAKEOVERRIDES))
+# $(1) stage, $(2) input files, $(3) settings as text
+define stamp
+$(LAYOUT)/$(1).inputs: FORCE
+	@mkdir -p $(LAYOUT)
+	@{ sha256sum $(2); echo '$(3) $(STAGE_OVERRIDES)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# $(1) odb stems to write as DEF
+define write_defs
+	@for stem in $(1); do \
+	  ODB_FILE=$(RESULTS)/$$stem.odb DEF_FILE=$(RESULTS)/$$stem.def \
+	    $(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(LAYOUT)/logs_def_$$stem.log 2>&1 \
+	    || { echo "DEF of $$stem failed"; exit 1; }; \
+	done
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+ifeq ($(wildcard $(REPO)/tools/tools.mk),)
+$(NETLIST):
+	@echo "synthesis: tools/tools.mk is missing, so $(NETLIST) cannot be made here"
+	@exit 1
+endif
+
+# Outline for the planned utilization, to be frozen in flow/config.mk
+outline: $(NETLIST)
+	OUTLINE_NETLIST=$(NETLIST) DESIGN_NAME=cxl_ingress PLAN_UTILIZATION=56 \
+	CORE_MARGIN_X=1.08 CORE_MARGIN_Y=1.08 \
+	OUTLINE_LEFS="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	  fakeregfile_128x64.lef fakeregfile_64x64.lef)" \
+	$(OPENROAD_EXE) -exit -no_init $(FLOW)/outline.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan: import, outline, pins, macros, taps, grid, scan swap
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_FILES := $(NETLIST) $(FUNC_SDC) $(FLOW)/config.mk $(FLOW)/geometry.tcl \
+                   $(FLOW)/floorplan.tcl $(FLOW)/pins.tcl $(FLOW)/macros.tcl \
+                   $(FLOW)/pdn.tcl $(FLOW)/scan_swap.tcl
+$(LAYOUT)/floorplan.inputs: $(NETLIST)
+$(eval $(call stamp,floorplan,$(FLOORPLAN_FILES),$(ORFS_VARS)))
+
+floorplan: $(LAYOUT)/floorplan.done
+
+$(LAYOUT)/floorplan.done: $(LAYOUT)/floorplan.inputs
+	@test -s $(FUNC_SDC) || { echo "floorplan: $(FUNC_SDC) is missing"; exit 1; }
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
+	$(call write_defs,2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Placement: global placement, scan stitch, repair, detailed placement
+# ----------------------------------------------------------------------------
+
+PLACE_FILES := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
+               $(FLOW)/config.mk $(FLOW)/scan_stitch.tcl
+$(LAYOUT)/place.inputs: $(LAYOUT)/floorplan.done
+$(eval $(call stamp,place,$(PLACE_FILES),$(ORFS_VARS)))
+
+place: $(LAYOUT)/place.done
+
+$(LAYOUT)/place.done: $(LAYOUT)/place.inputs
+	$(ORFS) do-place
+	$(call write_defs,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_place)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks and picture
+# ----------------------------------------------------------------------------
+
+CHECK_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
+check: $(LAYOUT)/place.done
+	python3 $(FLOW)/check_floorplan.py --placed $(RESULTS)/3_place.def \
+	  --floorplan $(RESULTS)/2_1_floorplan.def --settings $(FLOW)/config.mk \
+	  $(addprefix --lef ,$(CHECK_LEFS)) $(CHECK_ARGS)
+
+# The check must fail on the bad case, which edits the placed DEF and the
+# settings, so this target passes only when it does.
+BAD_CASE := $(REPO)/tests/cases/floorplan_bad
+check-bad: $(LAYOUT)/place.done
+	mkdir -p $(LAYOUT)/check_bad
+	sed -f $(BAD_CASE).sed $(RESULTS)/3_place.def > $(LAYOUT)/check_bad/3_place.def
+	! python3 $(FLOW)/check_floorplan.py --placed $(LAYOUT)/check_bad/3_place.def \
+	  --floorplan $(RESULTS)/2_1_floorplan.def --settings $(FLOW)/config.mk \
+	  --settings $(BAD_CASE).mk $(addprefix --lef ,$(CHECK_LEFS)) $(CHECK_ARGS)
+
+image: $(LAYOUT)/place.done
+	mkdir -p $(REPO)/doc/images
+	IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_LEFS="$(CHECK_LEFS)" \
+	IMAGE_FILE=$(REPO)/doc/images/cxl_ingress_placed.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(FLOW)/image.tcl
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+
+cts route gds:
+	@echo "$@: not part of the flow yet (it ends at detailed placement)"
+	@exit 1
+
+clean:
+	rm -rf $(LAYOUT)
+
+FORCE:

@@ -1,0 +1,75 @@
+# ==============================================================================
+# ci.mk  Continuous integration sequence
+# ==============================================================================
+
+SIGNOFF_CONFIG ?= signoff/cxl_ingress.toml
+CI_OUT         ?= build/ci
+CI_FRONT       ?= lock,design,bench
+CI_STEPS       ?= tools front synth layout early final equiv floorplan
+FLOORPLAN_CHECK = $(firstword $(wildcard flow/check_floorplan.*))
+
+# Each step runs even where an earlier one failed, so that one run shows
+# every fault; the last line counts them.
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== ci-$$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== ci-$$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
+# Tools, sources and testbench
+# ------------------------------------------------------------------------------
+
+ci-tools:
+	$(MAKE) --no-print-directory tools-check
+
+ci-front:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FRONT) --out $(CI_OUT)/front
+
+# ------------------------------------------------------------------------------
+# Synthesis and layout
+# ------------------------------------------------------------------------------
+
+ci-synth:
+	$(MAKE) --no-print-directory synth
+
+# The flow runs as far as it goes, but it has to reach placement.
+ci-layout:
+	$(MAKE) --no-print-directory layout || echo "layout stopped before the final stage"
+	test -f $(LAYOUT_RESULTS)/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Sign-off on the layout
+# ------------------------------------------------------------------------------
+
+ci-early:
+	$(MAKE) --no-print-directory placed-def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
+
+# Without a final layout these checks fail, and only rows of signoff/pending
+# let that pass.
+ci-final:
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,slack --out $(CI_OUT)/final
+
+# ------------------------------------------------------------------------------
+# Equivalence and floorplan
+# ------------------------------------------------------------------------------
+
+ci-equiv:
+	$(MAKE) --no-print-directory last-netlist
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAST_NETLIST) EQUIV_NAME=layout \
+	  EQUIV_HOLD=scan_en EQUIV_REMOVE=scan_out
+
+ci-floorplan:
+	@test -n "$(FLOORPLAN_CHECK)" || { echo "flow/check_floorplan.* is missing"; exit 1; }
+	case "$(FLOORPLAN_CHECK)" in \
+	  *.py)  python3 $(FLOORPLAN_CHECK) ;; \
+	  *.sh)  bash $(FLOORPLAN_CHECK) ;; \
+	  *.tcl) openroad -exit -no_init $(FLOORPLAN_CHECK) ;; \
+	  *)     $(FLOORPLAN_CHECK) ;; \
+	esac

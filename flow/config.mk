@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk  Layout settings of cxl_ingress for the ORFS flow
+# ============================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME          = cxl_ingress
+export DESIGN_NICKNAME      = cxl_ingress
+export PLATFORM             = asap7
+
+export SYNTH_NETLIST_FILES ?= $(REPO_DIR)/build/synth/cxl_ingress.v
+export SDC_FILE            ?= $(REPO_DIR)/constraints/func.sdc
+
+# LVT first, so flops and clock buffers are LVT
+export ASAP7_USE_VT         = LVT RVT SLVT
+
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                              $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# The register files have no layout of their own
+export GDS_ALLOW_EMPTY      = fake.*
+
+# The platform sets DONT_USE_CELLS after this file, hence the override.
+# DFFHQx4 has no scan twin. Scan flops stay free, so that repairs can size
+# the swapped ones; no plain flop can become one, as their pins differ.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+export CORNER               = WC
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Frozen outline: cells and macros of the first netlist (23,364 um2) at
+# 56 %, on a 2:1 die (flow/outline.tcl)
+export PLAN_UTILIZATION     = 56
+export UTILIZATION_TOLERANCE = 4
+export CORE_MARGIN_X        = 1.08
+export CORE_MARGIN_Y        = 1.08
+export DIE_AREA             = 0 0 146.070 292.140
+export CORE_AREA            = 1.080 1.080 144.990 290.790
+
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL        = $(FLOW_DIR)/pins.tcl
+
+# Array columns stand 18 um apart, so that the rows between them, less the
+# row halo, stay long enough to receive taps.
+export MACRO_CHANNEL        = 18.0
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export MACRO_BANK_REGEXP    = bank(\d+)_ram(\d+)
+export MACRO_IO_REGEXP      = iobuf_ram(\d+)
+export MACRO_PLACE_HALO     = 1.08 1.08
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 0.54
+
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+# Scan swap after taps and grid
+export POST_PDN_TCL         = $(FLOW_DIR)/scan_swap.tcl
+export SCAN_EXCLUDE         = u_clocks/*
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.60
+
+# Stitching after global placement, ahead of repair and legalization
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_SHIFT_CLOCKS    = clk_scan
+export SCAN_STRIP_HEIGHT    = 10.8
+
+# ----------------------------------------------------------------------------
+# Routing limits
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
