@@ -38,9 +38,9 @@ ci-front:
 ci-synth:
 	$(MAKE) --no-print-directory synth
 
-# The flow runs as far as it goes, but it has to reach placement.
+# The flow ends at detailed placement for now, and has to reach it.
 ci-layout:
-	$(MAKE) --no-print-directory layout || echo "layout stopped before the final stage"
+	$(MAKE) --no-print-directory place
 	test -f $(LAYOUT_RESULTS)/3_place.odb
 
 # ------------------------------------------------------------------------------
@@ -65,11 +65,6 @@ ci-equiv:
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAST_NETLIST) EQUIV_NAME=layout \
 	  EQUIV_HOLD=scan_en EQUIV_REMOVE=scan_out
 
+# The check must pass on the placed design and reject the bad case.
 ci-floorplan:
-	@test -n "$(FLOORPLAN_CHECK)" || { echo "flow/check_floorplan.* is missing"; exit 1; }
-	case "$(FLOORPLAN_CHECK)" in \
-	  *.py)  python3 $(FLOORPLAN_CHECK) ;; \
-	  *.sh)  bash $(FLOORPLAN_CHECK) ;; \
-	  *.tcl) openroad -exit -no_init $(FLOORPLAN_CHECK) ;; \
-	  *)     $(FLOORPLAN_CHECK) ;; \
-	esac
+	$(MAKE) --no-print-directory check check-bad

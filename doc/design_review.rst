@@ -40,7 +40,7 @@ findings are listed below.
      - Each io partition has a tentative and a committed pointer. A failed
        flit rewinds the tentative pointer, and the subport discards until
        the replay (sections 2.4 and 3.4).
-     - ``+test=crc`` and ``+test=replay``, planned
+     - ``+test=crc`` and ``+test=replay`` (run on the RTL: crc fails, replay passes)
    * - DR-2
      - A lone 256-byte io flit at x16 brings 8 entries at 32 bytes a link
        clock. With one register per unit, the last entry reached the io
@@ -50,7 +50,7 @@ findings are listed below.
      - A staging FIFO in front of the io buffer is bypassed when empty, and
        the first io entry is written within 3 link clocks of its word
        (section 2.4).
-     - ``+test=workload``, planned
+     - ``+test=workload`` (run on the RTL: workload passes)
    * - DR-3
      - The management complex received neither clk_io nor its phase, so it
        could neither sample the io channel nor launch ``io_ready_i`` on the
@@ -58,7 +58,7 @@ findings are listed below.
      - serious
      - clk_io is forwarded on ``io_clk_o`` beside the io pins, and
        ``lnk_core_ph_o`` sits beside the fabric pins (section 4.1).
-     - ``+test=workload`` with the io sink on ``io_clk_o``, planned
+     - ``+test=workload`` with the io sink on ``io_clk_o`` (run on the RTL: workload passes)
    * - DR-4
      - A link that went down and up while its bank was full and fabric
        ready was low got its whole allotment back. The partner then
@@ -69,7 +69,7 @@ findings are listed below.
        started and finishes a started one. A setting takes effect once no
        started flit remains. Link up returns the allotment less the entries
        still held (sections 3.1 and 3.2).
-     - ``+test=linkdown`` and ``+test=config``, planned
+     - ``+test=linkdown`` and ``+test=config`` (run on the RTL: linkdown passes, config fails)
    * - DR-5
      - A link down kept the discard window, the boundary offset, the CRC
        state and the tentative pointer. After retraining, every flit was
@@ -79,7 +79,7 @@ findings are listed below.
      - A falling ``lnk_up_i`` clears the window, the offset and the CRC
        state and moves the tentative pointer back to the committed one
        (section 3.2).
-     - ``+test=linkdown`` and ``+test=replay``, planned
+     - ``+test=linkdown`` and ``+test=replay`` (run on the RTL: linkdown passes, replay passes)
    * - DR-6
      - The master reset stopped the divided clocks, so the core and io
        registers, which have synchronous resets, were never reset.
@@ -87,7 +87,7 @@ findings are listed below.
      - The plan opened both clock gates during the reset. That fix was
        replaced by the one of SR-2, with which the divided clocks keep
        their rates through every reset.
-     - ``+test=resets_alone`` and ``+test=resets_min``, planned
+     - ``+test=resets`` and ``+test=resetmin`` (run on the RTL: resets passes, resetmin passes)
    * - DR-7
      - A master reset with ``lnk_up_i`` held high restored the default
        bifurcation under links that were still up.
@@ -95,7 +95,7 @@ findings are listed below.
      - The master reset counts as a link down on every subport, and a
        subport comes up only after ``lnk_up_i`` has been low and then high
        (section 4.2).
-     - ``+test=master_up_high``, planned
+     - ``+test=masterup`` (run on the RTL: masterup fails)
    * - DR-8
      - A CRC failure during a core reset returned the credits of the failed
        flit and of the flits discarded after it, and their replays returned
@@ -104,7 +104,7 @@ findings are listed below.
      - CRC checks, discard windows and replay run on through a core reset,
        and only clean flits outside a window return their credit at once
        (section 4.2).
-     - ``+test=resets_alone``, planned
+     - ``+test=resets`` (run on the RTL: resets passes)
    * - DR-9
      - The channels between macro columns were 14 um wide. The 2 um halos
        left rows of 10 um, which get no taps, so the flops placed there
@@ -130,7 +130,7 @@ findings are listed below.
      - A write is refused when the subport's sequence has no free place,
        and the flit is treated as failed. io partitions refuse in the same
        way (sections 2.2 and 2.4).
-     - ``+test=overrun``, planned
+     - ``+test=pidswap`` (run on the RTL: pidswap fails)
    * - SR-2
      - With both gates open, the master reset drove ``io_clk_o`` at
        1.41 GHz. The core and io synchronizers then released on clocks that
@@ -140,7 +140,7 @@ findings are listed below.
      - The phase counter has no reset and divides through every reset, and
        the minimum reset lengths cover the synchronizers on the divided
        clocks (sections 4.1 and 4.2).
-     - ``+test=resets_alone`` and ``+test=resets_min``, planned
+     - ``+test=resets`` and ``+test=resetmin`` (run on the RTL: resets passes, resetmin passes)
    * - SR-3
      - No constraint timed the io channel against ``io_clk_o``, so a
        failure of the io pins against the forwarded clock at either corner
@@ -156,7 +156,7 @@ findings are listed below.
      - serious
      - ``lnk_busy_o`` keeps the subport down until the setting has taken
        effect (section 3.2).
-     - ``+test=config`` and ``+test=linkdown``, planned
+     - ``+test=config`` and ``+test=linkdown`` (run on the RTL: config fails, linkdown passes)
    * - SR-5
      - The plan ganged the fabric channels without a handshake rule or an
        order, so a receiver could not rebuild a subport's entries when the
@@ -164,11 +164,11 @@ findings are listed below.
      - serious
      - Each channel transfers on its own valid and ready, and the entries
        follow bank order (section 2.3).
-     - ``+test=backpressure``, planned
+     - ``+test=backpressure`` (run on the RTL: backpressure passes)
    * - SR-6
      - A configuration message took an io credit that was never returned,
        so each message lowered the partner's io credits by one.
      - serious
      - A clean configuration flit is consumed and returns its io credit
        (section 3.3).
-     - ``+test=config``, planned
+     - ``+test=config`` (run on the RTL: config fails)

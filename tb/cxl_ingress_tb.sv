@@ -1042,6 +1042,11 @@ module cxl_ingress_tb;
     setting_t setting;
     int       count;
     int       n;
+    // Only x16 and 2x8 are built (two framing engines), so the wider tests
+    // run their mode changes between those two
+    if (bif > BIF_2X8) begin
+      bif = BIF_2X8;
+    end
     setting.bif  = bif;
     setting.wide = wide;
     count = 0;

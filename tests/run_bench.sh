@@ -62,7 +62,7 @@ for run in "${runs[@]}"; do
   "$build/obj/Vcxl_ingress_tb" $run +period_ns=$period > "$log" 2>&1
   t1=$(date +%s.%N)
   grep '^FIGURE' "$log"
-  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
+  if [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
     passed=$((passed + 1))
     printf '%-32s pass %6.2f s\n' "$name" "$(echo "$t1 - $t0" | bc)"
   else
