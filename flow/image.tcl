@@ -15,10 +15,11 @@ foreach control {"Nets/Power" "Nets/Ground" "Nets/Signal" "Nets/Clock"} {
   gui::set_display_controls $control visible false
 }
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible true
 
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 save_image -area [list 0 0 [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]] \
-  -width 400 $::env(IMAGE_FILE)
+  -width 500 $::env(IMAGE_FILE)
 exit

@@ -21,7 +21,7 @@ S1    first RTL, FRAMERS=4        synthesis    -107        -      -     -       
 S2    first RTL, FRAMERS=2        synthesis    -91         -      -     -          -     92,007       19,279
 S3    back end reworked           synthesis    +2          -      -     -          -     81,071       17,392
 S4    front end reworked          synthesis    +2          -      -     -          -     84,182       17,683
-P1    S4                          placement    see P1      -      -     -          -     see P1       see P1
+P1    S4                          placement    -76.7       -509   -     -          -     101,633      32,592 (die)
 ====  ==========================  ===========  ==========  =====  ====  =========  ====  ===========  ===================
 
 2 Records

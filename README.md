@@ -40,6 +40,8 @@ Open (each stands in `signoff/pending`):
   the failures are not yet diagnosed between bench and RTL.
 - Mutants and coverage are not yet in CI, since the bench does not pass.
 - Clock tree, routing, GDS and every check that needs a final layout.
+- Placed timing misses by 76.7 ps on the bound of the reset input into the
+  io reset synchronizer (run P1); register paths are within about 2 ps.
 - The layout flow runs under OpenROAD's own binary; the place-and-route tool
   named in `tools/README.rst` is used for DEF and netlist export only.
 
@@ -50,7 +52,7 @@ measured. A dash means that no run has measured the figure yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, clk_lnk 709 ps, SS | met | +2 ps (synthesis estimate) | S4 |
+| Setup, clk_lnk 709 ps, SS | met | +2 ps synthesis estimate; -76.7 ps placed (reset input bound) | S4, P1 |
 | Hold, SS and FF | met | - | - |
 | Skew per domain and crossing | 60 ps | - | - |
 | Insertion, clk_lnk / divided | 380 / 450 ps | - | - |
@@ -61,7 +63,7 @@ measured. A dash means that no run has measured the figure yet.
 | Cache and mem throughput | 100% | 100% (x16, 2x8) | bench workload |
 | Write latency | at most 7 link clocks | 6 | bench workload |
 | Fabric latency | at most 6 core clocks | 5 | bench workload |
-| Cells | about 80,000 instances | 84,182 synthesized | S4 |
+| Cells | about 80,000 instances | 84,182 synthesized, 101,633 placed instances | S4, P1 |
 
 ## Use
 
