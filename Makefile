@@ -115,11 +115,12 @@ $(LAYOUT)/place.done: $(LAYOUT)/place.inputs
 # Checks and picture
 # ----------------------------------------------------------------------------
 
+# These read the latest results as they stand and never start a stage.
 CHECK_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeregfile_128x64.lef fakeregfile_64x64.lef)
 
-check: $(LAYOUT)/place.done
+check:
 	python3 $(FLOW)/check_floorplan.py --placed $(RESULTS)/3_place.def \
 	  --floorplan $(RESULTS)/2_1_floorplan.def --settings $(FLOW)/config.mk \
 	  $(addprefix --lef ,$(CHECK_LEFS)) $(CHECK_ARGS)
@@ -127,14 +128,14 @@ check: $(LAYOUT)/place.done
 # The check must fail on the bad case, which edits the placed DEF and the
 # settings, so this target passes only when it does.
 BAD_CASE := $(REPO)/tests/cases/floorplan_bad
-check-bad: $(LAYOUT)/place.done
+check-bad:
 	mkdir -p $(LAYOUT)/check_bad
 	sed -f $(BAD_CASE).sed $(RESULTS)/3_place.def > $(LAYOUT)/check_bad/3_place.def
 	! python3 $(FLOW)/check_floorplan.py --placed $(LAYOUT)/check_bad/3_place.def \
 	  --floorplan $(RESULTS)/2_1_floorplan.def --settings $(FLOW)/config.mk \
 	  --settings $(BAD_CASE).mk $(addprefix --lef ,$(CHECK_LEFS)) $(CHECK_ARGS)
 
-image: $(LAYOUT)/place.done
+image:
 	mkdir -p $(REPO)/doc/images
 	IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_LEFS="$(CHECK_LEFS)" \
 	IMAGE_FILE=$(REPO)/doc/images/cxl_ingress_placed.png \

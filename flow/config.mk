@@ -45,14 +45,14 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Frozen outline: cells and macros of the first netlist (23,364 um2) at
+# Frozen outline: cells and macros of the first complete netlist (17,793 um2) at
 # 56 %, on a 2:1 die (flow/outline.tcl)
 export PLAN_UTILIZATION     = 56
 export UTILIZATION_TOLERANCE = 4
 export CORE_MARGIN_X        = 1.08
 export CORE_MARGIN_Y        = 1.08
-export DIE_AREA             = 0 0 146.070 292.140
-export CORE_AREA            = 1.080 1.080 144.990 290.790
+export DIE_AREA             = 0 0 127.656 255.312
+export CORE_AREA            = 1.080 1.080 126.576 254.070
 
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL        = $(FLOW_DIR)/pins.tcl

@@ -20,8 +20,8 @@ southern band.*
 The design is **not signed off**. The RTL is complete at full size with two
 framing engines (x16 and 2x8; the sizing parameter allows two to four), and
 the layout flow runs to detailed placement. Clock tree, routing, GDS and a
-full sign-off run are still open. Figures below come from commit
-`e3e88dc` and later commits of this landing, runs S4 and P1 of `runs/runs.rst`.
+full sign-off run are still open. Figures below come from runs S4 and P1 of `runs/runs.rst`,
+made on the RTL of commit `78b1f31`, and from the testbench on the same RTL.
 
 Closed:
 
