@@ -95,7 +95,7 @@ findings are listed below.
      - The master reset counts as a link down on every subport, and a
        subport comes up only after ``lnk_up_i`` has been low and then high
        (section 4.2).
-     - ``+test=masterup`` (run on the RTL: masterup fails)
+     - ``+test=masterup`` (run on the RTL: masterup passes)
    * - DR-8
      - A CRC failure during a core reset returned the credits of the failed
        flit and of the flits discarded after it, and their replays returned

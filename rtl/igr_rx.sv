@@ -23,10 +23,12 @@ module igr_rx (
   end
 
   // Valids and link state
+  // lnk_up_q resets high, so that its reset value never counts as the low
+  // sample that arms a subport after a master reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_valid_q   <= '0;
-      lnk_up_q     <= '0;
+      lnk_up_q     <= '1;
       lnk_replay_q <= '0;
     end else begin
       rx_valid_q   <= rx_valid_i;

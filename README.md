@@ -36,8 +36,8 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- Four of the twelve testbench runs fail (crc, config, pidswap, masterup);
-  the failures are not yet diagnosed between bench and RTL.
+- Three of the twelve testbench runs fail (crc, config, pidswap); the
+  failures are not yet diagnosed between bench and RTL.
 - Mutants and coverage are not yet in CI, since the bench does not pass.
 - Clock tree, routing, GDS and every check that needs a final layout.
 - Placed timing misses by 76.7 ps on the bound of the reset input into the
