@@ -63,6 +63,10 @@ PLACED_DEF    ?= $(LAYOUT_DIR)/placed.def
 
 LAYOUT_ARGS   ?=
 
+# The layout stages run in laypnr, whose databases OpenROAD itself cannot
+# read, so every stage and every export must use the same binary.
+OPENROAD_EXE  := $(shell command -v laypnr)
+
 LAYOUT_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(LAYOUT_DIR)) \
   OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(THREADS) \
