@@ -42,8 +42,9 @@ Open (each stands in `signoff/pending`):
 - Clock tree, routing, GDS and every check that needs a final layout.
 - Placed timing misses by 76.7 ps on the bound of the reset input into the
   io reset synchronizer (run P1); register paths are within about 2 ps.
-- The layout flow runs under OpenROAD's own binary; the place-and-route tool
-  named in `tools/README.rst` is used for DEF and netlist export only.
+- A clean CI run of the layout has not been seen to pass end to end since
+  the layout and export steps were put on one binary (the last clean run
+  failed on that mismatch).
 
 ## Targets against results
 
