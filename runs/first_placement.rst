@@ -49,8 +49,21 @@ synchronizers beside the reset pins and to run the clock tree, after
 which the bound is judged with real clock arrival. Placed timing is
 therefore not yet within 5% of the period on every path.
 
-4 Not checked
+4 Trial global route
+====================
+
+A trial global route of the P1 placement (``flow/congestion.tcl``, not part
+of the flow) left 4,764 tracks of overflow, 4,504 of them on M6, with 3.8%
+of the die above full. The worst spot is 122% at (42, 185) um, over and just
+west of the first register-file column: M6 is the only horizontal signal
+layer that crosses the array, and the read-side registers of every column
+gather in the channel west of it. Halving the M6 straps had taken an
+earlier run from 6,222 to 5,354 tracks. The next fix is to keep each
+column's read-side registers in its own channel with soft blockages or
+fences; detailed routing should not start before that.
+
+5 Not checked
 =============
 
-Congestion and global routing were not run on P1, and no hold figure
-exists before the clock tree.
+No hold figure exists before the clock tree, and the IR-drop estimate was
+made only on an earlier, larger outline.
