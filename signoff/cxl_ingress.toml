@@ -29,6 +29,18 @@ period_ns      = 2.836
 uncertainty_ns = [0.008, 0.0851]
 
 # ------------------------------------------------------------------------------
+# Scan ports in the func mode
+# ------------------------------------------------------------------------------
+
+# The scan ports are idle in func but still reach flops, so they are timed on
+# clk_lnk at the ingress budget rather than left unconstrained.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.284]
+output_ns = [0.0, 0.284]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
