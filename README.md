@@ -42,9 +42,11 @@ Open (each stands in `signoff/pending`):
 - Clock tree, routing, GDS and every check that needs a final layout.
 - Placed timing misses by 76.7 ps on the bound of the reset input into the
   io reset synchronizer (run P1); register paths are within about 2 ps.
-- A clean CI run of the layout has not been seen to pass end to end since
-  the layout and export steps were put on one binary (the last clean run
-  failed on that mismatch).
+
+A clean checkout with an empty HOME ran `make ci` to the end in about four
+minutes on commit `005b61a` ("ci: 8 passed, 0 failed"), with the early
+sign-off run on the placed and stitched design passing lock, placement
+(taps), sdc, constrained and exceptions.
 
 ## Targets against results
 
