@@ -14,6 +14,7 @@ NUM_CORES ?= 8
 # include. Its paths count from the repository, so make runs from there.
 -include $(REPO)/tools/tools.mk
 -include $(REPO)/ci.mk
+-include $(REPO)/flow/reports.mk
 OPENROAD_EXE ?= $(shell command -v openroad)
 NETLIST   ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/cxl_ingress.v)
 FUNC_SDC  ?= $(REPO)/constraints/func.sdc

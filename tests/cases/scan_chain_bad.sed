@@ -1,0 +1,2 @@
+# Scan input of the first scan flop in the netlist tied low
+0,/\.SI(/s/\.SI([^)]*)/.SI(1'b0)/
