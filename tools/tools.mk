@@ -125,3 +125,58 @@ equiv: $(EQUIV_NETLIST)
 	  --remove "$(EQUIV_REMOVE)" --wall $(EQUIV_WALL) --threads $(THREADS) $(SLOW_LIBS) $(MACRO_LIBS)
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -n 15 eqcheck.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Layout views for the project reports
+# ------------------------------------------------------------------------------
+
+REPORTS_DIR ?= build/reports
+
+$(REPORTS_DIR)/%.def: $(LAYOUT_RESULTS)/%.odb
+	@mkdir -p $(@D)
+	DB_FILE=$< DEF_FILE=$@ laypnr -exit -no_init $(TOOLS_DIR)/write_def.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; rm -f $@; exit 1; }
+
+$(REPORTS_DIR)/%.v: $(LAYOUT_RESULTS)/%.odb
+	@mkdir -p $(@D)
+	DB_FILE=$< NETLIST_FILE=$@ laypnr -exit -no_init $(TOOLS_DIR)/write_netlist.tcl > $@.log 2>&1 \
+	  || { tail -n 20 $@.log; rm -f $@; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Simulations in Poppy
+# ------------------------------------------------------------------------------
+
+SCAN_NETLIST    ?= $(REPORT_NETLIST)
+SCAN_STITCH_LOG ?= $(LAYOUT_DIR)/logs/asap7/$(TOP)/base/3_3_place_gp.log
+SIM_CASES       ?= tests/cases
+
+.PHONY: scan-sim scan-sim-bad xstate xstate-netlist xstate-bad
+scan-sim: report-views
+	THREADS=4 $(TOOLS_DIR)/scan_shift.sh $(SCAN_NETLIST) $(SCAN_STITCH_LOG) $(REPORTS_DIR)/scan_shift
+
+# The bad netlist ties the scan input of one flop low, which breaks its chain
+scan-sim-bad: report-views
+	@mkdir -p $(REPORTS_DIR)/scan_shift_bad
+	sed -f $(SIM_CASES)/scan_chain_bad.sed $(SCAN_NETLIST) > $(REPORTS_DIR)/scan_shift_bad/netlist.v
+	! cmp -s $(SCAN_NETLIST) $(REPORTS_DIR)/scan_shift_bad/netlist.v
+	THREADS=4 $(TOOLS_DIR)/scan_shift.sh $(REPORTS_DIR)/scan_shift_bad/netlist.v $(SCAN_STITCH_LOG) \
+	  $(REPORTS_DIR)/scan_shift_bad > $(REPORTS_DIR)/scan_shift_bad.out 2>&1; status=$$?; \
+	  cat $(REPORTS_DIR)/scan_shift_bad.out; \
+	  [ $$status -ne 0 ] && grep -q 'of the pattern wrong' $(REPORTS_DIR)/scan_shift_bad.out
+
+xstate:
+	THREADS=4 $(TOOLS_DIR)/xstate.sh $(REPORTS_DIR)/xstate rtl $(RTL_FILES)
+
+xstate-netlist: report-views
+	THREADS=4 $(TOOLS_DIR)/xstate.sh $(REPORTS_DIR)/xstate_netlist netlist $(REPORT_NETLIST)
+
+# The bad copy of the RTL leaves the io channel valid out of the reset
+XSTATE_BAD_DIR = $(REPORTS_DIR)/xstate_bad
+xstate-bad:
+	rm -rf $(XSTATE_BAD_DIR) && mkdir -p $(XSTATE_BAD_DIR)/rtl
+	cp $(RTL_FILES) $(XSTATE_BAD_DIR)/rtl/
+	sed -i -f $(SIM_CASES)/xstate_bad.sed $(XSTATE_BAD_DIR)/rtl/igr_iobuf_read.sv
+	! cmp -s rtl/igr_iobuf_read.sv $(XSTATE_BAD_DIR)/rtl/igr_iobuf_read.sv
+	THREADS=4 $(TOOLS_DIR)/xstate.sh $(XSTATE_BAD_DIR) rtl $(addprefix $(XSTATE_BAD_DIR)/,$(RTL_FILES)) \
+	  > $(XSTATE_BAD_DIR).out 2>&1; status=$$?; cat $(XSTATE_BAD_DIR).out; \
+	  [ $$status -ne 0 ] && grep -q 'io_valid_o is' $(XSTATE_BAD_DIR).out
