@@ -30,7 +30,7 @@ The top has the two parameters listed below.
 ==============  =======  ======================================================
 Parameter       Default  Meaning
 ==============  =======  ======================================================
-``FRAMERS``     4        Number of framing engines (2 to 4), which sets the
+``FRAMERS``     2        Number of framing engines (2 to 4), which sets the
                          bifurcations present (the specification, section 1.1)
 ``CFG_VENDOR``  0xABCD   Vendor ID of a configuration message
 ==============  =======  ======================================================

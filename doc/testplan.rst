@@ -41,7 +41,11 @@ current flit and resends every real flit from the failed one, with
 ``lnk_replay_i`` set in the slice of the first replayed byte and no new
 credit. After a link down it holds ``lnk_up_i`` low until ``lnk_busy_o`` is
 low. Settings arrive as configuration messages, then the affected subports
-are taken down and brought up again.
+are taken down and brought up again. The block is built with two framing
+engines, so a run that names x8+2x4 or 4x4 runs 2x8 instead, and only
+subports 0 and 2 carry traffic. The bench fails a run that queues a flit on
+an absent subport or applies a setting that the checks of the
+configuration message would ignore.
 
 Every cache, mem and io entry carries a tag in its first four bytes (subport,
 entry, sequence number), and the rest of the payload is random, so that the
@@ -71,6 +75,9 @@ fabric scoreboard      each owed cm flit arrives whole, with its payload,
 io scoreboard          each owed io flit arrives whole on the io channel with
                        its subport, entries of one flit not interleaved,
                        each subport in order
+io turn                a subport with an owed io flit committed at least 48
+                       link clocks ago sees at most one flit of each other
+                       subport start before its own
 CRC error              exactly one pulse for each predicted failure, within
                        12 link clocks of its last word, none otherwise
 credits                held plus owed entries never above allotment times n
@@ -81,6 +88,8 @@ resets                 no fabric or io valid from the first edge of the
                        domain after a reset is asserted until after release,
                        and no unknown output after reset
 clock phase            ``lnk_core_ph_o`` alternates every link clock
+link-down busy         ``lnk_busy_o`` of a subport that was up is high at the
+                       second edge after ``lnk_up_i`` is sampled low
 =====================  ======================================================
 
 The model predicts the outcome of every transmission: clean and committed,
@@ -140,7 +149,10 @@ test=linkdown           link down mid-flit on each    partial flit dropped,     
                         inside a discard window,      busy high while the drain
                         with the bank full, ready     and the setting wait,
                         low and a setting pending,    input ignored while down,
-                        junk words while down         clean traffic after
+                        junk words while down, the    clean traffic after, busy
+                        io channel stalled in a       high while a started io
+                        started flit with io entries  flit waits on its ready
+                        staged
 test=config             every bifurcation, uneven     busy for affected           3.1, 3.3
                         partitions and allotments,    subports only, illegal
                         illegal settings, a           settings ignored,
@@ -149,9 +161,11 @@ test=config             every bifurcation, uneven     busy for affected         
                         allotment without a link
                         down
 test=backpressure       unequal readies on ganged     scoreboards and credits     2.3, 2.4,
-+seed=3                 channels, io ready low,       under back-pressure         3.1
-                        tiny allotments with NULL
-                        fill and idles
++seed=3                 channels, io ready low,       under back-pressure,        3.1
+                        tiny allotments with NULL     partitions served in turn
+                        fill and idles, io bursts
+                        with failures on both
+                        subports of 2x8
 test=pidswap            io flit corrupted to mem      failure and replay, no      1.2, 2.2,
                         (and cache) with the flit     write into the full         3.4
                         buffer full, mem and cache    buffer, credits unchanged
@@ -160,8 +174,10 @@ test=pidswap            io flit corrupted to mem      failure and replay, no    
 test=resets             each reset alone mid-traffic  no valid in reset, no       4.2
                         in 2x8 and 4x4, CRC failures  double credit, traffic
                         inside the core and io        resumes at the first
-                        resets, traffic and readies   cycle
-                        in the first cycle after
+                        resets, traffic and readies   cycle, the whole io
+                        in the first cycle after, io  allotment returned by
+                        reset with an io allotment    the io reset
+                        of 16 flits all committed
 test=resetmin +seed=4   minimum-length resets alone   recovery from a random      4.2
                         and together from a random    state, each cycle of the
                         state, and a sweep of the     link to core and link to
@@ -180,20 +196,20 @@ test=mixed +seed=6      readies, resets and link
 
 Each finding of the design review is covered by the run listed below.
 
-=======  ==================================================  =================
-Finding  Subject                                             Run
-=======  ==================================================  =================
-DR-1     io flit CRC failure never reaches the io channel     test=crc
-DR-2     lone 256-byte io flit at x16 written in 7 clocks     test=workload
-DR-3     io sink clocked by ``io_clk_o``                      every run
-DR-4     link down and up with the bank full, ready low       test=linkdown
+=======  ====================================================  =================
+Finding  Subject                                               Run
+=======  ====================================================  =================
+DR-1     io flit CRC failure never reaches the io channel       test=crc
+DR-2     lone 256-byte io flit at x16 written in 7 clocks       test=workload
+DR-3     io sink clocked by ``io_clk_o``                        every run
+DR-4     link down and up with the bank full, ready low         test=linkdown
          and a setting pending
-DR-5     link down in a discard window and mid-flit, clean    test=linkdown
+DR-5     link down in a discard window and mid-flit, clean      test=linkdown
          traffic after retraining
-DR-6     master reset mid-traffic, no valid in reset, no X    test=resets
-DR-7     master reset with ``lnk_up_i`` high in 4x4, retrain  test=masterup
-DR-8     core reset with CRC failures inside it               test=resets
-=======  ==================================================  =================
+DR-6     master reset mid-traffic, no valid in reset, no X      test=resets
+DR-7     master reset with ``lnk_up_i`` high in 4x4, retrain    test=masterup
+DR-8     core reset with CRC failures inside it                 test=resets
+=======  ====================================================  =================
 
 4 Limits
 ========

@@ -182,6 +182,7 @@ module cxl_ingress
   logic [111:0]     cfg_bytes;
   logic [3:0]       sp_up;
   logic [3:0]       sub_up;
+  logic [3:0]       link_fall;
   logic [3:0]       link_down;
   logic [3:0]       cm_busy;
   logic [3:0]       io_busy;
@@ -195,6 +196,7 @@ module cxl_ingress
     .cfg_load     (cfg_load),
     .cfg_bytes    (cfg_bytes),
     .sp_up        (sub_up),
+    .link_fall    (link_fall),
     .link_down    (link_down),
     .cm_busy      (cm_busy),
     .io_busy      (io_busy),
@@ -354,6 +356,9 @@ module cxl_ingress
     .cfg_load      (cfg_load),
     .cfg_bytes     (cfg_bytes)
   );
+
+  // Link fall, a clock before the writers see it
+  assign link_fall = sub_up & ~sp_up;
 
   // ==========================================================================
   // Flit buffer

@@ -17,6 +17,7 @@ module igr_config
 
   // Subport state
   input  logic [3:0]             sp_up,
+  input  logic [3:0]             link_fall,
   input  logic [3:0]             link_down,
   input  logic [3:0]             cm_busy,
   input  logic [3:0]             io_busy,
@@ -413,11 +414,13 @@ module igr_config
 
   logic [3:0] busy_q;
 
+  // The drains start two clocks after the link falls, so the fall itself
+  // raises busy to have it high at the second edge after the fall
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= '0;
     end else begin
-      busy_q <= (cm_busy | io_busy | ({4{pend_valid_q}} & (affected_q | ~{4{aff_valid_q}}))) & SP_BUILT;
+      busy_q <= (link_fall | link_down | cm_busy | io_busy | ({4{pend_valid_q}} & (affected_q | ~{4{aff_valid_q}}))) & SP_BUILT;
     end
   end
 

@@ -125,7 +125,10 @@ module igr_framer
     end
 
     // Step by 16, 8 or 4 dwords
+    // The default is overwritten bit by bit below. Without it, elaboration
+    // reads the per-bit writes as a loop through offset_next.
     always_comb begin
+      offset_next = offset_q;
       for (int k = 0; k < RING; k++) begin
         if (width_64) begin
           offset_next[(k + 16) % RING] = offset_q[k];

@@ -174,6 +174,7 @@ module cxl_ingress_tb;
   bit         link_ok    [4];
   bit         crd_ok     [4];
   longint     crd_grace  [4];
+  longint     busy_due   [4];
   int         credit     [4][2];
   bit         window     [4];
   flit_c      pend_fail  [4];
@@ -207,6 +208,7 @@ module cxl_ingress_tb;
   int     io_order [4][$];
   int     io_epoch [4];
   longint io_last_seq [4];
+  int     io_served [4][4];
   int     io_cur_seq;
   int     io_cur_entry;
   bit     io_in_flit;
@@ -308,6 +310,7 @@ module cxl_ingress_tb;
 
   function automatic flit_c new_flit(input int s, input kind_t kind);
     flit_c f;
+    if (!present(s)) fail($sformatf("bench: flit queued on subport %0d, absent from the setting", s));
     seq_next++;
     f = make_flit(s, kind, cur_set.wide[s], seq_next);
     return f;
@@ -378,7 +381,7 @@ module cxl_ingress_tb;
         end
         captured_edge = f.last_edge;
         if (setting_legal(next)) begin
-          pend_set   = next;
+          pend_set   = held_setting(next);
           pend_valid = 1;
         end
       end
@@ -643,6 +646,39 @@ module cxl_ingress_tb;
     end
   endfunction
 
+  // A committed io flit is surely visible this many link clocks after its
+  // last word: commit at k+4, a full staging FIFO of 16 entries, one io clock
+  localparam int IO_VISIBLE = 48;
+
+  function automatic bit io_waiting(input int s);
+    foreach (io_order[s][i]) begin
+      flit_c f;
+      if (!io_exp.exists(io_order[s][i])) continue;
+      f = io_exp[io_order[s][i]];
+      if (f.got != 0) return 0;
+      if (f.optional) continue;
+      return cyc >= f.last_edge + IO_VISIBLE;
+    end
+    return 0;
+  endfunction
+
+  // Partitions in turn: a subport that waits with a visible flit sees at
+  // most one flit of each other subport start
+  function automatic void io_turn(input int s);
+    for (int other = 0; other < 4; other++) begin
+      if (other == s || !io_waiting(other)) continue;
+      io_served[s][other]++;
+      if (io_served[s][other] > 1)
+        fail($sformatf("io channel starts a second flit of subport %0d while subport %0d waits with a committed flit",
+                       s, other));
+    end
+    for (int other = 0; other < 4; other++) io_served[other][s] = 0;
+  endfunction
+
+  function automatic void io_served_clear();
+    for (int a = 0; a < 4; a++) for (int b = 0; b < 4; b++) io_served[a][b] = 0;
+  endfunction
+
   function automatic void io_beat(input logic [255:0] data, input bit sof, input bit eof, input int port);
     int    s;
     int    e;
@@ -675,6 +711,7 @@ module cxl_ingress_tb;
     if (e == 0) begin
       if (seq <= io_last_seq[f.sub]) fail($sformatf("io flit %0d of subport %0d out of order", seq, f.sub));
       io_last_seq[f.sub] = seq;
+      io_turn(f.sub);
     end
     f.got[e] = 1'b1;
     if (f.open) begin
@@ -737,6 +774,8 @@ module cxl_ingress_tb;
                            cls == CM ? "cm" : "io", allot(s, cls)));
         end
       end
+      if (cyc == busy_due[s] && busy[s] !== 1'b1)
+        fail($sformatf("lnk_busy_o[%0d] low at the second edge after its link down", s));
       if (crc_err[s] === 1'b1) begin
         if (pend_fail[s] != null) begin
           if (cyc - pend_fail[s].last_edge > 12)
@@ -842,6 +881,8 @@ module cxl_ingress_tb;
   endtask
 
   function automatic void link_down(input int s);
+    // The pin falls at the next tick, so busy must be seen three ticks on
+    if (present(s) && up_pin[s] && link_ok[s]) busy_due[s] = cyc + 3;
     up_pin[s]  = 0;
     link_ok[s] = 0;
     crd_ok[s]  = 0;
@@ -986,6 +1027,7 @@ module cxl_ingress_tb;
       if (setting.cm_allot[k] > 255 || setting.io_allot[k] > 255)
         fail("bench: configuration message cannot carry an allotment above 255");
     end
+    if (!present(s)) fail($sformatf("bench: configuration message queued on subport %0d, absent from the setting", s));
     seq_next++;
     to_send[s].push_back(make_config(s, cur_set.wide[s], seq_next, setting));
   endfunction
@@ -1007,6 +1049,8 @@ module cxl_ingress_tb;
   task automatic apply_setting_b(input setting_t next, input int via);
     bit affected [4];
     bit any;
+    if (!setting_legal(next)) fail("bench: the setting to apply breaks a check of the configuration message");
+    next = held_setting(next);
     wait_link_idle_b(4000);
     push_config(via, next);
     wait_link_idle_b(400);
@@ -1114,6 +1158,7 @@ module cxl_ingress_tb;
     io_quiet_from = cyc + 6;
     io_quiet_to   = 64'h3FFF_FFFF_FFFF;
     io_in_flit    = 0;
+    io_served_clear();
     for (int s = 0; s < 4; s++) begin
       int keep [$];
       foreach (io_order[s][i]) begin
@@ -1152,6 +1197,7 @@ module cxl_ingress_tb;
     io_quiet_from  = cyc + 6;
     io_quiet_to    = 64'h3FFF_FFFF_FFFF;
     io_in_flit     = 0;
+    io_served_clear();
     for (int s = 0; s < 4; s++) begin
       link_ok[s]    = 0;
       crd_ok[s]     = 0;
@@ -1389,7 +1435,7 @@ module cxl_ingress_tb;
 
     // Mixed modes in 4x4, failures on several subports at once
     apply_setting(full_setting(BIF_4X4, 4'b0101), 0);
-    for (int s = 0; s < 4; s++) crc_positions(s, cur_set.wide[s] ? long_positions : short_positions);
+    for (int s = 0; s < 4; s++) if (present(s)) crc_positions(s, cur_set.wide[s] ? long_positions : short_positions);
     quiesce(12000);
 
     // x8+2x4
@@ -1503,6 +1549,33 @@ module cxl_ingress_tb;
     push_mix(0, 60, 20);
     quiesce(6000);
 
+    // io channel stalled in a started flit at a link down, io entries staged
+    io_ready_pct = 0;
+    push(2, KIND_IO, 2);
+    waited = 0;
+    while (!(io_valid === 1'b1 && io_subport == 2'd2) && waited < 400) begin
+      tick(1);
+      waited++;
+    end
+    if (waited >= 400) fail("bench: no io flit of subport 2 offered");
+    push(0, KIND_IO, 6);
+    push(2, KIND_IO, 6);
+    tick(10);
+    link_down(2);
+    tick(2);
+    for (int i = 0; i < 100; i++) begin
+      tick(1);
+      if (busy[2] !== 1'b1) begin
+        fail("lnk_busy_o[2] low while the io channel is stalled in a started flit");
+        break;
+      end
+    end
+    io_ready_pct = 100;
+    wait_busy(2, 0, 3000, "io drain");
+    link_up(2);
+    wait_credits(2, 600);
+    quiesce(6000);
+
     // 4x4, each subport down in turn mid-flit while the others stream
     apply_setting(full_setting(BIF_4X4, 4'b1010), 0);
     for (int s = 0; s < 4; s++) begin
@@ -1523,6 +1596,9 @@ module cxl_ingress_tb;
 
   task automatic config_check_b(input setting_t next, input int via, input bit legal);
     bit expect_busy [4];
+    if (setting_legal(next) != legal)
+      fail($sformatf("bench: configuration message taken as %s but the checks find it %s", legal ? "legal" : "illegal",
+                     legal ? "illegal" : "legal"));
     push_config(via, next);
     wait_link_idle_b(2000);
     tick(30);
@@ -1554,18 +1630,21 @@ module cxl_ingress_tb;
     next.part     = '{3, 0, 1, 4};
     next.cm_allot = '{20, 0, 5, 64};
     next.io_allot = '{6, 0, 4, 3};
-    apply_setting(next, 3);
+    apply_setting(next, 2);
     random_traffic(40, 40, 0, 0);
     quiesce(4000);
 
     // Illegal settings are ignored
     base = cur_set;
-    next = base; next.cm_allot[3] = 65;                  config_check(next, 0, 0);
-    next = base; next.io_allot[2] = 5;                   config_check(next, 0, 0);
-    next = base; next.part[1] = 1;                       config_check(next, 0, 0);
-    next = base; next.io_allot[0] = 8; next.part[0] = 2; config_check(next, 0, 0);
-    next = base; next.io_allot[3] = 7;                   config_check(next, 0, 0);
-    next = base;                                         config_check(next, 2, 1);
+    next = base; next.cm_allot[2] = 129;                  config_check(next, 0, 0);
+    next = base; next.io_allot[2] = 5;                    config_check(next, 0, 0);
+    next = base; next.part[2] = 6;                        config_check(next, 0, 0);
+    next = base; next.io_allot[0] = 9; next.part[0] = 2;  config_check(next, 0, 0);
+    next = base; next.io_allot[2] = 11; next.part[2] = 5; config_check(next, 0, 0);
+    next = base; next.io_allot[2] = 0; next.part[2] = 0;  config_check(next, 2, 0);
+    next = base; next.bif = BIF_X8X4;                     config_check(next, 2, 0);
+    next = base; next.part[1] = 1; next.cm_allot[3] = 65; config_check(next, 0, 1);
+    next = base;                                          config_check(next, 2, 1);
     link_down(2);
     link_up(2);
     wait_credits(2, 600);
@@ -1601,15 +1680,18 @@ module cxl_ingress_tb;
     random_traffic(60, 30, 0, 0);
     quiesce(4000);
 
-    // Same in 4x4 long flits on subport 1, one io credit each
-    apply_setting(full_setting(BIF_4X4, 4'b1111), 1);
+    // Same in 2x8 long flits on subport 2, one io credit each
+    next = full_setting(BIF_2X8, 4'b0101);
+    next.io_allot = '{1, 0, 1, 0};
+    apply_setting(next, 0);
     next = cur_set;
-    next.cm_allot[3] = 7;
-    for (int i = 0; i < 5; i++) push_config(1, (i % 2) ? cur_set : next);
+    next.cm_allot[0] = 7;
+    for (int i = 0; i < 5; i++) push_config(2, (i % 2) ? cur_set : next);
     wait_link_idle(2000);
     tick(40);
-    if (busy[3] !== 1'b1) fail("lnk_busy_o[3] low after configuration messages on subport 1");
-    apply_setting(next, 1);
+    if (busy[0] !== 1'b1) fail("lnk_busy_o[0] low after configuration messages on subport 2");
+    if (busy[2] !== 1'b0) fail("lnk_busy_o[2] high after configuration messages that do not affect it");
+    apply_setting(next, 2);
     random_traffic(15, 30, 0, 0);
     quiesce(6000);
   endtask
@@ -1651,6 +1733,23 @@ module cxl_ingress_tb;
     random_traffic(60, 40, 0, 10);
     tick(600);
     io_ready_pct = 40;
+    quiesce(12000);
+
+    // io bursts on both subports keep the staging FIFO backed up
+    next = full_setting(BIF_2X8, 4'b0000);
+    next.part     = '{4, 0, 4, 0};
+    next.io_allot = '{8, 0, 8, 0};
+    apply_setting(next, 0);
+    ready_pct    = '{100, 100, 100, 100};
+    io_ready_pct = 100;
+    random_traffic(80, 100, 4, 0);
+    quiesce(12000);
+    next          = full_setting(BIF_2X8, 4'b0101);
+    next.part     = '{4, 0, 4, 0};
+    next.io_allot = '{2, 0, 2, 0};
+    apply_setting(next, 0);
+    io_ready_pct = 60;
+    random_traffic(30, 100, 4, 0);
     quiesce(12000);
   endtask
 
@@ -1707,12 +1806,13 @@ module cxl_ingress_tb;
     apply_setting(next, 0);
     swap_case(0, KIND_MEM, PID_IO, 0);
 
-    // 4x4 long flits, one-unit partitions
-    next = full_setting(BIF_4X4, 4'b1111);
-    next.part = '{1, 1, 1, 1};
+    // 2x8 long flits, one-unit partitions
+    next = full_setting(BIF_2X8, 4'b0101);
+    next.part     = '{1, 0, 1, 0};
+    next.io_allot = '{1, 0, 1, 0};
     apply_setting(next, 0);
-    swap_case(1, KIND_IO, PID_MEM, 1);
-    swap_case(3, KIND_CACHE, PID_IO, 0);
+    swap_case(2, KIND_IO, PID_MEM, 1);
+    swap_case(0, KIND_CACHE, PID_IO, 0);
     swap_case(2, KIND_MEM, PID_IO, 0);
   endtask
 
@@ -1726,6 +1826,8 @@ module cxl_ingress_tb;
 
   task automatic test_resets();
     setting_t settings [2];
+    setting_t next;
+    int       waited;
     settings[0] = full_setting(BIF_2X8, 4'b0000);
     settings[1] = full_setting(BIF_4X4, 4'b0101);
     foreach (settings[k]) begin
@@ -1763,6 +1865,28 @@ module cxl_ingress_tb;
       random_traffic(40, 30, 0, 0);
       quiesce(8000);
     end
+
+    // io reset with the largest io allotment committed on subport 2. More
+    // flits are queued than credits come back, so the partner holds none at
+    // the reset and every credit must come from the reset itself.
+    next = full_setting(BIF_2X8, 4'b0000);
+    next.part     = '{4, 0, 4, 0};
+    next.io_allot = '{0, 0, 16, 0};
+    apply_setting(next, 0);
+    io_ready_pct = 0;
+    push(2, KIND_IO, cur_set.io_allot[2] + 4);
+    waited = 0;
+    while ((credit[2][IO] != 0 || cur[2] != null) && waited < 3000) begin
+      tick(1);
+      waited++;
+    end
+    tick(60);
+    if (to_send[2].size() == 0) fail("bench: subport 2 still holds io credits with its io channel stalled");
+    io_reset_on();
+    tick(32);
+    io_reset_off();
+    quiesce(8000);
+    io_ready_pct = 100;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2040,6 +2164,7 @@ module cxl_ingress_tb;
       link_ok[s]      = 0;
       crd_ok[s]       = 0;
       crd_grace[s]    = 0;
+      busy_due[s]     = -1;
       credit[s][CM]   = 0;
       credit[s][IO]   = 0;
       window[s]       = 0;
@@ -2064,6 +2189,7 @@ module cxl_ingress_tb;
       cm_ret_rot[s]   = 0;
       io_epoch[s]     = 0;
       io_last_seq[s]  = 0;
+      for (int other = 0; other < 4; other++) io_served[s][other] = 0;
       ch_last[s]      = -1;
       ready_pct[s]    = 100;
     end

@@ -27,7 +27,8 @@ package igr_tb_pkg;
     int         io_allot [4];
   } setting_t;
 
-  localparam logic [15:0] VENDOR = 16'hABCD;
+  localparam logic [15:0] VENDOR  = 16'hABCD;
+  localparam int          FRAMERS = 2;
 
   function automatic setting_t default_setting();
     setting_t setting;
@@ -65,28 +66,49 @@ package igr_tb_pkg;
     return base;
   endfunction
 
+  // Fields of a subport absent from the bifurcation are held as zero
+  function automatic setting_t held_setting(input setting_t setting);
+    setting_t held;
+    held = setting;
+    for (int s = 0; s < 4; s++) begin
+      if (sub_width(setting.bif, s) == 0) begin
+        held.wide[s]     = 1'b0;
+        held.part[s]     = 0;
+        held.cm_allot[s] = 0;
+        held.io_allot[s] = 0;
+      end
+    end
+    return held;
+  endfunction
+
   function automatic bit setting_legal(input setting_t setting);
-    int part_sum;
-    int io_sum;
-    int n;
+    setting_t held;
+    int       part_sum;
+    int       io_sum;
+    int       n;
+    held     = held_setting(setting);
     part_sum = 0;
     io_sum   = 0;
+    if (!bif_supported(held.bif, FRAMERS)) return 0;
     for (int s = 0; s < 4; s++) begin
-      n = entries_per_flit(setting, s);
-      if (setting.cm_allot[s] * n > 128 * sub_width(setting.bif, s)) return 0;
-      if (setting.io_allot[s] * n > setting.part[s] * 8) return 0;
-      part_sum += setting.part[s];
-      io_sum   += setting.io_allot[s] * n;
+      n = entries_per_flit(held, s);
+      if (sub_width(held.bif, s) != 0 && (held.part[s] < 1 || held.part[s] > 8)) return 0;
+      if (held.cm_allot[s] * n > 128 * sub_width(held.bif, s)) return 0;
+      if (held.io_allot[s] * n > held.part[s] * 8) return 0;
+      part_sum += held.part[s];
+      io_sum   += held.io_allot[s] * n;
     end
     return part_sum <= 8 && io_sum <= 32;
   endfunction
 
   function automatic bit sub_affected(input setting_t now, input setting_t next, input int s);
-    if (now.bif != next.bif) return 1;
+    setting_t held;
+    held = held_setting(next);
+    if (now.bif != held.bif) return 1;
     if (sub_width(now.bif, s) == 0) return 0;
-    return now.wide[s] != next.wide[s] || now.part[s] != next.part[s] ||
-           part_base(now, s) != part_base(next, s) ||
-           now.cm_allot[s] != next.cm_allot[s] || now.io_allot[s] != next.io_allot[s];
+    return now.wide[s] != held.wide[s] || now.part[s] != held.part[s] ||
+           part_base(now, s) != part_base(held, s) ||
+           now.cm_allot[s] != held.cm_allot[s] || now.io_allot[s] != held.io_allot[s];
   endfunction
 
   // ==========================================================================
