@@ -10,8 +10,13 @@
 
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 
-set_clock_uncertainty -setup 300 [get_clocks clk_scan]
-set_clock_uncertainty -hold    8 [get_clocks clk_scan]
+# io_clk_o forwards the io clock gate's output, which carries clk_scan in
+# shift, so it is a clock at the port rather than a data output.
+create_generated_clock -name io_clk_fwd -source [get_ports clk_scan] -master_clock clk_scan \
+  -divide_by 1 [get_ports io_clk_o]
+
+set_clock_uncertainty -setup 300 [get_clocks {clk_scan io_clk_fwd}]
+set_clock_uncertainty -hold    8 [get_clocks {clk_scan io_clk_fwd}]
 
 # ------------------------------------------------------------------------------
 # Case analysis
@@ -50,10 +55,19 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 source /opt/signoff/sdc.tcl
 
 set inputs  [delete_from_list [all_inputs] [get_ports clk_scan]]
-set outputs [all_outputs]
+set outputs [delete_from_list [all_outputs] [get_ports io_clk_o]]
 
 set scan_clock [at_mean_arrival clk_scan]
 set_input_delay  {*}$scan_clock -max 5000 $inputs
 set_input_delay  {*}$scan_clock -min    0 $inputs
 set_output_delay {*}$scan_clock -max 5000 $outputs
 set_output_delay {*}$scan_clock -min    0 $outputs
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# The resets are asynchronous and stay inactive through shift. Their release
+# has no hold or removal relation to clk_scan, which the reset synchronizers
+# provide in use.
+set_false_path -hold -from [get_ports {rst_lnk_n rst_core_n rst_io_n}]
