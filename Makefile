@@ -4,7 +4,7 @@
 
 REPO      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD     := $(REPO)/build
-LAYOUT    := $(BUILD)/layout
+LAYOUT    ?= $(BUILD)/layout
 FLOW      := $(REPO)/flow
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -25,7 +25,7 @@ ORFS_VARS := DESIGN_CONFIG=$(FLOW)/config.mk WORK_HOME=$(LAYOUT) \
 ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 RESULTS   := $(LAYOUT)/results/asap7/cxl_ingress/base
 
-.PHONY: all synth floorplan place cts route gds check check-bad image outline clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds check check-bad image outline clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -101,7 +101,8 @@ $(LAYOUT)/floorplan.done: $(LAYOUT)/floorplan.inputs
 # ----------------------------------------------------------------------------
 
 PLACE_FILES := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
-               $(FLOW)/config.mk $(FLOW)/scan_stitch.tcl
+               $(FLOW)/config.mk $(FLOW)/scan_stitch.tcl $(FLOW)/clock_place.tcl \
+               $(FLOW)/post_place.tcl $(FLOW)/port_buffers.tcl
 $(LAYOUT)/place.inputs: $(LAYOUT)/floorplan.done
 $(eval $(call stamp,place,$(PLACE_FILES),$(ORFS_VARS)))
 
@@ -143,12 +144,67 @@ image:
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(FLOW)/image.tcl
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Clock tree, with repair after the constraints are read again
 # ----------------------------------------------------------------------------
 
-cts route gds:
-	@echo "$@: not part of the flow yet (it ends at detailed placement)"
-	@exit 1
+CTS_FILES := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) \
+             $(FLOW)/config.mk $(FLOW)/pre_cts.tcl $(FLOW)/post_cts.tcl
+$(LAYOUT)/cts.inputs: $(LAYOUT)/place.done
+$(eval $(call stamp,cts,$(CTS_FILES),$(ORFS_VARS)))
+
+cts: $(LAYOUT)/cts.done
+
+$(LAYOUT)/cts.done: $(LAYOUT)/cts.inputs
+	$(ORFS) do-cts
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing, fill cells
+# ----------------------------------------------------------------------------
+
+GRT_FILES := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW)/config.mk $(FLOW)/post_grt.tcl \
+             $(FLOW)/timing_summary.tcl
+$(LAYOUT)/grt.inputs: $(LAYOUT)/cts.done
+$(eval $(call stamp,grt,$(GRT_FILES),$(ORFS_VARS)))
+
+grt: $(LAYOUT)/grt.done
+
+$(LAYOUT)/grt.done: $(LAYOUT)/grt.inputs
+	$(ORFS) do-grt
+	touch $@
+
+ROUTE_FILES := $(RESULTS)/5_1_grt.odb $(FLOW)/config.mk
+$(LAYOUT)/route.inputs: $(LAYOUT)/grt.done
+$(eval $(call stamp,route,$(ROUTE_FILES),$(ORFS_VARS)))
+
+route: $(LAYOUT)/route.done
+
+# The stock do-route starts again from global routing
+$(LAYOUT)/route.done: $(LAYOUT)/route.inputs
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Final database, DEF, netlist and SPEF, then GDS
+# ----------------------------------------------------------------------------
+
+FINAL_FILES := $(RESULTS)/5_route.odb $(FLOW)/config.mk $(FLOW)/pre_final.tcl $(FLOW)/timing_summary.tcl
+$(LAYOUT)/final.inputs: $(LAYOUT)/route.done
+$(eval $(call stamp,final,$(FINAL_FILES),$(ORFS_VARS)))
+
+final: $(LAYOUT)/final.done
+
+$(LAYOUT)/final.done: $(LAYOUT)/final.inputs
+	$(ORFS) do-finish
+	test -s $(RESULTS)/6_final.def
+	touch $@
+
+gds: $(LAYOUT)/gds.done
+
+$(LAYOUT)/gds.done: $(LAYOUT)/final.done
+	$(ORFS) do-gds
+	test -s $(RESULTS)/6_final.gds
+	touch $@
 
 clean:
 	rm -rf $(LAYOUT)

@@ -38,10 +38,10 @@ ci-front:
 ci-synth:
 	$(MAKE) --no-print-directory synth
 
-# The flow ends at detailed placement for now, and has to reach it.
+# The flow at full size through detailed routing, the final database and GDS
 ci-layout:
-	$(MAKE) --no-print-directory place
-	test -f $(LAYOUT_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory place cts grt route final gds
+	test -s $(LAYOUT_RESULTS)/6_final.def
 
 # ------------------------------------------------------------------------------
 # Sign-off on the layout
@@ -51,10 +51,10 @@ ci-early:
 	$(MAKE) --no-print-directory placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
 
-# Without a final layout these checks fail, and only rows of signoff/pending
-# let that pass.
+# Placement, macros, supply connections, router violations and opens, and
+# slack in both modes. A miss passes only as a row of signoff/pending.
 ci-final:
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,slack --out $(CI_OUT)/final
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(CI_OUT)/final
 
 # ------------------------------------------------------------------------------
 # Equivalence and floorplan

@@ -324,8 +324,8 @@ def main():
         names += bits("io_" + suffix)
     groups.append(("io", names, (min(row_y.get(4, {0.0})), core[3])))
     east = []
-    for base in ("clk_lnk", "clk_scan", "rst_lnk_n", "rst_core_n", "rst_io_n", "scan_en", "scan_mode",
-                 "scan_in", "scan_out"):
+    for base in ("scan_in", "scan_out", "scan_en", "scan_mode", "rst_io_n", "rst_core_n", "rst_lnk_n",
+                 "clk_scan", "clk_lnk"):
         east += bits(base)
 
     west_expected = [n for _, names, _ in groups for n in names]
@@ -341,7 +341,7 @@ def main():
           "south to north by group" if first is None else "differs at %s" % west_actual[first])
     check("east pin order", east_actual == east and
           all(signal_pins[n]["at"][1] < band_top for n in east),
-          "below the array, from clk_lnk to scan_out[15]")
+          "below the array, from scan_in[0] to clk_lnk")
     outside = []
     alternation = 0
     for label, names, (low, high) in groups:

@@ -60,6 +60,9 @@ export FOOTPRINT_TCL        = $(FLOW_DIR)/pins.tcl
 # Array columns stand 18 um apart, so that the rows between them, less the
 # row halo, stay long enough to receive taps.
 export MACRO_CHANNEL        = 18.0
+# Over a register file only M6 runs east to west, so a column of abutting
+# macros walls off the west side. Gaps between the rows let M2 and M4 cross.
+export MACRO_ROW_GAP        = 5.4
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export MACRO_BANK_REGEXP    = bank(\d+)_ram(\d+)
 export MACRO_IO_REGEXP      = iobuf_ram(\d+)
@@ -79,10 +82,44 @@ export SCAN_EXCLUDE         = u_clocks/*
 
 export PLACE_DENSITY        = 0.60
 
-# Stitching after global placement, ahead of repair and legalization
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Clock root and reset synchronizers beside their pins, before placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/clock_place.tcl
+
+# Stitching and port buffers after global placement, ahead of repair and
+# legalization
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 export SCAN_SHIFT_CLOCKS    = clk_scan
 export SCAN_STRIP_HEIGHT    = 10.8
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Timing is repaired after the constraints are read again with the tree,
+# in the hook, so that port budgets follow the clock arrival.
+export PRE_CTS_TCL          = $(FLOW_DIR)/pre_cts.tcl
+export CTS_MACROS_OFF_TREE  ?= 0
+export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC      = $(REPO_DIR)/constraints/func.sdc
+
+# Margins in ps. Hold keeps room for extraction against the estimate.
+export SETUP_SLACK_MARGIN   = 5
+export HOLD_SLACK_MARGIN    = 10
+
+# The stock metrics time every path from each input, and the scan clock
+# select sits ahead of the clock's reference pin.
+export SKIP_REPORT_METRICS  = 1
+
+# ----------------------------------------------------------------------------
+# Routing and final report
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+export POST_GRT_SLEW_MARGIN  = 15
+export POST_GRT_CAP_MARGIN   = 10
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/pre_final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/timing_summary.tcl
 
 # ----------------------------------------------------------------------------
 # Routing limits

@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Array columns from the core's east edge, with at least MACRO_CHANNEL um
-# between columns. Rows from the north edge: the io row, then banks 3 to 0.
+# between columns. Rows from the north edge: the io row, then banks 3 to 0,
+# MACRO_ROW_GAP um apart.
 # Each row's y is a multiple of the M4 pitch, which puts the macros' pins on
 # M4 tracks, so a row may sit up to one pitch below the one above it.
 # Results are in um.
@@ -36,11 +37,12 @@ proc array_geometry {} {
     set columns [linsert $columns 0 $x]
   }
 
-  # rows, north to south
+  # rows, north to south, with a gap between rows for horizontal routing
+  set gap $::env(MACRO_ROW_GAP)
   set y [expr {round(floor(($core_uy - $io_height) / $pin_pitch + 1e-6) * $pin_pitch * 1000) / 1000.0}]
   set rows [list $y]
   for {set bank 3} {$bank >= 0} {incr bank -1} {
-    set y [expr {round(floor(($y - $bank_height) / $pin_pitch + 1e-6) * $pin_pitch * 1000) / 1000.0}]
+    set y [expr {round(floor(($y - $gap - $bank_height) / $pin_pitch + 1e-6) * $pin_pitch * 1000) / 1000.0}]
     set rows [linsert $rows 0 $y]
   }
 

@@ -114,8 +114,11 @@ place_group $names west [lindex $rows 4] $core_uy
 # East edge: clocks, resets and scan in the framing band
 # ----------------------------------------------------------------------------
 
+# clk_lnk comes last, at the top of the band, which puts the clock root
+# nearer the middle of the die and shortens the tree to the far corner.
+
 set names {}
-foreach pattern {clk_lnk clk_scan rst_lnk_n rst_core_n rst_io_n scan_en scan_mode scan_in scan_out} {
+foreach pattern {scan_in scan_out scan_en scan_mode rst_io_n rst_core_n rst_lnk_n clk_scan clk_lnk} {
   lappend names {*}[port_bits $pattern]
 }
 place_group $names east $core_ly $band_top
