@@ -21,12 +21,19 @@ sdc  = ["constraints/shift.sdc"]
 # Forwarded clock
 # ------------------------------------------------------------------------------
 
-# io_clk_o forwards clk_io, and the io channel is timed against it too
+# io_clk_o forwards clk_io, and the io channel is timed against it too.
+# In shift it carries clk_scan.
 [[timing.clock]]
 name           = "io_clk_fwd"
 modes          = ["func"]
 period_ns      = 2.836
 uncertainty_ns = [0.008, 0.0851]
+
+[[timing.clock]]
+name           = "io_clk_fwd"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.3]
 
 # ------------------------------------------------------------------------------
 # Scan ports in the func mode
@@ -39,6 +46,23 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.284]
 output_ns = [0.0, 0.284]
+
+# ------------------------------------------------------------------------------
+# Subports not built
+# ------------------------------------------------------------------------------
+
+# With two framing engines only subports 0 and 2 exist (x16 and 2x8), so the
+# link-layer pins of subports 1 and 3 stay constant or unread.
+[[allow]]
+what   = "constant_output"
+names  = ["lnk_crc_err_o[1]", "lnk_crc_err_o[3]", "lnk_crd_cm_o[1]", "lnk_crd_cm_o[3]",
+          "lnk_crd_io_o[1]", "lnk_crd_io_o[3]"]
+reason = "subports 1 and 3 are not built with two framing engines"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lnk_replay_i[1]", "lnk_replay_i[3]", "lnk_up_i[1]", "lnk_up_i[3]"]
+reason = "subports 1 and 3 are not built with two framing engines"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -57,10 +81,14 @@ model = ["tb/macros/igr_mem_log.sv", "tb/macros/fakeregfile_64x64.sv"]
 # Results
 # ------------------------------------------------------------------------------
 
+# The layout folder can be changed for a trial run (-D layout=FOLDER)
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/cxl_ingress.v"
-def   = "build/layout/results/asap7/cxl_ingress/base/6_final.def"
-gds   = "build/layout/results/asap7/cxl_ingress/base/6_final.gds"
+def   = "$layout/results/asap7/cxl_ingress/base/6_final.def"
+gds   = "$layout/results/asap7/cxl_ingress/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Scan

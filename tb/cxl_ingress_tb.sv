@@ -782,7 +782,9 @@ module cxl_ingress_tb;
             fail($sformatf("CRC error of subport %0d came %0d clocks after the flit", s, cyc - pend_fail[s].last_edge));
           pend_fail[s]  = null;
           replay_req[s] = 1;
-        end else if (!(fail_maybe[s] && cyc <= fail_maybe_until[s])) begin
+        end else if (!(fail_maybe[s] && cyc <= fail_maybe_until[s]) && cyc > crd_grace[s]) begin
+          // The same grace after a master reset as for credit returns: the
+          // pulse register clears only at the first edges of the reset.
           fail($sformatf("lnk_crc_err_o[%0d] pulsed with no failed flit", s));
         end
       end
