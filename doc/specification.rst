@@ -427,3 +427,79 @@ The uncontended fabric latency is counted from the link edge at which the
 last word of a clean flit is sampled to the core edge at which its first
 beat transfers, with the channel ready and the buffer otherwise empty,
 rounded up to whole core clocks. Its limit is 6 core clocks.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline follows from the first complete synthesis: 17,793 um2 of cells
+and macros at the planned starting utilization of 56% need a core of about
+31,770 um2. On a 2:1 die with a 1.08 um margin this gives the frozen outline
+below.
+
+=========================  ==========================================
+Item                       Value
+=========================  ==========================================
+Die                        127.656 x 255.312 um (32,592 um2)
+Core                       125.496 x 252.990 um (31,749 um2)
+Macros                     16 x 8.36 x 33.6 um and 4 x 8.36 x 28.0 um
+                           (5,431 um2)
+Utilization at floorplan   56.3% (cells and macros over the core)
+=========================  ==========================================
+
+6.2 Macro array
+---------------
+
+The 20 register files form an array of four columns and five rows, flush
+with the east edge of the core, each placed R0 with its pins facing west.
+Column k holds slice k (bits 64k to 64k+63) of every bank, so a bank is one
+row. Bank b is row b from the south, at the height of fabric channel b's
+pins, and the io row is flush with the north edge beside the io pins.
+
+Rows end 2 um short of a macro and rows shorter than 14 um get no tap, so
+the columns stand 18 um apart, edge to edge. The array is then 87.2 um wide
+and leaves a strip of 38 um west of it for the read side and the fabric
+output registers.
+
+Over a register file only M6 runs east to west, at 15.6 tracks per um. The
+192 read-data bits of columns 1 to 3 of each bank, with their addresses and
+the io buffer's write data, all cross column 0 to reach the west strip, which
+overflowed a wall of abutting macros by about 220 nets. The rows therefore
+stand 5.4 um apart, and each gap adds M2 and M4 at about 46 tracks per um.
+
+The columns start at x = 39.042, 65.448, 91.854 and 118.216 um and the rows
+at y = 69.936, 108.960, 147.984, 187.008 and 226.032 um. The framing band
+south of the array is 68.9 um tall and holds the framing engines beside the
+ingress pins.
+
+6.3 Pins
+--------
+
+The signal pins on the west edge follow the order of the neighbours, from
+the south corner: the ingress quarters with their ``lnk_`` pins, then
+``lnk_core_ph_o`` with fabric channels 0 to 3 beside banks 0 to 3, then the
+io channel with ``io_clk_o`` beside the io row. Pins alternate between M4
+and M6. The east edge carries, within the framing band and from the south,
+``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``, ``rst_io_n``,
+``rst_core_n``, ``rst_lnk_n``, ``clk_scan`` and ``clk_lnk``. The clock pin
+is last, at the top of the band, to bring the clock root nearer the middle
+of the die.
+
+6.4 Clock root and reset synchronizers
+--------------------------------------
+
+The root clock mux, both clock gates and the phase counter are placed by
+the clock pin, and each reset synchronizer by its reset pin, before global
+placement. A reset input is bounded to one link period up to its
+synchronizer, and the placer otherwise pulls the synchronizer toward its
+large fanout. One tree is built from the root mux through both gates, with
+the register files as sinks of that tree.
+
+6.5 Power grid
+--------------
+
+Standard cells take M1 and M2 rails. Straps run on M5 (5.4 um pitch), M6
+(10.8 um) and M7 (21.6 um), and rise to the block's supply pins on M8 and
+M9 (10.8 um), which carry no signal. Signals route on M2 to M7.
