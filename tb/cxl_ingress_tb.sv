@@ -788,9 +788,11 @@ module cxl_ingress_tb;
           fail($sformatf("lnk_crc_err_o[%0d] pulsed with no failed flit", s));
         end
       end
-      if (pend_fail[s] != null && cyc - pend_fail[s].last_edge > 12) begin
-        fail($sformatf("no CRC error for failed flit %0d of subport %0d", pend_fail[s].seq, s));
-        pend_fail[s] = null;
+      if (pend_fail[s] != null) begin
+        if (cyc - pend_fail[s].last_edge > 12) begin
+          fail($sformatf("no CRC error for failed flit %0d of subport %0d", pend_fail[s].seq, s));
+          pend_fail[s] = null;
+        end
       end
     end
 
