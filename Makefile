@@ -137,10 +137,11 @@ check-bad:
 	  --floorplan $(RESULTS)/2_1_floorplan.def --settings $(FLOW)/config.mk \
 	  --settings $(BAD_CASE).mk $(addprefix --lef ,$(CHECK_LEFS)) $(CHECK_ARGS)
 
+# The picture of the routed block, with signal wires shown
 image:
 	mkdir -p $(REPO)/doc/images
-	IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_LEFS="$(CHECK_LEFS)" \
-	IMAGE_FILE=$(REPO)/doc/images/cxl_ingress_placed.png \
+	IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_LEFS="$(CHECK_LEFS)" IMAGE_WIRES=1 \
+	IMAGE_FILE=$(REPO)/doc/images/cxl_ingress_routed.png \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(FLOW)/image.tcl
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl  Picture of the placed block for the documents
+# image.tcl  Picture of the block for the documents
 # ============================================================================
 
 # The PNG under doc/images is a generated file, rewritten by 'make image'.
@@ -13,6 +13,9 @@ read_def $::env(IMAGE_DEF)
 gui::fit
 foreach control {"Nets/Power" "Nets/Ground" "Nets/Signal" "Nets/Clock"} {
   gui::set_display_controls $control visible false
+}
+if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
+  gui::set_display_controls "Nets/Clock" visible true
 }
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
