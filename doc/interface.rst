@@ -162,15 +162,19 @@ valid or make it depend on valid.
 A subport with a slice of w quarters owns channels s to s+w-1 and spreads
 its entries over them in bank order (the specification, section 2.3). Place
 p of the subport's sequence leaves on channel s + (p mod w), and the first
-place after a link up, a core reset, a master reset or a new setting leaves
-on channel s. A receiver rebuilds the sequence by taking one beat from each
-channel in turn, starting at channel s. Each channel transfers on its own
-valid and ready, so the entries of one flit may leave in different clocks.
-When the readies of ganged channels differ, a channel with ready high can
-run ahead of a stalled one by up to the committed entries of its bank, and
-the stalled channel resumes with the entry at which it stopped. The ``sof``
-and ``eof`` marks belong to the beat that carries the entry, so at x16 with
-68-byte flits entry 0 falls on channels s and s+2 in turn.
+place after a master reset, a core reset or a new setting leaves on channel
+s. A link down keeps the turn. The places of the discarded flits are used
+again, so the first flit after the link up leaves on the channel that
+follows the last delivered flit. A receiver rebuilds the sequence by taking
+one beat from each channel in turn, starting at channel s after a reset or a
+new setting and keeping its place across a link down. Each channel transfers
+on its own valid and ready, so the entries of one flit may leave in
+different clocks. When the readies of ganged channels differ, a channel with
+ready high can run ahead of a stalled one by up to the committed entries of
+its bank, and the stalled channel resumes with the entry at which it
+stopped. The ``sof`` and ``eof`` marks belong to the beat that carries the
+entry, so at x16 with 68-byte flits entry 0 falls on channels s and s+2 in
+turn.
 
 2.3 io channel
 --------------
@@ -455,8 +459,9 @@ link down as in Section 2.6.
        affected subports are those of the new setting. A message that fails
        the checks leaves the earlier pending setting in place.
    * - Two configuration messages captured in the same clock
-     - The message of the higher-numbered subport becomes the pending
-       setting, as if it had arrived one clock later.
+     - The message of the lower-numbered subport becomes the pending
+       setting. The other is consumed and returns its io credit, but it is
+       neither checked nor kept.
    * - A capture in the clock in which a pending setting takes effect
      - The earlier pending setting takes effect, and the new message then
        becomes the pending setting and is compared with the setting just

@@ -69,9 +69,10 @@ Check                  Rule
 fabric scoreboard      each owed cm flit arrives whole, with its payload,
                        sof, eof and mem, on its subport's channels, entry e
                        on channel s + (base + e) mod w, the base following
-                       the previous flit and 0 after link up or reset, each
-                       channel in order, no beat of a failed, discarded,
-                       dropped or delivered flit
+                       the last delivered flit (across a link down too) and
+                       0 after a reset or a new setting, each channel in
+                       order, no beat of a failed, discarded, dropped or
+                       delivered flit
 io scoreboard          each owed io flit arrives whole on the io channel with
                        its subport, entries of one flit not interleaved,
                        each subport in order
@@ -144,22 +145,27 @@ test=crc                CRC failures at every         one pulse a failure,      
 test=replay +seed=2     random traffic with 8%        scoreboards and credits     1.3, 3.1,
                         failures and random readies   through repeated replays    3.4
                         in 2x8, x8+2x4, 4x4, x16
-test=linkdown           link down mid-flit on each    partial flit dropped,       3.2, 3.3
-                        subport while others stream,  started flits delivered,
-                        inside a discard window,      busy high while the drain
-                        with the bank full, ready     and the setting wait,
-                        low and a setting pending,    input ignored while down,
-                        junk words while down, the    clean traffic after, busy
-                        io channel stalled in a       high while a started io
-                        started flit with io entries  flit waits on its ready
-                        staged
+test=linkdown           x16 with 68-byte flits down   turn kept across the link
+                        after an odd count of flits,  down, partial flit
+                        with and without discarded    dropped, started flits
+                        flits, an io burst ended by   delivered, staged io
+                        a failed io flit, link down   entries of committed
+                        mid-flit on each subport      flits kept at a rewind,
+                        while others stream, inside   busy high while the drain
+                        a discard window, with the    and the setting wait,
+                        bank full, ready low and a    input ignored while down,
+                        setting pending, junk words   clean traffic after, busy
+                        while down, the io channel    high while a started io
+                        stalled in a started flit     flit waits on its ready
+                        with io entries staged
 test=config             every bifurcation, uneven     busy for affected           3.1, 3.3
                         partitions and allotments,    subports only, illegal
                         illegal settings, a           settings ignored,
                         replaced setting, more        allotments in effect,
-                        messages than the io          messages never stall
-                        allotment without a link
-                        down
+                        messages than the io          messages never stall,
+                        allotment without a link      the lower subport wins
+                        down, two messages captured   in one clock
+                        in one clock
 test=backpressure       unequal readies on ganged     scoreboards and credits     2.3, 2.4,
 +seed=3                 channels, io ready low,       under back-pressure,        3.1
                         tiny allotments with NULL     partitions served in turn

@@ -178,6 +178,7 @@ module cxl_ingress
   logic [3:0][8:0]  cm_allot;
   logic [3:0][7:0]  io_allot;
   logic [3:0]       sp_busy;
+  logic [3:0]       restart;
   logic             cfg_load;
   logic [111:0]     cfg_bytes;
   logic [3:0]       sp_up;
@@ -216,6 +217,7 @@ module cxl_ingress
     .cm_allot     (cm_allot),
     .io_allot     (io_allot),
     .sp_busy      (sp_busy),
+    .restart      (restart),
     .lnk_busy_o   (lnk_busy_o)
   );
 
@@ -401,6 +403,7 @@ module cxl_ingress
     .commit_cm  (commit_cm_now),
     .rewind     (rewind),
     .link_down  (link_down),
+    .restart    (restart),
     .rd_ptr     (fbuf_rd),
     .freeze_ack (cm_freeze_ack),
     .zero_ack   (cm_zero_ack),

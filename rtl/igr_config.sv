@@ -41,6 +41,7 @@ module igr_config
 
   // Busy and apply
   output logic [3:0]             sp_busy,
+  output logic [3:0]             restart,
   output logic [3:0]             lnk_busy_o
 );
 
@@ -391,6 +392,10 @@ module igr_config
       end
     end
   end
+
+  // The buffers restart the affected subports at the apply edge, so that
+  // their busy follows the pending setting's without a gap
+  assign restart = {4{apply}} & affected_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

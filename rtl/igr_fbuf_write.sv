@@ -27,6 +27,7 @@ module igr_fbuf_write #(
   input  logic [3:0]             commit_cm,
   input  logic [3:0]             rewind,
   input  logic [3:0]             link_down,
+  input  logic [3:0]             restart,
 
   // Read side
   input  logic [3:0][7:0]        rd_ptr,
@@ -273,7 +274,9 @@ module igr_fbuf_write #(
       end
     end
 
-    // Drain after link down
+    // Drain after link down, restart on a new setting
+    // The drain leaves the pointers at the end of the last delivered flit, so
+    // the channels keep their turn. Only a new setting zeroes them.
     for (int s = 0; s < 4; s++) begin
       logic [9:0] cut;
       logic [9:0] place_new;
@@ -287,6 +290,9 @@ module igr_fbuf_write #(
           if (link_down[s]) begin
             state_d[s]  = ST_FREEZE;
             freeze_d[s] = 1'b1;
+          end else if (restart[s]) begin
+            state_d[s] = ST_ZERO;
+            zero_d[s]  = 1'b1;
           end
         end
         ST_FREEZE: begin
@@ -340,8 +346,7 @@ module igr_fbuf_write #(
               end
             end
             if (idle) begin
-              state_d[s] = ST_ZERO;
-              zero_d[s]  = 1'b1;
+              state_d[s] = ST_IDLE;
             end
           end
         end

@@ -190,6 +190,7 @@ module cxl_ingress_tb;
   flit_c      junk_flit  [4];
   int         junk_pos   [4];
   longint     captured_edge;
+  int         captured_sub;
 
   // Credit accounting
   flit_c open_list [4][2][$];
@@ -379,7 +380,10 @@ module cxl_ingress_tb;
           next.cm_allot[k] = f.bytes[24 + k];
           next.io_allot[k] = f.bytes[28 + k];
         end
+        // Of two messages captured in one clock the lower subport wins
+        if (f.last_edge == captured_edge && captured_sub < s) return;
         captured_edge = f.last_edge;
+        captured_sub  = s;
         if (setting_legal(next)) begin
           pend_set   = held_setting(next);
           pend_valid = 1;
@@ -915,7 +919,9 @@ module cxl_ingress_tb;
     end
     open_close_all(s, CM, 1);
     open_close_all(s, IO, 1);
-    cm_epoch[s]++;
+
+    // The channels keep their turn across a link down, so the cm epoch
+    // stays and the next flit follows the last one delivered
     io_epoch[s]++;
   endfunction
 
@@ -1471,6 +1477,43 @@ module cxl_ingress_tb;
     setting_t next;
     int       waited;
 
+    // x16 with 68-byte flits, down after an odd count of flits has left, so
+    // the next flit must start on channel 2
+    apply_setting(full_setting(BIF_X16, 4'b0000), 0);
+    push(0, KIND_MEM, 3);
+    quiesce(4000);
+    link_down(0);
+    tick(8);
+    link_up(0);
+    wait_credits(0, 600);
+    push(0, KIND_CACHE, 4);
+    quiesce(4000);
+
+    // io burst that backs up the staging FIFO, then a failed io flit whose
+    // rewind must drop only its own staged entries
+    push(0, KIND_IO, 12);
+    to_send[0].push_back(corrupt_flit(0, KIND_IO, 30, 1));
+    push(0, KIND_IO, 2);
+    quiesce(4000);
+
+    // Down again at x16, with committed flits held back by low readies and
+    // discarded
+    for (int c = 0; c < 4; c++) ready_pct[c] = 0;
+    push(0, KIND_MEM, 15);
+    waited = 0;
+    while ((to_send[0].size() != 0 || cur[0] != null) && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    tick(40);
+    link_down(0);
+    tick(20);
+    for (int c = 0; c < 4; c++) ready_pct[c] = 100;
+    link_up(0);
+    wait_credits(0, 600);
+    push(0, KIND_CACHE, 5);
+    quiesce(4000);
+
     // Each subport of 2x8 mid-flit, the other one streaming
     apply_setting(full_setting(BIF_2X8, 4'b0010), 0);
     for (int k = 0; k < 2; k++) begin
@@ -1612,6 +1655,9 @@ module cxl_ingress_tb;
   task automatic test_config();
     setting_t next;
     setting_t base;
+    setting_t other;
+    flit_c    lower;
+    flit_c    upper;
     int       start;
 
     // Every bifurcation, on several subports
@@ -1693,6 +1739,39 @@ module cxl_ingress_tb;
     if (busy[2] !== 1'b0) fail("lnk_busy_o[2] high after configuration messages that do not affect it");
     apply_setting(next, 2);
     random_traffic(15, 30, 0, 0);
+    quiesce(6000);
+
+    // Two messages captured in one clock, the lower subport wins
+    base = cur_set;
+    next = base;
+    next.cm_allot[0] = base.cm_allot[0] - 2;
+    other = base;
+    other.cm_allot[2] = base.cm_allot[2] - 1;
+    gap_pct[0] = 0;
+    gap_pct[2] = 0;
+    hold[0]    = 1;
+    hold[2]    = 1;
+    push_config(0, next);
+    lower = to_send[0][$];
+    push_config(2, other);
+    upper = to_send[2][$];
+    while (cur[0] != null || cur[2] != null) tick(1);
+    tick(2);
+    hold[0] = 0;
+    hold[2] = 0;
+    wait_link_idle(2000);
+    tick(30);
+    if (lower.last_edge != upper.last_edge) fail("bench: the two configuration messages did not end in one clock");
+    if (busy[0] !== 1'b1 || busy[2] !== 1'b0)
+      fail($sformatf("lnk_busy_o is %b after two configuration messages in one clock, so subport 0 did not win", busy));
+    link_down(0);
+    wait_busy(0, 0, 3000, "setting");
+    tick(2);
+    cur_set = next;
+    cm_epoch[0]++;
+    link_up(0);
+    wait_credits(0, 600);
+    random_traffic(10, 30, 0, 0);
     quiesce(6000);
   endtask
 
@@ -2126,6 +2205,7 @@ module cxl_ingress_tb;
     cur_set        = default_setting();
     pend_valid     = 0;
     captured_edge  = 0;
+    captured_sub   = 0;
     slack_entries  = 4;
     cm_beats       = 0;
     io_beats       = 0;
