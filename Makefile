@@ -25,7 +25,7 @@ ORFS_VARS := DESIGN_CONFIG=$(FLOW)/config.mk WORK_HOME=$(LAYOUT) \
 ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 RESULTS   := $(LAYOUT)/results/asap7/cxl_ingress/base
 
-.PHONY: all synth floorplan place cts grt route final gds check check-bad image outline clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds signoff check check-bad image outline clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -206,6 +206,20 @@ $(LAYOUT)/gds.done: $(LAYOUT)/final.done
 	$(ORFS) do-gds
 	test -s $(RESULTS)/6_final.gds
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Sign-off: the command on the routed block, then the project's own scripts
+# ----------------------------------------------------------------------------
+
+# Both parts always run, and the target fails when either fails.
+SIGNOFF_OUT ?= build/signoff/cxl_ingress
+OWN_CHECKS  := scan-sim scan-sim-bad xstate xstate-bad xstate-netlist reports reports-bad
+
+signoff: gds
+	@status=0; \
+	signoff run signoff/cxl_ingress.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(LAYOUT)

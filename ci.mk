@@ -4,7 +4,7 @@
 
 SIGNOFF_CONFIG ?= signoff/cxl_ingress.toml
 CI_OUT         ?= build/ci
-CI_FRONT       ?= lock,design,bench
+CI_FRONT       ?= lock,design,bench,mutants,coverage
 CI_STEPS       ?= tools front synth layout early final equiv floorplan
 FLOORPLAN_CHECK = $(firstword $(wildcard flow/check_floorplan.*))
 

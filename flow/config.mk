@@ -116,7 +116,9 @@ export SKIP_REPORT_METRICS  = 1
 # ----------------------------------------------------------------------------
 
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
-export POST_GRT_SLEW_MARGIN  = 15
+# Sign-off's extraction read 21% more slew than the global-route estimate
+# on a wide inverter fanout (R5), so the margin covers that.
+export POST_GRT_SLEW_MARGIN  = 30
 export POST_GRT_CAP_MARGIN   = 10
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/pre_final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/timing_summary.tcl

@@ -23,6 +23,22 @@ foreach bterm [$block getBTerms] {
   }
   set iterms [$net getITerms]
 
+  # Unread inputs and constant outputs do not switch
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  if {[$bterm getIoType] ne "INPUT"} {
+    set driver ""
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || [string match TIE* [$driver getName]]} {
+      continue
+    }
+  }
+
   # Already a lone buffer on the port
   if {[llength $iterms] == 1} {
     set inst [[lindex $iterms 0] getInst]
