@@ -20,8 +20,9 @@ breaks a target or leaves an interface untimed, and minor when it costs
 margin only.
 
 The covering runs are testbench runs, named by their ``+test`` argument, and
-layout checks. None of them has run yet, so every one is marked planned. The
-findings are listed below.
+layout checks. Each entry gives the result of its last run: the testbench on
+the RTL of commit 08ecac9, and the layout checks on the routed run R7 of
+``runs/runs.rst``. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,7 @@ findings are listed below.
      - Each io partition has a tentative and a committed pointer. A failed
        flit rewinds the tentative pointer, and the subport discards until
        the replay (sections 2.4 and 3.4).
-     - ``+test=crc`` and ``+test=replay`` (run on the RTL: crc fails, replay passes)
+     - ``+test=crc`` and ``+test=replay`` (run on the RTL: both pass)
    * - DR-2
      - A lone 256-byte io flit at x16 brings 8 entries at 32 bytes a link
        clock. With one register per unit, the last entry reached the io
@@ -69,7 +70,7 @@ findings are listed below.
        started and finishes a started one. A setting takes effect once no
        started flit remains. Link up returns the allotment less the entries
        still held (sections 3.1 and 3.2).
-     - ``+test=linkdown`` and ``+test=config`` (run on the RTL: linkdown passes, config fails)
+     - ``+test=linkdown`` and ``+test=config`` (run on the RTL: both pass)
    * - DR-5
      - A link down kept the discard window, the boundary offset, the CRC
        state and the tentative pointer. After retraining, every flit was
@@ -79,7 +80,7 @@ findings are listed below.
      - A falling ``lnk_up_i`` clears the window, the offset and the CRC
        state and moves the tentative pointer back to the committed one
        (section 3.2).
-     - ``+test=linkdown`` and ``+test=replay`` (run on the RTL: linkdown passes, replay passes)
+     - ``+test=linkdown`` and ``+test=replay`` (run on the RTL: both pass)
    * - DR-6
      - The master reset stopped the divided clocks, so the core and io
        registers, which have synchronous resets, were never reset.
@@ -87,7 +88,7 @@ findings are listed below.
      - The plan opened both clock gates during the reset. That fix was
        replaced by the one of SR-2, with which the divided clocks keep
        their rates through every reset.
-     - ``+test=resets`` and ``+test=resetmin`` (run on the RTL: resets passes, resetmin passes)
+     - ``+test=resets`` and ``+test=resetmin`` (run on the RTL: both pass)
    * - DR-7
      - A master reset with ``lnk_up_i`` held high restored the default
        bifurcation under links that were still up.
@@ -112,7 +113,8 @@ findings are listed below.
      - serious
      - The channels are at least 18 um wide edge to edge, and the macro
        array is about 87 um wide.
-     - Floorplan check script and ``signoff --early`` taps, planned
+     - Floorplan check script (channels of 18.05, 18.05 and 18.00 um, no
+       cell beyond 30 um of a tap) and sign-off placement on R7: both pass
    * - DR-10
      - The four engines may fill the southern band to 70% at synthesis and
        to more than 80% after scan insertion and repair, which costs timing
@@ -120,7 +122,8 @@ findings are listed below.
      - minor
      - The engine area is checked against the band after trial synthesis,
        and the engines may grow north along the west edge.
-     - Floorplan check script, planned
+     - Trial-synthesis record and the routed run R7, whose setup and hold
+       are met in sign-off at every corner
    * - SR-1
      - In a full bank, a failed flit whose protocol ID was corrupted from
        CXL.io to CXL.mem holds no cm credit. Its entries were written behind
@@ -130,7 +133,7 @@ findings are listed below.
      - A write is refused when the subport's sequence has no free place,
        and the flit is treated as failed. io partitions refuse in the same
        way (sections 2.2 and 2.4).
-     - ``+test=pidswap`` (run on the RTL: pidswap fails)
+     - ``+test=pidswap`` (run on the RTL: pidswap passes)
    * - SR-2
      - With both gates open, the master reset drove ``io_clk_o`` at
        1.41 GHz. The core and io synchronizers then released on clocks that
@@ -140,7 +143,7 @@ findings are listed below.
      - The phase counter has no reset and divides through every reset, and
        the minimum reset lengths cover the synchronizers on the divided
        clocks (sections 4.1 and 4.2).
-     - ``+test=resets`` and ``+test=resetmin`` (run on the RTL: resets passes, resetmin passes)
+     - ``+test=resets`` and ``+test=resetmin`` (run on the RTL: both pass)
    * - SR-3
      - No constraint timed the io channel against ``io_clk_o``, so a
        failure of the io pins against the forwarded clock at either corner
@@ -148,7 +151,8 @@ findings are listed below.
      - serious
      - The functional constraints create a generated clock on
        ``io_clk_o``, and the io pins are checked against it at SS and FF.
-     - Sign-off timing of the io pins at SS and FF, planned
+     - Sign-off slack on R7, which times the io pins against
+       ``io_clk_fwd`` at SS, TT and FF: passes
    * - SR-4
      - A link could come back up in its new bifurcation before the block
        had applied the pending setting, so its flits were framed and stored
@@ -156,7 +160,7 @@ findings are listed below.
      - serious
      - ``lnk_busy_o`` keeps the subport down until the setting has taken
        effect (section 3.2).
-     - ``+test=config`` and ``+test=linkdown`` (run on the RTL: config fails, linkdown passes)
+     - ``+test=config`` and ``+test=linkdown`` (run on the RTL: both pass)
    * - SR-5
      - The plan ganged the fabric channels without a handshake rule or an
        order, so a receiver could not rebuild a subport's entries when the
@@ -164,11 +168,12 @@ findings are listed below.
      - serious
      - Each channel transfers on its own valid and ready, and the entries
        follow bank order (section 2.3).
-     - ``+test=backpressure`` (run on the RTL: backpressure passes)
+     - ``+test=backpressure``, and ``+test=linkdown`` for the turn kept
+       across a link down (run on the RTL: both pass)
    * - SR-6
      - A configuration message took an io credit that was never returned,
        so each message lowered the partner's io credits by one.
      - serious
      - A clean configuration flit is consumed and returns its io credit
        (section 3.3).
-     - ``+test=config`` (run on the RTL: config fails)
+     - ``+test=config`` (run on the RTL: config passes)

@@ -173,9 +173,11 @@ The model takes the following choices.
   whole, and its credit is returned if it is clean and outside a window.
 * The link side sets T and C to zero while the core domain is in reset. The
   fabric receiver is reset with the core domain.
-* Pointers restart at zero after the drain, which Section 2.3 implies
-  ("starting at its lowest channel after link up"). With two banks every
-  flit starts on bank 0, so this choice passes.
+* The base model restarts the pointers at zero after the drain, as an
+  earlier wording of Section 2.3 implied. With two banks every flit starts
+  on bank 0, so this choice passes. The specification and the RTL now keep
+  the turn instead (Section 4.4), which the base model does not exercise
+  with two banks.
 
 4 Counterexamples
 =================

@@ -114,7 +114,21 @@ reason = "asynchronous resets, each released through its own three-stage synchro
 # Power
 # ------------------------------------------------------------------------------
 
-# Feed points follow the bump map, which the floorplan does not have yet
+# Feed points where the chip's bumps land on the M9 straps. The chip has no
+# bump map yet, so a 50 um pitch per rail is assumed, the two rails staggered
+# by 25 um, each point on the strap nearest to its bump.
 [power]
-sources.VDD = [["M9", 0.0, 0.0]]
-sources.VSS = [["M9", 0.0, 0.0]]
+sources.VDD = [
+  ["M9", 27.88, 25.0], ["M9", 71.08, 25.0], ["M9", 125.08, 25.0],
+  ["M9", 27.88, 75.0], ["M9", 71.08, 75.0], ["M9", 125.08, 75.0],
+  ["M9", 27.88, 125.0], ["M9", 71.08, 125.0], ["M9", 125.08, 125.0],
+  ["M9", 27.88, 175.0], ["M9", 71.08, 175.0], ["M9", 125.08, 175.0],
+  ["M9", 27.88, 225.0], ["M9", 71.08, 225.0], ["M9", 125.08, 225.0],
+]
+sources.VSS = [
+  ["M9", 3.08, 50.0], ["M9", 46.28, 50.0], ["M9", 100.28, 50.0],
+  ["M9", 3.08, 100.0], ["M9", 46.28, 100.0], ["M9", 100.28, 100.0],
+  ["M9", 3.08, 150.0], ["M9", 46.28, 150.0], ["M9", 100.28, 150.0],
+  ["M9", 3.08, 200.0], ["M9", 46.28, 200.0], ["M9", 100.28, 200.0],
+  ["M9", 3.08, 250.0], ["M9", 46.28, 250.0], ["M9", 100.28, 250.0],
+]

@@ -9,64 +9,93 @@ four 256-bit fabric channels, and CXL.io payload into a 4-macro io buffer
 read on the divided io clock. It is hardened once, flat, and placed 16 times
 on the chip. The datasheet is `doc/specification.rst`.
 
-![Placed design](doc/images/cxl_ingress_placed.png)
+![Routed design](doc/images/cxl_ingress_routed.png)
 
-*Placed design, placement run P1 (`runs/first_placement.rst`); the
-register-file array is at the east edge and the framing engines in the
-southern band.*
+*Routed design, run R4 of `runs/runs.rst` (the same floorplan as R7): the
+register-file array at the east edge with its rows 5.4 um apart, the
+framing engines in the southern band, clock nets drawn.*
 
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size with two
 framing engines (x16 and 2x8; the sizing parameter allows two to four), and
-the layout flow runs to detailed placement. Clock tree, routing, GDS and a
-full sign-off run are still open. Figures below come from runs S4 and P1 of `runs/runs.rst`,
-made on the RTL of commit `78b1f31`, and from the testbench on the same RTL.
+the flow runs from synthesis through the clock tree, routing, the final
+database and GDS. Unless a row says otherwise, the figures below come from
+the full sign-off run on layout run R7 (`runs/first_route.rst`), made from
+the files of commit `1c083a6`, and from the project's own scripts on the
+same layout.
 
 Closed:
 
-- Specification, interface, integration notes and design review (`doc/`).
+- Specification (with the floorplan derived), interface, integration notes
+  and design review (`doc/`).
 - Two Murphi models of the link protocol and the flit pipeline; both pass,
   and their counterexamples are in the specification (`doc/models.rst`).
-- RTL of every unit of the plan; unit benches of the framer and the back end.
-- Synthesis at full size meets clk_lnk by the synthesis estimate; the
-  synthesized netlist is proved equal to the RTL.
-- Constraints for both modes pass the early sign-off checks (lock, sdc,
-  constrained, exceptions).
+- RTL of every unit of the plan. All 12 testbench runs pass; mutants (28 of
+  30, control 14 of 20, at its bar of 70%) and coverage (lines 98.7%,
+  branches 97.0%) pass and run in CI.
+- Layout to GDS: router markers 0, DRC and LVS pass (ASAP7 has no LVS deck:
+  sign-off traces metal to the cell pins), placement, macros, grid,
+  routing, parasitics, corners, electrical, clocks, crossings, structure,
+  rtl and equiv pass.
+- Setup and hold met in func and shift at SS, TT and FF with extracted
+  parasitics and 5% OCV: worst setup +44.7 ps (func, SS), worst hold
+  +8.7 ps (FF).
+- Project scripts: scan shift through all 16 chains on the routed netlist,
+  four-state reset simulation (RTL and routed netlist), SLVT share, clock
+  skew and insertion per domain and crossing at SS and FF, timed-endpoint
+  counts per clock pair; each fails on its bad case in `tests/cases`.
 
 Open (each stands in `signoff/pending`):
 
-- Three of the twelve testbench runs fail (crc, config, pidswap); the
-  failures are not yet diagnosed between bench and RTL.
-- Mutants and coverage are not yet in CI, since the bench does not pass.
-- Clock tree, routing, GDS and every check that needs a final layout.
-- Placed timing misses by 76.7 ps on the bound of the reset input into the
-  io reset synchronizer (run P1); register paths are within about 2 ps.
+- Gate-level simulation from a random start state: `+test=mixed` with
+  seed 3 fails on the synthesized netlist (subport 0 holds 29 of 32 cm
+  credits 600 clocks after link up). Other start states and the routed
+  netlist pass; some state that the resets do not clear is suspected, and
+  the cause is not yet found.
+- Insertion delay of clk_lnk at SS is 397.4 ps against 380 ps (own clock
+  report; the divided clocks are within 450 ps). A tree of LVT buffers was
+  tried and left 115 ps of skew, so it was not taken.
+- Static IR drop is 17.3% on VDD and 15.9% on VSS against 3%, fed at an
+  assumed bump map of 50 um per rail. Sign-off counts 140.5 mW of
+  register-file power (their Liberty plus the specification's 1.5 and
+  0.8 mW each) of the 200.6 mW total, which on 0.033 mm2 is about
+  6 W/mm2, and the M9 straps are thin. The grid has not been reworked for
+  it yet.
+- The shift constraints now bound the reset inputs with a maximum delay, as
+  the constrained check of R7's sign-off asked; the full sign-off has not
+  been repeated since.
+- The sign-off record (`runs/signoff.csv`) is written only by a full run
+  with `--record`, which has not been made.
 
-A clean checkout with an empty HOME ran `make ci` to the end in about four
-minutes on commit `005b61a` ("ci: 8 passed, 0 failed"), with the early
-sign-off run on the placed and stitched design passing lock, placement
-(taps), sdc, constrained and exceptions.
+RTL freeze is not declared yet, because the start-state failure above may
+call for an RTL change.
 
 ## Targets against results
 
-The table below compares the specification's targets with what has been
-measured. A dash means that no run has measured the figure yet.
+The table below compares the specification's targets with the measured
+results, from sign-off on R7 unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, clk_lnk 709 ps, SS | met | +2 ps synthesis estimate; -76.7 ps placed (reset input bound) | S4, P1 |
-| Hold, SS and FF | met | - | - |
-| Skew per domain and crossing | 60 ps | - | - |
-| Insertion, clk_lnk / divided | 380 / 450 ps | - | - |
-| Starting utilization | 56% | 56% at the floorplan | P1 |
-| SLVT share | at most 25% | 2.4% of cells | S4 |
-| Routing layers | M1 to M7, M8 and M9 power | set in `flow/config.mk`; not routed | - |
-| Static IR drop | 3% per rail | - | - |
+| Setup, both modes, SS/TT/FF | met | +44.7 ps worst (func SS) | R7 sign-off |
+| Hold, both modes, SS/TT/FF | met | +8.7 ps worst (FF) | R7 sign-off |
+| Skew in each domain, SS / FF | 60 ps | 25.8 / 34.6 ps worst (clk_lnk) | R7 clock report |
+| Skew on crossings, SS / FF | 60 ps | 26.4 / 23.5 ps worst (clk_io to clk_lnk) | R7 clock report |
+| Insertion, clk_lnk, SS | 380 ps | **397.4 ps** (miss) | R7 clock report |
+| Insertion, divided clocks, SS | 450 ps | 390.7 ps (clk_core), 379.9 ps (clk_io) | R7 clock report |
+| Starting utilization | 56% | 56.3% at the floorplan | R7 floorplan check |
+| SLVT share | at most 25% | 11.1% of cells | R7 netlist |
+| Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7 | R7 sign-off |
+| Static IR drop | 3% per rail | **17.3% VDD, 15.9% VSS** (miss) | R7 sign-off, assumed bumps |
 | Cache and mem throughput | 100% | 100% (x16, 2x8) | bench workload |
 | Write latency | at most 7 link clocks | 6 | bench workload |
 | Fabric latency | at most 6 core clocks | 5 | bench workload |
-| Cells | about 80,000 instances | 84,182 synthesized, 101,633 placed instances | S4, P1 |
+| Cells | about 80,000 instances | 84,324 synthesized, 101,878 placed | R7 |
+| Power at SS, workload | none set | 200.6 mW (140.5 mW register files) | R7 sign-off |
+
+The die is 127.656 x 255.312 um (32,592 um2) with a core of
+125.496 x 252.990 um.
 
 ## Use
 
@@ -74,12 +103,17 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/cxl_ingress.toml --only lock,design,bench`,
-synthesis, the layout flow to detailed placement, `signoff --early` on the
-placed design, equivalence of the last netlist with the RTL, and the
-floorplan check. Other targets: `make synth`, `make floorplan`, `make place`,
-`make check`, `make image`, `make -C model` (protocol models, outside CI),
-`tests/run_bench.sh` and the unit benches in `tests/unit/`.
+It runs `signoff run signoff/cxl_ingress.toml --only
+lock,design,bench,mutants,coverage`, synthesis, the layout flow at full size
+to the final database and GDS, `signoff --early` on the placed design,
+sign-off of placement, macros, grid, routing and slack on the final DEF,
+equivalence of the routed netlist with the RTL, and the floorplan check.
+`make signoff` rebuilds the block to GDS and runs the whole sign-off and the
+project's own scripts with their bad cases. Other targets: `make synth`,
+`make floorplan`, `make place`, `make cts`, `make grt`, `make route`,
+`make final`, `make gds`, `make check`, `make image`, `make -C model`
+(protocol models, outside CI), `tests/run_bench.sh` and the unit benches in
+`tests/unit/`.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform,
