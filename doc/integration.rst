@@ -17,18 +17,18 @@ rectangle with the long edges west and east. Its ports and transfers are
 described in Interface of the CXL bifurcation ingress, and its behaviour in
 the specification.
 
-The main figures are listed below. The figures that come from layout do not
-exist yet.
+The main figures are listed below, from the sign-off run and the clock
+report on layout run R7 (commit 1c083a6).
 
 ============================  =============================  ==========================================
 Figure                        Target                         Value
 ============================  =============================  ==========================================
-Outline (width by height)     2:1, long edge west            to be filled from the first routed run
-Synthesized cells             at most 160,000                to be filled from the first routed run
-Insertion delay, clk_lnk      at most 380 ps                 to be filled from the first routed run
-Insertion delay, divided      at most 450 ps                 to be filled from the first routed run
-Static IR drop                at most 3% per rail            to be filled from the first routed run
-Power per copy                                               to be filled from the first routed run
+Outline (width by height)     2:1, long edge west            127.656 x 255.312 um
+Synthesized cells             at most 160,000                84,324
+Insertion delay, clk_lnk      at most 380 ps                 397.4 ps at SS (missed), 229.2 ps at FF
+Insertion delay, divided      at most 450 ps                 390.7 ps (clk_core), 379.9 ps (clk_io) at SS
+Static IR drop                at most 3% per rail            17.3% VDD, 15.9% VSS with assumed bumps
+Power per copy                                               200.6 mW at SS in the workload run
 ============================  =============================  ==========================================
 
 2 Clocks

@@ -44,14 +44,14 @@ x8+2x4    2     0 (0 to 31), 2 (32 to 47), 3 (48 to 63)    0, 1, 2
 Each framing engine has a fixed slice start and a width set by the mode, as
 listed below.
 
-======  ==========  ===========================  ======================
+======  ===========  ===========================  ======================
 Engine  Slice start  Width by mode (bytes)        Subport it serves
-======  ==========  ===========================  ======================
+======  ===========  ===========================  ======================
 0       byte 0       64 (x16), 32 (x8), 16 (x4)   0
 1       byte 32      32 (2x8, x8+2x4), 16 (4x4)   2
 2       byte 48      16 (x8+2x4, 4x4)             3
 3       byte 16      16 (4x4)                     1
-======  ==========  ===========================  ======================
+======  ===========  ===========================  ======================
 
 The sizing parameter ``FRAMERS`` (2 to 4) sets the number of engines. At 3
 the 4x4 mode is dropped, and at 2 the x8+2x4 mode is dropped as well. A
@@ -71,12 +71,12 @@ Bytes are numbered in the order of arrival, and a flit is taken as a bit
 string with byte 0 first and bit 7 of each byte first. The two formats are
 listed below.
 
-==============  ==========  ============  ==========  ===========  ========
-Format          Protocol ID  Payload       CRC         FEC          Entries
-==============  ==========  ============  ==========  ===========  ========
-68-byte flit    bytes 0-1    bytes 2-65    bytes 66-67  none         2
-256-byte flit   bytes 0-1    bytes 2-241   bytes 242-249 bytes 250-255 8
-==============  ==========  ============  ==========  ===========  ========
+==============  ===========  ============  =============  =============  ========
+Format          Protocol ID  Payload       CRC            FEC            Entries
+==============  ===========  ============  =============  =============  ========
+68-byte flit    bytes 0-1    bytes 2-65    bytes 66-67    none           2
+256-byte flit   bytes 0-1    bytes 2-241   bytes 242-249  bytes 250-255  8
+==============  ===========  ============  =============  =============  ========
 
 The protocol ID is a 16-bit value with byte 0 as its high byte. The codes
 are listed below. Any other value is dropped, and takes or returns no
@@ -393,7 +393,7 @@ rst_core_n    Resets the core domain and empties the flit buffer. CRC         16
               checks, discard windows and replay go on, and the link side
               returns at once the credit of every discarded clean flit,
               held or arriving, outside a discard window.
-rst_io_n      The same for the io domain, the io buffer, the staging FIFO    32 link clocks
+rst_io_n      The same for the io domain, the io buffer, the staging FIFO     32 link clocks
               and io credits. The flit path runs on.
 ============  ==============================================================  ===================
 

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. first_route.rst  Record of the first routed runs R1 to R5
+.. first_route.rst  Record of the first routed runs R1 to R8
 .. ============================================================================
 
-======================
-First routed runs, R1 to R5
-======================
+===========================
+First routed runs, R1 to R8
+===========================
 
 1 Runs
 ======
@@ -27,7 +27,10 @@ R2    rows 5.4 um apart                         370-384     2,094     0         
 R3    register files on the tree; clk_lnk at    327-337     1,433     5           -
       the top of the band
 R4    as R3, RTL of commit c5a5a05              340-355     1,474     0           +16.9 / +9.2
-R5    a kept buffer on every switching port     see README
+R5    a kept buffer on every switching port     319-337     1,485     0           +27.6 / +10.1
+R6    constant ports skipped; slew margin 30%   326-338     1,544     3           -
+R7    as R6, RTL of commit 1c083a6              355-366     1,366     0           +38.2 / +8.8
+R8    R7 with a list of LVT tree buffers        218-336     -         -           -
 ====  ========================================  ==========  ========  ==========  =====
 
 2 M6 wall at column 0
@@ -84,3 +87,39 @@ as listed in the README. Its electrical check still found ``fab0_ready_i``
 and ``scan_out[1]`` without a port buffer: placement had left the first on
 its gate, and the scan stitch ends chain 1 on a net that also feeds logic.
 R5 adds a buffer to each such port after the stitch.
+
+5 Router markers at column 1
+============================
+
+R3 and R6 ended detailed routing with three to five markers on M4 at the
+west pins of a column-1 register file (``u_fbuf_bank2_ram1`` and
+``u_fbuf_bank1_ram1``), where a signal wire reaching a pin runs too close to
+the macro's own M4 supply bar. The router's mend step on R6's database gave
+up on the same windows. R4, R5 and R7 routed clean. The markers follow the
+draw of each netlist rather than a setting, and the pin area of column 1
+lies in the hottest remaining global-routing spot; relieving it is open.
+
+6 Sign-off on R7
+================
+
+Sign-off on R7 (commit 1c083a6) passed 25 checks: placement, structure,
+grid, design, crossings, lvs, parasitics, electrical, slack (both modes at
+SS, TT and FF: worst setup +44.7 ps, worst hold +8.7 ps), corners,
+coverage, macros, bench, equiv, rtl, power (200.6 mW), mutants, routing,
+drc, exceptions, clocks, sdc and goals. It failed:
+
+- constrained: the reset inputs had no bound in shift after the hold cut;
+  the shift constraints now give them the functional 709 ps bound.
+- ir: no feed point lay on the M9 straps. With an assumed bump map of
+  50 um per rail the drop is 17.3% on VDD and 15.9% on VSS, at the
+  register files of column 3. Of the 200.6 mW, 140.5 mW are register-file
+  power (their Liberty plus 1.5 and 0.8 mW each), about 6 W/mm2 overall.
+- gatesim: the synthesized netlist from random start seed 3 holds 29 of 32
+  cm credits of subport 0 600 clocks after link up in ``+test=mixed``. R5's
+  routed netlist had failed ``+test=backpressure`` and ``+test=mixed`` from
+  seeds 1 and 2. The RTL bench passes from its own start.
+- record: no full run with ``--record`` yet.
+
+The project's clock report on R7 puts the latest clk_lnk sink at 397.4 ps
+at SS, against 380 ps. R8 built the tree from a list of LVT buffers, which
+the builder then balanced to only 115 ps of skew, so R8 was not continued.

@@ -14,18 +14,29 @@ timer's estimate at SS with the layout estimate of wires, tree and port
 buffers, unless the stage column says otherwise. A dash marks a figure that
 the stage does not give.
 
-====  ==========================  ===========  ==========  =====  ====  =========  ====  ===========  ===================
-Run   RTL                         Stage        WNS (ps)    TNS    Hold  Overflow   DRC   Cells        Area (um2)
-====  ==========================  ===========  ==========  =====  ====  =========  ====  ===========  ===================
-S1    first RTL, FRAMERS=4        synthesis    -107        -      -     -          -     120,501      23,253
-S2    first RTL, FRAMERS=2        synthesis    -91         -      -     -          -     92,007       19,279
-S3    back end reworked           synthesis    +2          -      -     -          -     81,071       17,392
-S4    front end reworked          synthesis    +2          -      -     -          -     84,182       17,683
-P1    S4                          placement    -76.7       -509   -     -          -     101,633      32,592 (die)
-====  ==========================  ===========  ==========  =====  ====  =========  ====  ===========  ===================
+====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
+Run   RTL                         Stage        WNS (ps)    TNS    Hold    Overflow   DRC   Cells        Area (um2)
+====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
+S1    first RTL, FRAMERS=4        synthesis    -107        -      -       -          -     120,501      23,253
+S2    first RTL, FRAMERS=2        synthesis    -91         -      -       -          -     92,007       19,279
+S3    back end reworked           synthesis    +2          -      -       -          -     81,071       17,392
+S4    front end reworked          synthesis    +2          -      -       -          -     84,182       17,683
+P1    S4                          placement    -76.7       -509   -       -          -     101,633      32,592 (die)
+R1    S4, tree and routing        route        -           -      -       3,890      3     -            -
+R2    rows 5.4 um apart           final        +21.1       0      +9.5    2,094      0     -            -
+R3    macros on the tree          route        -           -      -       1,433      5     -            -
+R4    RTL c5a5a05                 final        +16.9       0      +9.2    1,474      0     -            -
+R5    port buffers kept           final        +27.6       0      +10.1   1,485      0     -            -
+R6    constant ports skipped      route        -           -      -       1,544      3     -            -
+R7    RTL 1c083a6                 sign-off     +44.7       0      +8.7    1,366      0     101,878      14,978 (cells)
+R8    R7, LVT tree buffers        tree         -           -      -       -          -     -            -
+====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
 
 2 Records
 =========
 
-The records of the runs are in ``trial_synthesis.rst`` and
-``first_placement.rst`` beside this table.
+The records of the runs are in ``trial_synthesis.rst``,
+``first_placement.rst`` and ``first_route.rst`` beside this table. Rows R2,
+R4 a  R5 give the flow's own fi   l timing; R  gives sign  ff's   orst
+setup at SS, worst hold at FF). Overflow is the global router's, in tracks,
+and DRC the detailed router's markers.
