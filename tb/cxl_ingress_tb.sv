@@ -14,7 +14,8 @@ module cxl_ingress_tb;
   // Ports
   // ==========================================================================
 
-  logic         clk_lnk;
+  // Starts low, so that no falling edge is seen at time zero
+  logic         clk_lnk = 1'b0;
   logic         clk_scan;
   logic         rst_lnk_n;
   logic         rst_core_n;
@@ -127,7 +128,6 @@ module cxl_ingress_tb;
   // ==========================================================================
 
   initial begin
-    clk_lnk   = 1'b0;
     clk_scan  = 1'b0;
     cyc       = -1;
     period_ns = 0.709;
@@ -932,6 +932,11 @@ module cxl_ingress_tb;
   task automatic link_up_b(input int s);
     tick(4);
     wait_busy_b(s, 0, 4000, "before link up");
+
+    // Hold new flits until the whole allotment is back. Flits sent meanwhile
+    // spend credits that the credit check counts, and a slow io channel can
+    // then keep it short for longer than the check waits.
+    hold[s]   = 1;
     up_pin[s] = 1;
     crd_ok[s] = 1;
     tick(4);
@@ -947,9 +952,10 @@ module cxl_ingress_tb;
       if (waited > limit) begin
         fail($sformatf("subport %0d holds %0d/%0d cm and %0d/%0d io credits %0d clocks after link up",
                        s, credit[s][CM], cur_set.cm_allot[s], credit[s][IO], cur_set.io_allot[s], limit));
-        return;
+        break;
       end
     end
+    hold[s] = 0;
   endtask
 
   task automatic all_up_b();
