@@ -67,8 +67,9 @@ set_output_delay {*}$scan_clock -min    0 $outputs
 # Resets
 # ------------------------------------------------------------------------------
 
-# The resets are asynchronous and stay inactive through shift. They keep the
-# functional bound of one link period up to the reset synchronizers, and
-# their release has no hold or removal relation to clk_scan.
-set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_lnk_n rst_core_n rst_io_n}]
+# The resets are asynchronous and stay inactive through shift. After the
+# shift budget of 5 ns at the port they keep the functional bound of one
+# link period up to the reset synchronizers, and their release has no hold
+# or removal relation to clk_scan.
+set_max_delay 5709 -ignore_clock_latency -from [get_ports {rst_lnk_n rst_core_n rst_io_n}]
 set_false_path -hold -from [get_ports {rst_lnk_n rst_core_n rst_io_n}]

@@ -48,11 +48,10 @@ Closed:
 
 Open (each stands in `signoff/pending`):
 
-- Gate-level simulation from a random start state: `+test=mixed` with
-  seed 3 fails on the synthesized netlist (subport 0 holds 29 of 32 cm
-  credits 600 clocks after link up). Other start states and the routed
-  netlist pass; some state that the resets do not clear is suspected, and
-  the cause is not yet found.
+- A `+test=resetmin` run with seed 7, which is not among the sign-off
+  runs, fails from any start state ("fab0 beat of flit 215 entry 0 that is
+  not owed", around a minimum-length core or io reset). Whether the bench's
+  model of dropped in-flight flits or the RTL is at fault is not yet known.
 - Insertion delay of clk_lnk at SS is 397.4 ps against 380 ps (own clock
   report; the divided clocks are within 450 ps). A tree of LVT buffers was
   tried and left 115 ps of skew, so it was not taken.
@@ -68,8 +67,23 @@ Open (each stands in `signoff/pending`):
 - The sign-off record (`runs/signoff.csv`) is written only by a full run
   with `--record`, which has not been made.
 
-RTL freeze is not declared yet, because the start-state failure above may
-call for an RTL change.
+Gate-level simulation from random start states failed in R7's sign-off
+because the bench raced its own queued flits against the credit check and
+saw a clock edge at time zero; the clock-phase counter, which has no reset
+on purpose, decided which. With the bench fixed, `signoff --only gatesim`
+on R7 passes 22 of 22 runs.
+
+## RTL freeze
+
+The RTL is frozen at commit `08ecac9` (unchanged since), with the outline
+below. An RTL change from here needs a reason from a report, a review or a
+failing test.
+
+| Item | Value |
+|---|---|
+| Die | 0 0 127.656 255.312 um (127.656 x 255.312 um) |
+| Core | 1.080 1.080 126.576 254.070 um (125.496 x 252.990 um) |
+| Die area | 32,592 um2 |
 
 ## Targets against results
 
