@@ -1,9 +1,9 @@
 .. ============================================================================
-.. first_route.rst  Record of the first routed runs R1 to R8
+.. first_route.rst  Record of the first routed runs R1 to R9
 .. ============================================================================
 
 ===========================
-First routed runs, R1 to R8
+First routed runs, R1 to R9
 ===========================
 
 1 Runs
@@ -123,3 +123,18 @@ drc, exceptions, clocks, sdc and goals. It failed:
 The project's clock report on R7 puts the latest clk_lnk sink at 397.4 ps
 at SS, against 380 ps. R8 built the tree from a list of LVT buffers, which
 the builder then balanced to only 115 ps of skew, so R8 was not continued.
+
+7 Grid trials for IR drop
+=========================
+
+Two trials on R7's netlist changed only the grid. The first also halved
+the M7 pitch and added M5 straps over the register files, and the router
+then left 22 markers on M4 and M5 beside the macros, with shorts that
+stopped extraction. The second, R9, only doubled the M8 and M9 straps
+(pitch 5.4 um, 1.6 um wide, 1.1 um apart) and routed clean. Sign-off's drop
+with the same assumed bumps fell from 17.3% to 11.0% on VDD and from 15.9%
+to 11.4% on VSS, still at the register files of column 3. R9's placement
+drew differently, and the flow's final setup was -14.4 ps, so R9 was not
+taken. The drop is therefore still open: the vertical path from M9 down to
+the register files' M4 supply bars, and the register-file power that
+sign-off counts, are the next things to examine.

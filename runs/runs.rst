@@ -30,6 +30,7 @@ R5    port buffers kept           final        +27.6       0      +10.1   1,485 
 R6    constant ports skipped      route        -           -      -       1,544      3     -            -
 R7    RTL 1c083a6                 sign-off     +44.7       0      +8.7    1,366      0     101,878      14,978 (cells)
 R8    R7, LVT tree buffers        tree         -           -      -       -          -     -            -
+R9    R7, M8 and M9 at 5.4 um     final        -14.4       -47.4  +9.1    -          0     -            -
 ====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
 
 2 Records

@@ -59,8 +59,10 @@ Open (each stands in `signoff/pending`):
   assumed bump map of 50 um per rail. Sign-off counts 140.5 mW of
   register-file power (their Liberty plus the specification's 1.5 and
   0.8 mW each) of the 200.6 mW total, which on 0.033 mm2 is about
-  6 W/mm2, and the M9 straps are thin. The grid has not been reworked for
-  it yet.
+  6 W/mm2, and the M9 straps are thin. A trial with M8 and M9 straps at
+  twice the density (run R9) lowered the drop to 11.0% and 11.4% but was
+  not taken, since its placement missed setup by 14 ps; the grid is not yet
+  reworked.
 - The shift constraints now bound the reset inputs with a maximum delay, as
   the constrained check of R7's sign-off asked; the full sign-off has not
   been repeated since.
