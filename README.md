@@ -11,7 +11,7 @@ on the chip. The datasheet is `doc/specification.rst`.
 
 ![Routed design](doc/images/cxl_ingress_routed.png)
 
-*Routed design, run R4 of `runs/runs.rst` (the same floorplan as R7): the
+*Routed design, run R7 of `runs/runs.rst`, drawn by `make image`: the
 register-file array at the east edge with its rows 5.4 um apart, the
 framing engines in the southern band, clock nets drawn.*
 
