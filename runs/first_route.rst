@@ -138,3 +138,50 @@ drew differently, and the flow's final setup was -14.4 ps, so R9 was not
 taken. The drop is therefore still open: the vertical path from M9 down to
 the register files' M4 supply bars, and the register-file power that
 sign-off counts, are the next things to examine.
+
+8 Report excerpt
+================
+
+The verdict lines of the full sign-off run on R7 (``signoff run
+signoff/cxl_ingress.toml``, commit 1c083a6), as printed, are listed below.
+The constrained miss is mended in the shift constraints since.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 45 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  structure    7 of 7 items passed, 67 s
+    PASS  grid         7 of 7 items passed, 73 s
+    PASS  crossings    3 of 3 items passed, 182 s
+    PASS  lvs          7 of 7 items passed, 339 s
+    PASS  parasitics   3 of 3 items passed, 396 s
+    PASS  electrical   13 of 13 items passed, 396 s
+    PASS  slack        42 of 42 items passed, 399 s
+    PASS  corners      11 of 11 items passed, 400 s
+    PASS  coverage     3 of 3 items passed, 510 s
+    PASS  macros       11 of 11 items passed, 510 s
+    PASS  bench        15 of 15 items passed, 546 s
+    PASS  equiv        6 of 6 items passed, 589 s
+    PASS  rtl          7 of 7 items passed, 688 s
+    PASS  power        3 of 3 items passed, 751 s
+    ERROR ir           0 of 2 items passed, 752 s
+    PASS  routing      6 of 6 items passed, 1019 s
+    FAIL  gatesim      21 of 22 items passed, 1092 s
+            fail synth/test=mixed: fails from seed3: BENCH FAIL t=1021669 cycle=1440 subport 0 holds 29/32 cm and 1/2 io credits 600 clocks after link up,
+    PASS  drc          3 of 3 items passed, 1196 s
+    PASS  mutants      2 of 2 items passed, 1411 s
+    PASS  exceptions   3 of 3 items passed, 2142 s
+    PASS  clocks       16 of 16 items passed, 2142 s
+    FAIL  constrained  18 of 19 items passed, 2142 s
+            fail port_hold: 3 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): rst_core_n, rst_io_n, r
+    PASS  sdc          21 of 21 items passed, 2144 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL cxl_ingress (not signed off): 25 passed; failed: gatesim, ir, constrained, record; not applicable: frozen, antenna, rebuilt, levels, faul
