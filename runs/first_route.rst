@@ -139,6 +139,18 @@ taken. The drop is therefore still open: the vertical path from M9 down to
 the register files' M4 supply bars, and the register-file power that
 sign-off counts, are the next things to examine.
 
+7.1 Placed timing of R7
+-----------------------
+
+Timed at SS on R7's placed database with ideal clocks and placement
+parasitics (laypnr on ``3_place.odb`` and ``3_place.sdc``), the worst setup
+slack is -119.8 ps (TNS -7,079 ps). The worst path runs from the io staging
+FIFO's count register through a wide select to the write data of io
+register file 2 (757.5 ps of arrival against 637.7 ps required, with the
+macro's 50 ps setup). The repair after the tree closes it, and sign-off on
+the routed R7 meets setup with +44.7 ps, so placed timing alone is not
+within 5% of the period while the routed layout meets it.
+
 8 Report excerpt
 ================
 
