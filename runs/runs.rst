@@ -38,6 +38,6 @@ R9    R7, M8 and M9 at 5.4 um     final        -14.4       -47.4  +9.1    -     
 
 The records of the runs are in ``trial_synthesis.rst``,
 ``first_placement.rst`` and ``first_route.rst`` beside this table. Rows R2,
-R4 a  R5 give the flow's own fi   l timing; R  gives sign  ff's   orst
-setup at SS, worst hold at FF). Overflow is the global router's, in tracks,
+R4, R5 and R9 give the flow's own final timing. Row R7 gives sign-off's
+figures (worst setup at SS, worst hold at FF). Overflow is the global router's, in tracks,
 and DRC the detailed router's markers.
