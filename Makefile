@@ -102,7 +102,7 @@ $(LAYOUT)/floorplan.done: $(LAYOUT)/floorplan.inputs
 
 PLACE_FILES := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
                $(FLOW)/config.mk $(FLOW)/scan_stitch.tcl $(FLOW)/clock_place.tcl \
-               $(FLOW)/post_place.tcl $(FLOW)/port_buffers.tcl
+               $(FLOW)/post_place.tcl $(FLOW)/port_buffers.tcl $(FLOW)/post_resize.tcl
 $(LAYOUT)/place.inputs: $(LAYOUT)/floorplan.done
 $(eval $(call stamp,place,$(PLACE_FILES),$(ORFS_VARS)))
 
