@@ -500,6 +500,40 @@ the register files as sinks of that tree.
 6.5 Power grid
 --------------
 
-Standard cells take M1 and M2 rails. Straps run on M5 (5.4 um pitch), M6
-(10.8 um) and M7 (21.6 um), and rise to the block's supply pins on M8 and
-M9 (10.8 um), which carry no signal. Signals route on M2 to M7.
+Standard cells take M1 and M2 rails, and the grid rises through straps on
+M5, M6 and M7 to the block's supply pins on M8 and M9, which carry no
+signal. Signals route on M2 to M7. The straps are listed below, each line
+holding one VDD and one VSS strap per pitch.
+
+=========  ==========  ==========  ==========  ================================
+Layer      Width (um)  Space (um)  Pitch (um)  Where
+=========  ==========  ==========  ==========  ================================
+M1, M2     0.018       rails       0.54        every cell row
+M5         0.120       0.072       5.4         core, cut around the macros
+M5         0.504       0.456       1.92        3 pairs over each register file,
+                                               from 1.5 um east of its pin edge
+M6         0.288       0.096       10.8        core and array
+M7         0.544       0.544       10.8        core and array
+M8, M9     1.600       1.100       5.4         core and array, supply pins
+=========  ==========  ==========  ==========  ================================
+
+The drop limit is 3% of the 0.63 V supply at SS, or 18.9 mV. Under the
+workload the block draws about 200 mW at SS, or 0.32 A, of which about
+140 mW are the register files (the kit's view charges 1.345 pJ on each edge
+of either clock pin, and the specification's 1.5 mW or 0.8 mW is added to
+each). The chip has no bump map yet, so bumps are assumed at a 50 um pitch
+for each rail, the rails staggered by 25 um, each on a 16 um square pad that
+meets every M9 strap of its net beneath it. Three parts of the grid set the
+drop:
+
+* Spreading on M8 and M9 from each bump. These layers have 0.401 ohm per
+  square, so at a 10.8 um pitch a point feed dropped about 30 mV. The
+  5.4 um pitch and the pad's width bring this to a few mV.
+* Lateral flow on M6 between M7 straps, which the 10.8 um M7 pitch halves.
+* The 11 mA of each register file, which the thin core M5 straps brought
+  down to its M4 supply bars with most of the drop. The wide M5 straps over
+  each macro cross each of its 45 bars of a net three times, and meet three
+  M6 straps of each net.
+
+The M5 straps over a macro stop 1.5 um short of its pin edge, so that the
+router keeps its access to the M4 pins.
