@@ -177,3 +177,28 @@ the RTL of commit 08ecac9, and the layout checks on the routed run R7 of
      - A clean configuration flit is consumed and returns its io credit
        (section 3.3).
      - ``+test=config`` (run on the RTL: config passes)
+
+2 Changes to the plan after layout
+==================================
+
+One change to the plan came from a layout run rather than a review. It is
+entered below in the same form as the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PC-1
+     - With ``clk_lnk`` at the top of the framing band, the tree, balanced
+       to its farthest sink 314 um from the pin, put the latest clk_lnk
+       sink 383 ps after the pin at SS, against 380 ps (run R10).
+     - serious
+     - ``clk_lnk`` enters in the gap between bank rows 0 and 1, with the
+       clock root beside it (section 6.3).
+     - Clock report at SS and FF and the floorplan check on the routed
+       layout

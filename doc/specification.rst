@@ -483,9 +483,15 @@ the south corner: the ingress quarters with their ``lnk_`` pins, then
 io channel with ``io_clk_o`` beside the io row. Pins alternate between M4
 and M6. The east edge carries, within the framing band and from the south,
 ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``, ``rst_io_n``,
-``rst_core_n``, ``rst_lnk_n``, ``clk_scan`` and ``clk_lnk``. The clock pin
-is last, at the top of the band, to bring the clock root nearer the middle
-of the die.
+``rst_core_n``, ``rst_lnk_n`` and ``clk_scan``. ``clk_lnk`` enters above
+the band, in the 5.4 um gap between bank rows 0 and 1 (y = 106.2 um).
+
+The pin sets the insertion delay, because the tree is balanced to its
+farthest sink. From the top of the band (y = 69 um) the farthest registers
+were 314 um away, and the latest clk_lnk sink came 383 ps after the pin at
+SS against the limit of 380 ps (run R10). From the gap, the farthest
+register is about 276 um away and the latest clk_lnk sink comes 356 ps
+after the pin (run R11).
 
 6.4 Clock root and reset synchronizers
 --------------------------------------

@@ -325,8 +325,10 @@ def main():
     groups.append(("io", names, (min(row_y.get(4, {0.0})), core[3])))
     east = []
     for base in ("scan_in", "scan_out", "scan_en", "scan_mode", "rst_io_n", "rst_core_n", "rst_lnk_n",
-                 "clk_scan", "clk_lnk"):
+                 "clk_scan"):
         east += bits(base)
+    clock_gap = (min(row_y.get(0, {0.0})) + 33.6, min(row_y.get(1, {0.0})))
+    east.append("clk_lnk")
 
     west_expected = [n for _, names, _ in groups for n in names]
     west_actual = sorted((n for n, p in signal_pins.items() if p["at"] and p["at"][0] < die[0] + EDGE_UM),
@@ -339,9 +341,11 @@ def main():
     first = next((i for i, (a, b) in enumerate(zip(west_actual, west_expected)) if a != b), None)
     check("west pin order", west_actual == west_expected,
           "south to north by group" if first is None else "differs at %s" % west_actual[first])
+    clock_at = signal_pins.get("clk_lnk", {}).get("at")
     check("east pin order", east_actual == east and
-          all(signal_pins[n]["at"][1] < band_top for n in east),
-          "below the array, from scan_in[0] to clk_lnk")
+          all(signal_pins[n]["at"][1] < band_top for n in east[:-1]) and
+          clock_at is not None and clock_gap[0] < clock_at[1] < clock_gap[1],
+          "scan_in[0] to clk_scan below the array, clk_lnk between bank rows 0 and 1")
     outside = []
     alternation = 0
     for label, names, (low, high) in groups:

@@ -111,17 +111,21 @@ foreach suffix {clk_o valid_o ready_i data_o sof_o eof_o subport_o} {
 place_group $names west [lindex $rows 4] $core_uy
 
 # ----------------------------------------------------------------------------
-# East edge: clocks, resets and scan in the framing band
+# East edge: resets and scan in the framing band, clk_lnk above it
 # ----------------------------------------------------------------------------
 
-# clk_lnk comes last, at the top of the band, which puts the clock root
-# nearer the middle of the die and shortens the tree to the far corner.
-
 set names {}
-foreach pattern {scan_in scan_out scan_en scan_mode rst_io_n rst_core_n rst_lnk_n clk_scan clk_lnk} {
+foreach pattern {scan_in scan_out scan_en scan_mode rst_io_n rst_core_n rst_lnk_n clk_scan} {
   lappend names {*}[port_bits $pattern]
 }
 place_group $names east $core_ly $band_top
+
+# clk_lnk enters in the gap between bank rows 0 and 1, and the clock root is
+# placed beside it. From the top of the band the tree reached sinks 314 um
+# away and its latest clk_lnk sink came 383 ps after the pin (run R10).
+set gap_low  [expr {[lindex $rows 0] + $bank_height}]
+set gap_high [lindex $rows 1]
+place_group [port_bits clk_lnk] east $gap_low $gap_high
 
 # Every port must belong to a group
 set missing {}
