@@ -399,7 +399,11 @@ rst_io_n      The same for the io domain, the io buffer, the staging FIFO     32
 
 A cm flit that starts while the core domain is in reset is dropped whole,
 with its credit returned if it is clean and outside a discard window. The
-same holds for io flits and the io domain. No port accepts or offers a
+same holds for io flits and the io domain. A flit starts in the link clock
+that samples its first byte. Its first entry leaves the framer only once
+the flit is complete (a 68-byte flit, or a 256-byte flit narrower than
+x16), so the framer carries the reset state seen since the first byte to
+that entry. No port accepts or offers a
 transfer while the logic behind it is in reset. The lengths cover the
 three-stage synchronizers on the slowest clock of each domain and the
 handshakes that the reset clears.

@@ -184,7 +184,7 @@ test=resets             each reset alone mid-traffic  no valid in reset, no     
                         in the first cycle after, io  allotment returned by
                         reset with an io allotment    the io reset
                         of 16 flits all committed
-test=resetmin +seed=4   minimum-length resets alone   recovery from a random      4.2
+test=resetmin +seed=7   minimum-length resets alone   recovery from a random      4.2
                         and together from a random    state, each cycle of the
                         state, and a sweep of the     link to core and link to
                         assertion over each cycle of  io crossing

@@ -230,6 +230,7 @@ module cxl_ingress
   logic [3:0]             eng_sof;
   logic [3:0][15:0]       eng_pid;
   logic [3:0]             eng_replay;
+  logic [3:0][1:0]        eng_dom_rst;
   logic [3:0]             eng_eof;
   logic [3:0]             eng_res_valid;
   logic [3:0]             eng_res_ok;
@@ -256,11 +257,13 @@ module cxl_ingress
         .cfg_quarters (eng_quarters[e]),
         .cfg_flit256  (eng_f256[e]),
         .eng_up       (eng_up[e]),
+        .dom_rst      ({io_rst, core_rst}),
         .ent_valid    (eng_valid[e]),
         .ent_data     (eng_data[e]),
         .flit_sof     (eng_sof[e]),
         .flit_pid     (eng_pid[e]),
         .flit_replay  (eng_replay[e]),
+        .flit_dom_rst (eng_dom_rst[e]),
         .flit_eof     (eng_eof[e]),
         .res_valid    (eng_res_valid[e]),
         .res_ok       (eng_res_ok[e])
@@ -271,6 +274,7 @@ module cxl_ingress
       assign eng_sof[e]       = 1'b0;
       assign eng_pid[e]       = '0;
       assign eng_replay[e]    = 1'b0;
+      assign eng_dom_rst[e]   = 2'b00;
       assign eng_eof[e]       = 1'b0;
       assign eng_res_valid[e] = 1'b0;
       assign eng_res_ok[e]    = 1'b0;
@@ -283,6 +287,7 @@ module cxl_ingress
   logic [3:0]             fr_sof;
   logic [3:0][15:0]       fr_pid;
   logic [3:0]             fr_replay;
+  logic [3:0][1:0]        fr_dom_rst;
   logic [3:0]             fr_res_valid;
   logic [3:0]             fr_res_ok;
 
@@ -293,6 +298,7 @@ module cxl_ingress
       fr_sof[engine_subport(e)]       = eng_sof[e];
       fr_pid[engine_subport(e)]       = eng_pid[e];
       fr_replay[engine_subport(e)]    = eng_replay[e];
+      fr_dom_rst[engine_subport(e)]   = eng_dom_rst[e];
       fr_res_valid[engine_subport(e)] = eng_res_valid[e];
       fr_res_ok[engine_subport(e)]    = eng_res_ok[e];
     end
@@ -329,6 +335,7 @@ module cxl_ingress
     .fr_sof        (fr_sof),
     .fr_pid        (fr_pid),
     .fr_replay     (fr_replay),
+    .fr_dom_rst    (fr_dom_rst),
     .fr_res_valid  (fr_res_valid),
     .fr_res_ok     (fr_res_ok),
     .lnk_up_q      (lnk_up_q),

@@ -19,6 +19,7 @@ module igr_framer
   input  logic [2:0]          cfg_quarters,
   input  logic                cfg_flit256,
   input  logic                eng_up,
+  input  logic [1:0]          dom_rst,
 
   // Entries
   output logic [2:0]          ent_valid,
@@ -27,6 +28,7 @@ module igr_framer
   output logic                flit_eof,
   output logic [15:0]         flit_pid,
   output logic                flit_replay,
+  output logic [1:0]          flit_dom_rst,
 
   // CRC result
   output logic                res_valid,
@@ -246,6 +248,19 @@ module igr_framer
     end
   end
 
+  // Core and io reset seen since the flit's first byte
+  logic [1:0] rst_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !up) begin
+      rst_hold_q <= 2'b00;
+    end else if (take && start) begin
+      rst_hold_q <= dom_rst;
+    end else begin
+      rst_hold_q <= rst_hold_q | dom_rst;
+    end
+  end
+
   // ==========================================================================
   // Entry slots
   // ==========================================================================
@@ -318,18 +333,21 @@ module igr_framer
       flit_sof    <= 1'b0;
       flit_eof    <= 1'b0;
       flit_replay <= 1'b0;
+      flit_dom_rst <= 2'b00;
       crc16_go_q  <= 1'b0;
     end else if (cfg_flit256) begin
       valid_q     <= valid_256;
       flit_sof    <= sof_256;
       flit_eof    <= last_chunk;
       flit_replay <= width_64 ? replay_in : replay_hold_q;
+      flit_dom_rst <= width_64 ? dom_rst : rst_hold_q | dom_rst;
       crc16_go_q  <= 1'b0;
     end else begin
       valid_q     <= valid_68;
       flit_sof    <= full[0];
       flit_eof    <= full[0];
       flit_replay <= replay_hold_q;
+      flit_dom_rst <= rst_hold_q | dom_rst;
       crc16_go_q  <= full[0];
     end
   end

@@ -17,6 +17,7 @@ module igr_steer
   input  logic [3:0]             fr_sof,
   input  logic [3:0][15:0]       fr_pid,
   input  logic [3:0]             fr_replay,
+  input  logic [3:0][1:0]        fr_dom_rst,
   input  logic [3:0]             fr_res_valid,
   input  logic [3:0]             fr_res_ok,
 
@@ -165,7 +166,8 @@ module igr_steer
       // A flit that starts in the clock of a failure is still in flight, so its replay mark is ignored
       sof       = sp_up[s] & fr_sof[s];
       win_new   = fail[s] | (window_q[s] & ~fr_replay[s]);
-      ddrop_new = ((cls_new == CLS_CM) & core_rst) | ((cls_new == CLS_IO) & io_rst);
+      ddrop_new = ((cls_new == CLS_CM) & (core_rst | fr_dom_rst[s][0])) |
+                  ((cls_new == CLS_IO) & (io_rst | fr_dom_rst[s][1]));
       keep_new  = ~win_new & (cls_new != CLS_NONE) & ~ddrop_new;
       cur_keep  = cur_keep_q[s] & ~fail[s] & ~((cur_cls_q[s] == CLS_CM) & core_rst) &
                   ~((cur_cls_q[s] == CLS_IO) & io_rst);

@@ -46,7 +46,7 @@ runs=(
   "+test=backpressure +seed=3"
   "+test=pidswap"
   "+test=resets"
-  "+test=resetmin +seed=4"
+  "+test=resetmin +seed=7"
   "+test=masterup"
   "+test=mixed +seed=5"
   "+test=mixed +seed=6"
