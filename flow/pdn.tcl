@@ -50,3 +50,10 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
 add_pdn_stripe -grid macros -layer M5 -width 0.504 -spacing 0.456 -pitch 1.92 -offset 1.5 -number_of_straps 3 -snap_to_grid
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# Without an M7 strap above it, a macro's current ran up to 5 um along the
+# thin M6 straps to the next one (run R11), so two pairs of M7 straps stand
+# over each macro as well and meet the M8 straps.
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.544 -pitch 2.176 -offset 1.5 -number_of_straps 2 -snap_to_grid
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8}
