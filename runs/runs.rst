@@ -31,13 +31,17 @@ R6    constant ports skipped      route        -           -      -       1,544 
 R7    RTL 1c083a6                 sign-off     +44.7       0      +8.7    1,366      0     101,878      14,978 (cells)
 R8    R7, LVT tree buffers        tree         -           -      -       -          -     -            -
 R9    R7, M8 and M9 at 5.4 um     final        -14.4       -47.4  +9.1    -          0     -            -
+R10   grid, placement repair      final        +17.9       0      +10.2   1,419      0     -            -
+R11   R10, clock pin moved        final        +19.1       0      +10.3   2,141      0     -            -
+R12   RTL dae5a64                 final        +22.1       0      +2.5    2,295      0     -            -
+R13   R12, M7 over macros         sign-off     +34.9       0      +9.4    1,498      0     99,736       14,815 (cells)
 ====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
 
 2 Records
 =========
 
 The records of the runs are in ``trial_synthesis.rst``,
-``first_placement.rst`` and ``first_route.rst`` beside this table. Rows R2,
-R4, R5 and R9 give the flow's own final timing. Row R7 gives sign-off's
-figures (worst setup at SS, worst hold at FF). Overflow is the global router's, in tracks,
+``first_placement.rst``, ``first_route.rst`` and ``closure.rst`` beside this
+table. Rows R2, R4, R5 and R9 to R12 give the flow's own final timing. Rows R7 and R13 give
+sign-off's figures (worst setup at SS, worst hold at FF). Overflow is the global router's, in tracks,
 and DRC the detailed router's markers.
