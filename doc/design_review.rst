@@ -21,7 +21,7 @@ margin only.
 
 The covering runs are testbench runs, named by their ``+test`` argument, and
 layout checks. Each entry gives the result of its last run: the testbench on
-the RTL of commit 08ecac9, and the layout checks on the routed run R7 of
+the RTL of commit dae5a64, and the layout checks on the routed run R13 of
 ``runs/runs.rst``. The findings are listed below.
 
 .. list-table::
@@ -114,7 +114,7 @@ the RTL of commit 08ecac9, and the layout checks on the routed run R7 of
      - The channels are at least 18 um wide edge to edge, and the macro
        array is about 87 um wide.
      - Floorplan check script (channels of 18.05, 18.05 and 18.00 um, no
-       cell beyond 30 um of a tap) and sign-off placement on R7: both pass
+       cell beyond 30 um of a tap) and sign-off placement on R13: both pass
    * - DR-10
      - The four engines may fill the southern band to 70% at synthesis and
        to more than 80% after scan insertion and repair, which costs timing
@@ -122,7 +122,7 @@ the RTL of commit 08ecac9, and the layout checks on the routed run R7 of
      - minor
      - The engine area is checked against the band after trial synthesis,
        and the engines may grow north along the west edge.
-     - Trial-synthesis record and the routed run R7, whose setup and hold
+     - Trial-synthesis record and the routed run R13, whose setup and hold
        are met in sign-off at every corner
    * - SR-1
      - In a full bank, a failed flit whose protocol ID was corrupted from
@@ -151,7 +151,7 @@ the RTL of commit 08ecac9, and the layout checks on the routed run R7 of
      - serious
      - The functional constraints create a generated clock on
        ``io_clk_o``, and the io pins are checked against it at SS and FF.
-     - Sign-off slack on R7, which times the io pins against
+     - Sign-off slack on R13, which times the io pins against
        ``io_clk_fwd`` at SS, TT and FF: passes
    * - SR-4
      - A link could come back up in its new bifurcation before the block
@@ -200,5 +200,5 @@ entered below in the same form as the findings.
      - serious
      - ``clk_lnk`` enters in the gap between bank rows 0 and 1, with the
        clock root beside it (section 6.3).
-     - Clock report at SS and FF and the floorplan check on the routed
-       layout
+     - Clock report at SS and FF and the floorplan check (on R13: both
+       pass, clk_lnk latest at 365.3 ps at SS)

@@ -17,18 +17,18 @@ rectangle with the long edges west and east. Its ports and transfers are
 described in Interface of the CXL bifurcation ingress, and its behaviour in
 the specification.
 
-The main figures are listed below, from the sign-off run and the clock
-report on layout run R7 (commit 1c083a6).
+The main figures are listed below, from the full sign-off run and the clock
+report on layout run R13 (commit 5d8029f).
 
 ============================  =============================  ==========================================
 Figure                        Target                         Value
 ============================  =============================  ==========================================
 Outline (width by height)     2:1, long edge west            127.656 x 255.312 um
-Synthesized cells             at most 160,000                84,324
-Insertion delay, clk_lnk      at most 380 ps                 397.4 ps at SS (missed), 229.2 ps at FF
-Insertion delay, divided      at most 450 ps                 390.7 ps (clk_core), 379.9 ps (clk_io) at SS
-Static IR drop                at most 3% per rail            17.3% VDD, 15.9% VSS with assumed bumps
-Power per copy                                               200.6 mW at SS in the workload run
+Synthesized cells             at most 160,000                84,458
+Insertion delay, clk_lnk      at most 380 ps                 365.3 ps at SS, 208.8 ps at FF
+Insertion delay, divided      at most 450 ps                 364.5 ps (clk_core), 345.6 ps (clk_io) at SS
+Static IR drop                at most 3% per rail            1.76% VDD, 2.23% VSS with assumed bumps
+Power per copy                                               198.6 mW at SS in the workload run
 ============================  =============================  ==========================================
 
 2 Clocks
@@ -37,7 +37,8 @@ Power per copy                                               200.6 mW at SS in t
 2.1 Link clock
 --------------
 
-``clk_lnk`` enters on the east edge at 1.41 GHz (709 ps) from the port PLL.
+``clk_lnk`` enters on the east edge at 1.41 GHz (709 ps) from the port PLL,
+between bank rows 0 and 1 (y = 106.2 um).
 The core clock (705 MHz) and the io clock (352.5 MHz) are divided from it
 inside the block by clock gates, and their rising edges coincide with
 rising edges of clk_lnk (the specification, section 4.1). The chip must clock
@@ -148,8 +149,7 @@ The east edge carries the clocks, the resets and the scan ports. The north
 and south edges abut the neighbouring copies and carry no pins. The order
 assumes that every copy is placed R0. A copy flipped north to south reverses
 the west-edge order, and its neighbours must be flipped with it. The pin
-layers and positions are to be filled from the first routed run, and the
-LEF gives them.
+layers and positions are those of the LEF that ``make views`` writes.
 
 6 Power
 =======
@@ -161,8 +161,12 @@ whole block and route no signal across it.
 
 The block's static IR-drop limit is 3% per rail, taken with its own power
 (1.5 mW for each ``fakeregfile_128x64`` and 0.8 mW for each
-``fakeregfile_64x64``, at SS) and fed at the points where the chip grid
-lands. The drops of the chip grid and of the block add at the cells. The
+``fakeregfile_64x64`` on top of their Liberty power, at SS) and fed at the
+points where the chip grid lands. The chip has no bump map yet, so the
+block was judged with bumps assumed at a 50 um pitch for each rail, the
+rails staggered by 25 um, each on a 16 um square pad (the specification,
+section 6.5). A bump map with a wider pitch or smaller pads raises the
+block's drop, and the block must then be judged again. The drops of the chip grid and of the block add at the cells. The
 chip must therefore budget its own share of its drop limit so that its drop
 at the block's supply pins plus the block's 3% stays within the limit of the
 chip.
@@ -173,7 +177,10 @@ chip.
 The views handed to the chip are listed below. The kit's Liberty for both
 register-file macros is a typical-only view (0.7 V, 25 C). The block's
 timing on macro paths is therefore derated by 10% at sign-off, and every
-figure that rests on those paths is an estimate.
+figure that rests on those paths is an estimate. ``make views`` writes the
+views into ``build/views``. Each timing model is written in a session with
+one corner loaded, from the mode's constraints without their driving cells,
+so that the model's input arcs do not count the driver twice.
 
 =========  ===============================================================
 View       Content
@@ -183,7 +190,8 @@ LEF        Abstract with pins, obstructions on M1 to M7 and supply pins on
            M8 and M9
 Liberty    Timing model for each mode (func, shift) at SS and FF
 Netlist    Verilog netlist after routing, scan chains included
-SPEF       Parasitics of the routed block at SS and FF
+SPEF       Parasitics of the routed block (one set of RC rules serves
+           SS and FF)
 SDC        Constraints for each mode (func, shift)
 =========  ===============================================================
 

@@ -450,7 +450,7 @@ Die                        127.656 x 255.312 um (32,592 um2)
 Core                       125.496 x 252.990 um (31,749 um2)
 Macros                     16 x 8.36 x 33.6 um and 4 x 8.36 x 28.0 um
                            (5,431 um2)
-Utilization at floorplan   56.3% (cells and macros over the core)
+Utilization at floorplan   56.5% (cells and macros over the core, RTL of dae5a64)
 =========================  ==========================================
 
 6.2 Macro array
