@@ -104,12 +104,13 @@ R7     +38.2     +8.8    1,366     0     17.3% / 15.9%  397.4 ps        -120.1 p
 R10    +17.9     +10.2   1,419     0     2.97% / 2.74%  383.0 ps        +35.2 ps
 R11    +19.1     +10.3   2,141     0     2.97% / 2.74%  356.1 ps        met
 R12    +22.1     +2.5    2,295     0     2.96% / 2.73%  348.9 ps        met
-R13    +26.9     +9.5    1,498     0     1.76% / 2.23%  365.3 ps        met
+R13    +26.9     +9.5    1,498     0     1.76% / 2.23%  365.3 ps        +28.1 ps
 =====  ========  ======  ========  ====  =============  ==============  ===========
 
-Placed WNS is timed with ideal clocks on the placed DEF. For R11 to R13 the
-placement step's own report gave no negative slack, and the placed DEF was
-timed again only for R10.
+Placed WNS is timed at SS with ideal clocks on the placed DEF, with scan
+flops, clock gates, OCV and uncertainty in. For R11 and R12 the placement
+step's own report gave no negative slack, and their placed DEFs were not
+timed again.
 
 4 Sign-off of R13
 =================
