@@ -17,14 +17,17 @@ framing engines in the southern band, signal wires drawn.*
 
 ## Status
 
-The full sign-off run on layout run R13 (`runs/closure.rst`), made from the
-files of commit `5d8029f`, passed every check but `record`, which failed
-only because its pending row had become stale. The row has been removed and
-`signoff/pending` is empty. A clean-checkout `make signoff` on the current
-commit has not yet given its verdict, so the design is **not yet signed
-off**: only SIGNOFF PASS from that run signs it off. Unless a row says
-otherwise, the figures below come from that sign-off run on R13 and from the
-project's own scripts on the same layout.
+The design is **signed off**. `make signoff` from a clean checkout of
+commit `947779a` rebuilt the block from synthesis to GDS and gave SIGNOFF
+PASS (28 checks passed; lock, frozen, antenna, rebuilt, levels and faults
+not applicable), and every project script passed and failed on its bad
+case. That checkout had no locked limits beside it, so its lock check was
+not applicable; the same files' run in the working checkout (layout run
+R13, `runs/closure.rst`) compared the lock and passed it, and the record
+check of the clean run passed on all 18 figures that run wrote. Later
+commits change documents and records only. Unless a row says otherwise, the
+figures below come from the sign-off run on R13 and from the project's own
+scripts on the same layout.
 
 Closed:
 
@@ -57,8 +60,6 @@ Closed:
 
 Open:
 
-- SIGNOFF PASS from a clean-checkout `make signoff` (running on this
-  commit when it landed).
 - The drop rests on an assumed bump map, since the chip has none yet. The
   register files' power is their typical-only Liberty (1.345 pJ on each
   clock edge) plus the specification's 1.5 and 0.8 mW each, which makes
