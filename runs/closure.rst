@@ -154,3 +154,36 @@ project's scripts with their bad cases, and exited 0::
 The lock check was not applicable there, because the clone had no locked
 limits beside it. The lock was compared in the R13 run of section 4, where
 it passed.
+
+6 Report excerpts of R13
+========================
+
+The project's path report counts timed endpoints for each pair of launch
+and capture clock, for setup and for hold. The counts are equal at SS and
+FF, and the constraints hold no multicycle path. Pairs with no path are left
+out below.
+
+::
+
+    launch -> capture         setup     hold
+    clk_lnk -> clk_lnk        26471    26471
+    clk_lnk -> clk_core          73       73
+    clk_lnk -> clk_io            59       59
+    clk_core -> clk_lnk         935      935
+    clk_core -> clk_core       3361     3361
+    clk_io -> clk_lnk          5600     5600
+    clk_io -> clk_io            872      872
+    clk_io -> io_clk_fwd        261      261
+    io_clk_fwd -> clk_io        289      289
+    multicycle exceptions: 0 in the constraints, 0 loaded
+
+The clock report's crossing skew at SS and FF is listed below, in ps.
+
+======================  ==============  ==============
+Crossing                Skew at SS      Skew at FF
+======================  ==============  ==============
+clk_lnk to clk_core     9.8             9.4
+clk_lnk to clk_io       20.9            16.5
+clk_core to clk_lnk     7.3             16.1
+clk_io to clk_lnk       20.8            15.3
+======================  ==============  ==============
