@@ -119,7 +119,7 @@ lock,design,bench,mutants,coverage`, synthesis, the layout flow at full size
 to the final database and GDS, `signoff --early` on the placed design,
 sign-off of placement, macros, grid, routing and slack on the final DEF,
 equivalence of the routed netlist with the RTL, and the floorplan check.
-A clean checkout with an empty HOME ran it on commit `6345c00` in 15.5
+A clean checkout with an empty HOME ran it on commit `699d919` in 18.8
 minutes at 8 threads ("ci: 8 passed, 0 failed"; the routed netlist proved
 equivalent to the RTL).
 `make signoff` rebuilds the block to GDS and runs the whole sign-off and the
