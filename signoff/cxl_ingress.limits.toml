@@ -118,3 +118,18 @@ max    = 7
 [[goal]]
 figure = "bench_fabric_latency_core"
 max    = 6
+
+# ------------------------------------------------------------------------------
+# Outline, frozen with the RTL: 127.656 x 255.312 um, 56% starting utilization
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 32600
+
+# Rectangle, 2:1, long edges west and east
+[[goal]]
+figure = "die_aspect"
+value  = "die_height_um / die_width_um"
+min    = 1.995
+max    = 2.005

@@ -98,6 +98,8 @@ otherwise.
 | Skew on crossings, SS / FF | 60 ps | 20.9 / 16.5 ps worst (clk_lnk to clk_io) | R13 clock report |
 | Insertion, clk_lnk, SS / FF | 380 ps | 365.3 / 208.8 ps | R13 clock report |
 | Insertion, divided clocks, SS | 450 ps | 364.5 ps (clk_core), 345.6 ps (clk_io) | R13 clock report |
+| Die area | at most 32,600 um2 | 32,592 um2 | R13 sign-off |
+| Die aspect, height over width | 1.995 to 2.005 | 2.000 (255.312 / 127.656 um) | R13 sign-off |
 | Starting utilization | 56% | 56.5% at the floorplan | R13 floorplan check |
 | SLVT share | at most 25% | 8.4% of cells | R13 netlist |
 | Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7 | R13 sign-off |
