@@ -143,7 +143,7 @@ sign-off counts, are the next things to examine.
 -----------------------
 
 Timed at SS on R7's placed database with ideal clocks and placement
-parasitics (laypnr on ``3_place.odb`` and ``3_place.sdc``), the worst setup
+parasitics (the timer on ``3_place.odb`` and ``3_place.sdc``), the worst setup
 slack is -119.8 ps (TNS -7,079 ps). The worst path runs from the io staging
 FIFO's count register through a wide select to the write data of io
 register file 2 (757.5 ps of arrival against 637.7 ps required, with the
