@@ -40,7 +40,13 @@ SYNTH_SDC     ?= constraints/func.sdc
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(DESIGN_JSON)
+# Synthesis reruns when the content of its inputs changes, never on a date
+$(SYNTH_DIR)/synth.inputs: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@sha256sum $(RTL_FILES) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(DESIGN_JSON) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	SYNTH_TOP=$(TOP) SYNTH_NETLIST=$@ SYNTH_SDC=$(SYNTH_SDC) \
