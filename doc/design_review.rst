@@ -181,8 +181,8 @@ the RTL of commit dae5a64, and the layout checks on the routed run R13 of
 2 Changes to the plan after layout
 ==================================
 
-One change to the plan came from a layout run rather than a review. It is
-entered below in the same form as the findings.
+Two changes to the plan came from layout runs rather than a review. They
+are entered below in the same form as the findings.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,17 @@ entered below in the same form as the findings.
        clock root beside it (section 6.3).
      - Clock report at SS and FF and the floorplan check (on R13: both
        pass, clk_lnk latest at 365.3 ps at SS)
+   * - PC-2
+     - Every global route began with overflow over column 0 (1,498 tracks in
+       R13), because the placer spread every unit evenly into the channels
+       and about 700 nets a bank crossed column 0, where only M6 runs east
+       to west over a register file. The detailed router cleared it, which
+       left no room for a later metal change.
+     - minor
+     - Placement density 0.76, the channels capped at 30, 50 and 50% for
+       global placement, no rows in the gaps over columns 0 and 1, gaps of
+       8.1, 8.1, 5.4 and 2.7 um from the south (the band 2.7 um shorter),
+       and the macro grid's own M6 straps over the register files
+       (sections 6.2 and 6.5).
+     - Run record "Routing headroom over the register files" and the
+       floorplan check

@@ -471,11 +471,22 @@ Over a register file only M6 runs east to west, at 15.6 tracks per um. The
 192 read-data bits of columns 1 to 3 of each bank, with their addresses and
 the io buffer's write data, all cross column 0 to reach the west strip, which
 overflowed a wall of abutting macros by about 220 nets. The rows therefore
-stand 5.4 um apart, and each gap adds M2 and M4 at about 46 tracks per um.
+stand apart, and each gap adds M2 and M4 at about 46 tracks per um. Banks 0
+and 1 also carry the crossings of the steering logic, which sits between the
+framing band and both write sides, so their gaps are the widest. The gaps
+are 8.1, 8.1, 5.4 and 2.7 um from the south, and the rows in the gaps over
+columns 0 and 1 are removed, so that no cell takes the crossing tracks.
+
+Global placement sees each channel as at most 30, 50 and 50% full, from the
+west, and the whole core at a target density of 0.76. The channels then hold
+mostly the columns' own registers, and the framing, steering and io staging
+logic stays in the band and the west strip instead of spreading over the
+channels with nets back across column 0. Run record "Routing headroom over
+the register files" gives the counts.
 
 The columns start at x = 39.042, 65.448, 91.854 and 118.216 um and the rows
-at y = 69.936, 108.960, 147.984, 187.008 and 226.032 um. The framing band
-south of the array is 68.9 um tall and holds the framing engines beside the
+at y = 67.248, 108.960, 150.672, 189.696 and 226.032 um. The framing band
+south of the array is 66.2 um tall and holds the framing engines beside the
 ingress pins.
 
 6.3 Pins
@@ -488,7 +499,7 @@ io channel with ``io_clk_o`` beside the io row. Pins alternate between M4
 and M6. The east edge carries, within the framing band and from the south,
 ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``, ``rst_io_n``,
 ``rst_core_n``, ``rst_lnk_n`` and ``clk_scan``. ``clk_lnk`` enters above
-the band, in the 5.4 um gap between bank rows 0 and 1 (y = 106.2 um).
+the band, in the gap between bank rows 0 and 1 (y = 104.9 um).
 
 The pin sets the insertion delay, because the tree is balanced to its
 farthest sink. From the top of the band (y = 69 um) the farthest registers
@@ -522,7 +533,8 @@ M1, M2     0.018       rails       0.54        every cell row
 M5         0.120       0.072       5.4         core, cut around the macros
 M5         0.504       0.456       1.92        3 pairs over each register file,
                                                from 1.5 um east of its pin edge
-M6         0.288       0.096       10.8        core and array
+M6         0.288       0.096       10.8        core, cut at the register files
+M6         0.288       0.096       16.8        2 pairs over each register file
 M7         0.544       0.544       10.8        core and array
 M8, M9     1.600       1.100       5.4         core and array, supply pins
 =========  ==========  ==========  ==========  ================================
@@ -542,8 +554,10 @@ drop:
 * Lateral flow on M6 between M7 straps, which the 10.8 um M7 pitch halves.
 * The 11 mA of each register file, which the thin core M5 straps brought
   down to its M4 supply bars with most of the drop. The wide M5 straps over
-  each macro cross each of its 45 bars of a net three times, and meet three
-  M6 straps of each net.
+  each macro cross each of its 45 bars of a net three times, and meet the
+  macro's own two M6 straps of each net, which join them to its M7 straps.
+  The core's M6 straps stop at the macros, because they took three or four
+  pairs of the only layer that crosses the array.
 
 The M5 straps over a macro stop 1.5 um short of its pin edge, so that the
 router keeps its access to the M4 pins.

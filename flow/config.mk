@@ -61,8 +61,14 @@ export FOOTPRINT_TCL        = $(FLOW_DIR)/pins.tcl
 # row halo, stay long enough to receive taps.
 export MACRO_CHANNEL        = 18.0
 # Over a register file only M6 runs east to west, so a column of abutting
-# macros walls off the west side. Gaps between the rows let M2 and M4 cross.
-export MACRO_ROW_GAP        = 5.4
+# macros walls off the west side. Gaps between the rows let M2 and M4 cross,
+# from the south: banks 0 and 1 carry the steering logic's crossings as well
+# as their read and write data, so their gaps are the widest.
+export MACRO_ROW_GAP        = 8.1 8.1 5.4 2.7
+# No rows in the gaps over columns 0 and 1, and channels at most 30, 50 and
+# 50% full from the west, so that logic keeps off the crossings.
+export MACRO_GAP_COLUMNS    = 0 1
+export MACRO_CHANNEL_DENSITY = 30 50 50
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export MACRO_BANK_REGEXP    = bank(\d+)_ram(\d+)
 export MACRO_IO_REGEXP      = iobuf_ram(\d+)
@@ -71,6 +77,8 @@ export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 0.54
 
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+# Two pairs of M6 straps over each register file in place of the core's
+export MACRO_M6_PITCH       = 16.8
 
 # Scan swap after taps and grid
 export POST_PDN_TCL         = $(FLOW_DIR)/scan_swap.tcl
@@ -80,7 +88,10 @@ export SCAN_EXCLUDE         = u_clocks/*
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY        = 0.60
+# Just above the utilization the placer spread every unit evenly, into the
+# channels too, and their nets crossed column 0 (1,498 tracks of overflow
+# in R13). At 0.76 the framers and steering stay in the band and the strip.
+export PLACE_DENSITY        = 0.76
 
 # Clock root and reset synchronizers beside their pins, before placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/clock_place.tcl

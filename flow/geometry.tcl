@@ -38,10 +38,15 @@ proc array_geometry {} {
   }
 
   # rows, north to south, with a gap between rows for horizontal routing
-  set gap $::env(MACRO_ROW_GAP)
+  # one gap for all, or one for each from the south
+  set gaps $::env(MACRO_ROW_GAP)
+  if {[llength $gaps] == 1} {
+    set gaps [lrepeat 4 $gaps]
+  }
   set y [expr {round(floor(($core_uy - $io_height) / $pin_pitch + 1e-6) * $pin_pitch * 1000) / 1000.0}]
   set rows [list $y]
   for {set bank 3} {$bank >= 0} {incr bank -1} {
+    set gap [lindex $gaps $bank]
     set y [expr {round(floor(($y - $gap - $bank_height) / $pin_pitch + 1e-6) * $pin_pitch * 1000) / 1000.0}]
     set rows [linsert $rows 0 $y]
   }
