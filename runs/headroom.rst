@@ -62,6 +62,8 @@ channels 30, 40, 40 at density 0.82         499     94     110    287    +18.0
 30, 40, 40; gaps 8.1, 8.1, 5.4, 5.4 um      112     3      50     54     +15.4
 same gaps, channels 30, 50, 50              88      3      23     51     +13.5
 and the macro grid's own M6 straps          77      5      34     32     +20.4
+committed set, rows 2.16 um back of col 0   90      3      51     32     +22.3
+committed set at placement density 0.70     63      6      29     28     +14.3
 ==========================================  ======  =====  =====  =====  ========
 
 Four changes took effect, each against its own cause.
