@@ -259,17 +259,18 @@ specification, section 3.2, describes. Values of ``lnk_crc_err_o[s]``,
 E and E+1 may still belong to the old link and must be ignored. From E+2
 these outputs stay low until the subport is up again.
 
-The drain delivers every flit that a channel has started, where a flit has
-started once any of its beats has been offered with valid high on any
-channel. The committed flits after the last started one are discarded. On
-the io channel a flit has started once its first beat has been offered.
+The drain delivers the committed flits of the subport up to and including
+the last started one, with started as the specification, section 3.2,
+defines it, and discards the later ones. A flit of which a beat has been
+offered is always delivered whole.
 
 At every link down ``lnk_busy_o[s]`` is high when sampled at E+2. It stays
 high until the drain has finished and no pending setting that affects
-subport s waits. It is also high while a pending setting that affects an
-up subport waits, and that does not disturb the subport's traffic. The
-link layer must hold ``lnk_up_i[s]`` low at E+1 and then until it samples
-``lnk_busy_o[s]`` low.
+subport s waits, and it is sampled low within the bound of the
+specification, sections 3.2 and 3.3. It is also high while a pending
+setting that affects an up subport waits, and that does not disturb the
+subport's traffic. The link layer must hold ``lnk_up_i[s]`` low at E+1 and
+then until it samples ``lnk_busy_o[s]`` low.
 
 The subport comes up at the first link edge at which ``lnk_up_i[s]`` is
 sampled high while ``lnk_busy_o[s]`` is low, provided that ``lnk_up_i[s]``
@@ -400,7 +401,8 @@ section 4.2. The table below gives what each reset does at each interface.
    * - ``rst_core_n``
      - Framing, CRC checks, pulses, discard windows and replay go on. A
        cm flit that was not committed before the core domain entered reset,
-       or that starts before it leaves reset, is dropped whole, and its
+       or whose first byte is sampled before it leaves reset, is dropped
+       whole, and its
        credit is returned when it is clean and outside a window. The held
        cm entries are discarded, and their space is returned as credits.
        io flits are not affected.
@@ -440,9 +442,9 @@ link down as in Section 2.6.
        that the link layer samples at E or E+1 is ignored. No pulse is
        given from E+2 until the subport is up again.
    * - A clean flit committed in the clock of a link down
-     - The flit is discarded, because no channel can have started it.
-       Its credit is not returned, since the credit count is cleared at
-       link down.
+     - The flit is delivered when a read of it is issued before the reads
+       stop, as for any committed flit, and discarded otherwise. Its credit
+       is not returned, since the credit count is cleared at link down.
    * - A configuration message and a link down of the same subport
      - A message whose CRC result is registered before E (at edge k+4 as
        in the specification, section 2.1) is captured, and one whose result

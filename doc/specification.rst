@@ -255,20 +255,58 @@ that breaks a cap is ignored.
 --------------------
 
 ``lnk_up_i[s]`` is read for each present subport s and ignored for the other
-bits. A falling ``lnk_up_i[s]`` takes the subport down. The engine then
+bits. A falling ``lnk_up_i[s]`` takes the subport down at link edge E, the
+first edge that samples it low while the subport is up. The engine then
 drops its partial flit, its boundary offset and its CRC state, the discard
 window closes, and T moves back to C in both buffers. The partner's credits
-P are cleared. On the read side, the flits up to and including the last one
-that any channel has started are delivered, and the later committed flits
-are discarded, in both buffers. A flit counts as started once a read of
-any of its entries has been issued to a macro. The drain is finished when
-the delivered flits have left the channel's output and skid registers, so
-``lnk_busy_o`` stays high while the channel's ready is held low. T and C
+P are cleared.
+
+The read side then drains the subport. It stops issuing reads of the
+subport's entries, and a flit counts as started when a read of any of its
+entries has been issued to a macro before that stop. The flit buffer issues
+its last such reads at core edges up to and including E+2. The io buffer
+first writes the committed io entries of the subport that still wait in the
+staging FIFO, and issues its last such reads at io edges up to and including
+edge t, which is E+3 or the edge after the last of those entries is written,
+whichever is later. The FIFO holds at most 16 entries, so t is at most E+18.
+In both buffers the flits up to and including the last started one are
+delivered, and the later committed flits are discarded. The drain is
+finished when the delivered flits have left the channel's output register,
+so ``lnk_busy_o`` stays high while the channel's ready is held low. T and C
 then move back to the end of the last delivered flit, so the places of the
 discarded flits are used again and the channels keep their turn. The
 flit-buffer model found that restarting the pointers at zero, or skipping the
 discarded places, lets a receiver that takes the channels in turn see two
-flits out of order after a link down at x16 with 68-byte flits.
+flits out of order after a link down at x16 with 68-byte flits. The io
+channel has no turn to keep, and the io pointers of the subport are then
+set to zero, which is also where a new setting needs them, since the io
+buffer is not restarted when a setting takes effect.
+
+The time for which ``lnk_busy_o[s]`` stays high after a link down follows
+from the steps below, in link edges. In each buffer L is the edge of the
+last transfer of a delivered flit of the subport on the channels of that
+buffer. The flit buffer's read side acknowledges the stop at core edge c,
+the first core edge after E+2, and the io buffer's read side at io edge i,
+the first io edge after t. ``lnk_busy_o`` is registered, so the link layer
+samples it low two edges after both buffers are idle.
+
+=========================================  ==============  ==================
+Step                                       Flit buffer     io buffer
+=========================================  ==============  ==================
+Reads stopped after edge                   E+2             t
+Stop acknowledged by the read side         c, at most E+4  i, at most t+4
+Pointers moved back, reads released        c+5             i+2
+End of a fixed wait of 8 link clocks       c+13            i+10
+Channel idle seen after the last transfer  L+3             L+5
+Pointers restarted at zero                 no              6 to 9 link clocks
+Buffer idle, at the latest                 max(E+17, L+3)  max(i+17, L+13)
+``lnk_busy_o`` sampled low, at the latest  max(E+19, L+5)  max(t+23, L+15)
+=========================================  ==============  ==================
+
+With L taken over every channel of the subport, ``lnk_busy_o[s]`` is
+therefore sampled low at the latest at edge max(t+23, L+15), which is never
+later than max(E+41, L+15). Both terms of the first bound can be reached.
+The restart of the io pointers at zero takes 7 or 8 of these link clocks.
 
 ``lnk_busy_o[s]`` is high while subport s is down and that drain is
 unfinished, or while a pending setting that affects the subport waits. The
@@ -321,7 +359,10 @@ A subport is affected by a pending setting when any of its flit mode, banks,
 partition or allotments would change, or when the bifurcation changes (then
 every subport is affected). The pending setting takes effect once every
 affected subport is down with its drain finished. The pointers of the
-affected subports then restart at zero.
+affected subports then restart at zero. The flit buffer does this in a
+handshake with the core side, so ``lnk_busy_o`` of the affected subports is
+sampled low at most 6 link clocks after the latest of the bounds of Section
+3.2 over the affected subports that drained.
 
 The default setting, after a master reset, is x16 with 68-byte flits, the
 whole io buffer in partition 0, a cm allotment of 255 and an io allotment of
@@ -338,8 +379,8 @@ clean or not, until the flit marked by ``lnk_replay_i[s]``, which closes the
 window and is treated as a new flit. ``lnk_replay_i[s]`` outside a window is
 ignored. Whether a flit lies in the window is decided at its first entry.
 Flits already in the pipeline when a failure result arrives are dropped with
-the window, and a flit that starts in the clock of the failure ignores its
-replay mark. A failed NULL flit or flit with an unknown protocol ID also
+the window, and a flit whose first byte comes in the clock of the failure
+ignores its replay mark. A failed NULL flit or flit with an unknown protocol ID also
 opens the window, since the link layer replays it.
 
 4 Clocks, resets and modes
@@ -397,13 +438,12 @@ rst_io_n      The same for the io domain, the io buffer, the staging FIFO     32
               and io credits. The flit path runs on.
 ============  ==============================================================  ===================
 
-A cm flit that starts while the core domain is in reset is dropped whole,
-with its credit returned if it is clean and outside a discard window. The
-same holds for io flits and the io domain. A flit starts in the link clock
-that samples its first byte. Its first entry leaves the framer only once
-the flit is complete (a 68-byte flit, or a 256-byte flit narrower than
-x16), so the framer carries the reset state seen since the first byte to
-that entry. No port accepts or offers a
+A cm flit whose first byte is sampled while the core domain is in reset is
+dropped whole, with its credit returned if it is clean and outside a discard
+window. The same holds for io flits and the io domain. The first entry of a
+flit leaves the framer only once the flit is complete (a 68-byte flit, or a
+256-byte flit narrower than x16), so the framer carries the reset state seen
+since the first byte to that entry. No port accepts or offers a
 transfer while the logic behind it is in reset. The lengths cover the
 three-stage synchronizers on the slowest clock of each domain and the
 handshakes that the reset clears.
