@@ -11,7 +11,8 @@ cxl_ingress top-level bench (plan)
 
 The bench ``cxl_ingress_tb`` drives the block only through its ports and
 checks it against a reference model written from the datasheet of the CXL
-bifurcation ingress. It is built by Verilator with ``--binary --timing`` and
+bifurcation ingress. Beyond the ports it reads only the log that the
+register-file models keep of their writes and reads. It is built by Verilator with ``--binary --timing`` and
 run by ``tests/run_bench.sh``, which builds into
 ``/var/cache/cxl_ingress/build/bench`` (or ``$BUILD_DIR``) and runs every run
 with ``+period_ns=0.709``. Each run prints ``BENCH PASS`` as its last line, or
@@ -26,6 +27,7 @@ File                       Content
 =========================  ===================================================
 tb/igr_tb_pkg.sv           flit builder, CRC-16 and CRC-64, settings and caps
 tb/cxl_ingress_tb.sv       clocks, link models, sinks, scoreboards, runs
+tb/macros/                 register-file models and their write and read log
 tests/run_bench.sh         build and run of every run
 =========================  ===================================================
 
@@ -91,14 +93,27 @@ resets                 no fabric or io valid from the first edge of the
 clock phase            ``lnk_core_ph_o`` alternates every link clock
 link-down busy         ``lnk_busy_o`` of a subport that was up is high at the
                        second edge after ``lnk_up_i`` is sampled low
+started flits          after a link down, every flit of the subport up to
+                       the last started one (datasheet, section 3.2, with
+                       the reads and the io writes taken from the log) is
+                       delivered whole when ``lnk_busy_o`` falls, and no
+                       later one is read or delivered
+busy time              ``lnk_busy_o`` is sampled low within the bound of the
+                       datasheet, section 3.2, after a link down, or of
+                       section 3.3 when a setting takes effect at its end
 =====================  ======================================================
+
+The busy-time bound is met with no margin in most runs, and each run prints
+its least margin. ``+busy_tighten=N`` lowers the bound by N edges, and a run
+with ``+busy_tighten=1`` fails.
 
 The model predicts the outcome of every transmission: clean and committed,
 failed (CRC error or refused), discarded (inside a discard window), dropped
 (NULL, unknown protocol ID, domain in reset) or captured (configuration).
 Flits close to a reset or a link down, whose fate the datasheet leaves to
 the timing, are owed as optional: they may be absent, but if they arrive they
-must be whole and in order.
+must be whole and in order. After a link down the started-flit check then
+settles the fate of each of them.
 
 1.3 Figures
 -----------
@@ -195,6 +210,16 @@ test=masterup           master reset with every       no credit and no input    
 test=mixed +seed=5      random settings, traffic,     all checks                  all
 test=mixed +seed=6      readies, resets and link
                         downs
+test=drain              link down in each of 16       started flits finished,     3.2, 3.3
+                        clocks after the last of a    later ones discarded,
+                        few cm or io flits starts,    busy time, at each stop
+                        x16 and 2x8, readies high     edge
+                        and low, 256-byte io flits
+                        in each io phase and behind
+                        io entries of the other
+                        subport, fabric channels
+                        stalled and released in each
+                        clock around the stop
 ======================  ============================  ==========================  ==========
 
 3 Design-review findings

@@ -2194,6 +2194,281 @@ module cxl_ingress_tb;
   end
 
   // ==========================================================================
+  // Drain after a link down
+  // ==========================================================================
+
+  // Reads are taken from the macro models' access log and matched to flits
+  // by their whole first 64 bits, so that payload never passes for a tag.
+  localparam int DRAIN_CM_STOP   = 2;
+  localparam int DRAIN_IO_STOP   = 3;
+  localparam int BUSY_AFTER_STOP = 23;
+  localparam int BUSY_AFTER_LAST = 15;
+  localparam int BUSY_APPLY      = 6;
+
+  longint drain_due     [4];
+  bit     drain_on      [4];
+  bit     drain_apply   [4];
+  longint drain_down    [4];
+  longint drain_write   [4];
+  longint last_transfer [4];
+  longint first_read    [int];
+  flit_c  drain_flits   [4][2][$];
+  int     drain_checks  [2];
+  longint drain_margin  [2];
+  bit     io_transfer;
+  int     io_transfer_sub;
+  int     busy_tighten;
+
+  initial begin
+    busy_tighten = 0;
+    io_transfer  = 0;
+    void'($value$plusargs("busy_tighten=%d", busy_tighten));
+    drain_checks = '{0, 0};
+    drain_margin = '{0, 0};
+    for (int s = 0; s < 4; s++) begin
+      drain_due[s]     = -1;
+      drain_on[s]      = 0;
+      drain_apply[s]   = 0;
+      drain_down[s]    = -1;
+      drain_write[s]   = -1;
+      last_transfer[s] = -1;
+    end
+  end
+
+  function automatic flit_c drain_flit(input logic [63:0] data);
+    flit_c        f;
+    int           seq;
+    int           e;
+    logic [255:0] entry;
+    if (data[7:6] != 2'b10) return null;
+    e   = int'(data[3:1]);
+    seq = int'({data[15:8], data[23:16], data[31:24]});
+    if (cm_exp.exists(seq)) f = cm_exp[seq];
+    else if (io_exp.exists(seq)) f = io_exp[seq];
+    else return null;
+    if (e >= f.n) return null;
+    entry = f.entry(e);
+    if (entry[63:0] != data) return null;
+    return f;
+  endfunction
+
+  // Edge after which the io buffer issues no read of a new flit
+  function automatic longint io_stop(input int s);
+    longint stop;
+    stop = drain_down[s] + DRAIN_IO_STOP;
+    if (drain_write[s] + 1 > stop) stop = drain_write[s] + 1;
+    return stop;
+  endfunction
+
+  function automatic longint busy_bound(input int s);
+    longint bound;
+    bound = io_stop(s) + BUSY_AFTER_STOP;
+    if (last_transfer[s] + BUSY_AFTER_LAST > bound) bound = last_transfer[s] + BUSY_AFTER_LAST;
+    return bound;
+  endfunction
+
+  // Every flit up to the last started one is finished, the rest discarded.
+  // The flits are those owed when the link went down, delivered ones included.
+  function automatic void drain_order(input int s, input int cls, input longint stop);
+    flit_c flits [$];
+    int    last;
+    string name;
+    flits = drain_flits[s][cls];
+    name  = (cls == IO) ? "io" : "cm";
+    last  = -1;
+    foreach (flits[i]) begin
+      if (first_read.exists(flits[i].seq) && first_read[flits[i].seq] <= stop) last = i;
+    end
+    foreach (flits[i]) begin
+      flit_c f;
+      f = flits[i];
+      if (i <= last) begin
+        if (f.got != 8'((1 << f.n) - 1))
+          fail($sformatf("%s flit %0d of subport %0d not finished when lnk_busy_o fell (entries %b), reads stopped after edge %0d",
+                         name, f.seq, s, f.got, stop));
+      end else begin
+        if (f.got != 0)
+          fail($sformatf("%s flit %0d of subport %0d delivered after a link down, though no read of it or a later flit came by edge %0d",
+                         name, f.seq, s, stop));
+        else if (first_read.exists(f.seq))
+          fail($sformatf("%s flit %0d of subport %0d read at edge %0d, though the reads stopped after edge %0d",
+                         name, f.seq, s, first_read[f.seq], stop));
+        if (cls == IO && io_exp.exists(f.seq) && io_exp[f.seq] == f) io_exp.delete(f.seq);
+        if (cls == CM && cm_exp.exists(f.seq) && cm_exp[f.seq] == f) cm_exp.delete(f.seq);
+      end
+    end
+    drain_flits[s][cls] = {};
+  endfunction
+
+  function automatic void drain_summary();
+    string what [2];
+    what = '{"link down", "link down and setting"};
+    for (int apply = 0; apply < 2; apply++) begin
+      if (drain_checks[apply] == 0) continue;
+      $display("bench: drains after a %s: %0d, least lnk_busy_o margin %0d link clocks (bound tightened by %0d)",
+               what[apply], drain_checks[apply], drain_margin[apply], busy_tighten);
+    end
+  endfunction
+
+  // Link down in each clock around the commit and first read of the last
+  // flit sent on subport s. The flits start a given number of clocks into
+  // the io period, and the readies are high or low for part of the time.
+  // With staged set, a 256-byte io flit of the other subport starts 3 clocks
+  // later, so that its entries hold up the last ones of subport s in the
+  // staging FIFO while the io channel is free.
+  task automatic drain_sweep(input int s, input int cls, input int lead, input bit slow, input bit staged);
+    for (int c = 0; c < 4; c++) ready_pct[c] = slow ? 40 : 100;
+    io_ready_pct = slow ? 40 : 100;
+    for (int offset = 0; offset < 16; offset++) begin
+      flit_c f;
+      int    waited;
+      tick(lead);
+      if (cls == CM) push(s, random_cm(), 3);
+      else push(s, KIND_IO, (cur_set.wide[s] && !slow) ? 1 : 3);
+      f      = to_send[s][$];
+      waited = 0;
+      while (cur[s] != f && waited < 400) begin
+        tick(1);
+        waited++;
+      end
+      if (staged) begin
+        tick(3);
+        push(2 - s, KIND_IO, 1);
+      end
+      tick(offset);
+      link_down(s);
+      tick(8);
+      link_up(s);
+      wait_credits(s, 600);
+      quiesce(3000);
+    end
+    for (int c = 0; c < 4; c++) ready_pct[c] = 100;
+    io_ready_pct = 100;
+  endtask
+
+  // x16 and 2x8, every subport, cm and io flits
+  task automatic test_drain();
+    setting_t settings [3];
+    settings[0] = full_setting(BIF_X16, 4'b0000);
+    settings[1] = full_setting(BIF_X16, 4'b0001);
+    settings[2] = full_setting(BIF_2X8, 4'b0100);
+    foreach (settings[k]) begin
+      apply_setting(settings[k], 0);
+      for (int s = 0; s < 4; s++) begin
+        if (!present(s)) continue;
+        for (int cls = 0; cls < 2; cls++) begin
+          drain_sweep(s, cls, 0, 0, 0);
+          drain_sweep(s, cls, 0, 1, 0);
+          if (cls == IO && cur_set.wide[s]) begin
+            for (int lead = 1; lead < 4; lead++) drain_sweep(s, cls, lead, 0, 0);
+          end
+        end
+      end
+    end
+    apply_setting(full_setting(BIF_2X8, 4'b0101), 0);
+    for (int lead = 0; lead < 4; lead++) drain_sweep(2, IO, lead, 0, 1);
+
+    // Fabric channels stalled at the link down and released in each clock
+    // around the stop of the flit buffer's reads
+    apply_setting(full_setting(BIF_X16, 4'b0000), 0);
+    for (int lead = 0; lead < 2; lead++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        for (int c = 0; c < 4; c++) ready_pct[c] = 0;
+        push(0, random_cm(), 6);
+        wait_link_idle(400);
+        tick(20 + lead);
+        link_down(0);
+        tick(delay);
+        for (int c = 0; c < 4; c++) ready_pct[c] = 100;
+        tick(8);
+        link_up(0);
+        wait_credits(0, 600);
+        quiesce(3000);
+      end
+    end
+  endtask
+
+  // Accesses and io beats are dated by the edge count at the next falling
+  // edge, because the simulator rounds the time of a package function or a
+  // bench function down to whole nanoseconds
+  always @(posedge io_clk) begin
+    if (io_valid === 1'b1 && io_ready === 1'b1) begin
+      io_transfer     = 1;
+      io_transfer_sub = int'(io_subport);
+    end
+  end
+
+  always @(negedge clk_lnk) begin
+    longint group_bound;
+
+    // Macro accesses of the last rising edge, and the io beat taken there
+    while (igr_mem_log::accesses.size() != 0) begin
+      igr_mem_log::access_record_t record;
+      flit_c f;
+      record = igr_mem_log::accesses.pop_front();
+      f      = drain_flit(record.data);
+      if (f == null) continue;
+      if (record.read) begin
+        if (!first_read.exists(f.seq)) first_read[f.seq] = cyc;
+      end else if (f.kind == KIND_IO && drain_on[f.sub] && cyc >= drain_down[f.sub] + 2) begin
+        drain_write[f.sub] = cyc;
+      end
+    end
+    if (io_transfer) begin
+      last_transfer[io_transfer_sub] = cyc;
+      io_transfer = 0;
+    end
+
+    // Fabric transfers at the next core edge
+    if (core_phase === 1'b0) begin
+      for (int c = 0; c < 4; c++) begin
+        if (fab_valid[c] === 1'b1 && fab_ready[c] === 1'b1 && fab_data[c][7:6] == 2'b10)
+          last_transfer[fab_data[c][5:4]] = cyc + 1;
+      end
+    end
+
+    // New link downs, and resets that void a drain
+    for (int s = 0; s < 4; s++) begin
+      if (busy_due[s] >= 0 && busy_due[s] != drain_due[s]) begin
+        drain_due[s]   = busy_due[s];
+        drain_on[s]    = 1;
+        drain_down[s]  = busy_due[s] - 1;
+        drain_write[s] = -1;
+        drain_apply[s] = pend_valid && sub_affected(cur_set, pend_set, s);
+        drain_flits[s][CM] = {};
+        drain_flits[s][IO] = {};
+        foreach (cm_order[s][i]) if (cm_exp.exists(cm_order[s][i])) drain_flits[s][CM].push_back(cm_exp[cm_order[s][i]]);
+        foreach (io_order[s][i]) if (io_exp.exists(io_order[s][i])) drain_flits[s][IO].push_back(io_exp[io_order[s][i]]);
+      end
+      if (rst_lnk_n !== 1'b1 || rst_core_n !== 1'b1 || rst_io_n !== 1'b1) drain_on[s] = 0;
+    end
+
+    // A setting that waits for several drains takes effect after the last
+    group_bound = -1;
+    for (int s = 0; s < 4; s++) begin
+      if (drain_on[s] && drain_apply[s] && busy_bound(s) > group_bound) group_bound = busy_bound(s);
+    end
+
+    // Busy falls
+    for (int s = 0; s < 4; s++) begin
+      longint fall;
+      longint bound;
+      if (!drain_on[s] || cyc < drain_down[s] + 1 || busy[s] !== 1'b0) continue;
+      fall  = cyc + 1;
+      bound = (drain_apply[s] ? group_bound + BUSY_APPLY : busy_bound(s)) - busy_tighten;
+      if (drain_checks[drain_apply[s]] == 0 || bound - fall < drain_margin[drain_apply[s]])
+        drain_margin[drain_apply[s]] = bound - fall;
+      drain_checks[drain_apply[s]]++;
+      if (fall > bound)
+        fail($sformatf("lnk_busy_o[%0d] sampled low only at edge %0d, bound %0d (E %0d, io reads stopped at %0d, last transfer at %0d, setting %0d)",
+                       s, fall, bound, drain_down[s], io_stop(s), last_transfer[s], drain_apply[s]));
+      drain_order(s, CM, drain_down[s] + DRAIN_CM_STOP);
+      drain_order(s, IO, io_stop(s));
+      drain_on[s] = 0;
+    end
+  end
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2314,10 +2589,12 @@ module cxl_ingress_tb;
       "resetmin":   test_resetmin();
       "masterup":   test_masterup();
       "mixed":      test_mixed();
+      "drain":      test_drain();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
     quiesce(6000);
+    drain_summary();
     finished = 1;
     $display("bench: %0d fabric beats, %0d io beats, %0d link clocks", cm_beats, io_beats, cyc);
     if (errors == 0) $display("BENCH PASS");

@@ -28,6 +28,7 @@ module fakeregfile_128x64 (
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
+      igr_mem_log::note_read(memory[raddr_in]);
     end
   end
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// igr_mem_log.sv  Write log shared by the macro models and the bench
+// igr_mem_log.sv  Access log shared by the macro models and the bench
 // ============================================================================
 
 package igr_mem_log;
@@ -11,8 +11,23 @@ package igr_mem_log;
     logic [63:0] data;
   } write_record_t;
 
-  write_record_t writes[$];
-  bit            enabled;
+  typedef struct {
+    longint      time_ps;
+    bit          read;
+    logic [63:0] data;
+  } access_record_t;
+
+  write_record_t  writes[$];
+  access_record_t accesses[$];
+  bit             enabled;
+
+  function automatic void note_access(bit read, logic [63:0] data);
+    access_record_t record;
+    record.time_ps = longint'($realtime * 1000.0);
+    record.read    = read;
+    record.data    = data;
+    accesses.push_back(record);
+  endfunction
 
   function automatic void note_write(string instance_name, int address, logic [63:0] data);
     write_record_t record;
@@ -22,6 +37,12 @@ package igr_mem_log;
     record.address       = address;
     record.data          = data;
     writes.push_back(record);
+    note_access(1'b0, data);
+  endfunction
+
+  function automatic void note_read(logic [63:0] data);
+    if (!enabled) return;
+    note_access(1'b1, data);
   endfunction
 
 endpackage
