@@ -148,8 +148,12 @@ module cxl_ingress_tb;
     return (time_ps - low_ps + period_ps / 2) / period_ps;
   endfunction
 
+  // The simulator reads $realtime as whole ns inside this product, so the
+  // time is taken into a real first.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real time_ns;
+    time_ns = $realtime;
+    return longint'(time_ns * 1000.0);
   endfunction
 
   // ==========================================================================

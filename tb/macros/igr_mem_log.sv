@@ -21,9 +21,17 @@ package igr_mem_log;
   access_record_t accesses[$];
   bit             enabled;
 
+  // The simulator reads $realtime as whole ns inside a product, so the time
+  // is taken into a real first.
+  function automatic longint now_ps();
+    real time_ns;
+    time_ns = $realtime;
+    return longint'(time_ns * 1000.0);
+  endfunction
+
   function automatic void note_access(bit read, logic [63:0] data);
     access_record_t record;
-    record.time_ps = longint'($realtime * 1000.0);
+    record.time_ps = now_ps();
     record.read    = read;
     record.data    = data;
     accesses.push_back(record);
@@ -32,7 +40,7 @@ package igr_mem_log;
   function automatic void note_write(string instance_name, int address, logic [63:0] data);
     write_record_t record;
     if (!enabled) return;
-    record.time_ps       = longint'($realtime * 1000.0);
+    record.time_ps       = now_ps();
     record.instance_name = instance_name;
     record.address       = address;
     record.data          = data;
