@@ -211,8 +211,7 @@ are entered below in the same form as the findings.
      - minor
      - Placement density 0.76, the channels capped at 30, 50 and 50% for
        global placement, no rows in the gaps over columns 0 and 1, gaps of
-       8.1, 8.1, 5.4 and 2.7 um from the south (the band 2.7 um shorter),
-       and the macro grid's own M6 straps over the register files
-       (sections 6.2 and 6.5).
+       8.1, 8.1, 5.4 and 2.7 um from the south (the band 2.7 um shorter)
+       (section 6.2).
      - Run record "Routing headroom over the register files" and the
        floorplan check

@@ -573,8 +573,7 @@ M1, M2     0.018       rails       0.54        every cell row
 M5         0.120       0.072       5.4         core, cut around the macros
 M5         0.504       0.456       1.92        3 pairs over each register file,
                                                from 1.5 um east of its pin edge
-M6         0.288       0.096       10.8        core, cut at the register files
-M6         0.288       0.096       16.8        2 pairs over each register file
+M6         0.288       0.096       10.8        core and array
 M7         0.544       0.544       10.8        core and array
 M8, M9     1.600       1.100       5.4         core and array, supply pins
 =========  ==========  ==========  ==========  ================================
@@ -594,10 +593,8 @@ drop:
 * Lateral flow on M6 between M7 straps, which the 10.8 um M7 pitch halves.
 * The 11 mA of each register file, which the thin core M5 straps brought
   down to its M4 supply bars with most of the drop. The wide M5 straps over
-  each macro cross each of its 45 bars of a net three times, and meet the
-  macro's own two M6 straps of each net, which join them to its M7 straps.
-  The core's M6 straps stop at the macros, because they took three or four
-  pairs of the only layer that crosses the array.
+  each macro cross each of its 45 bars of a net three times, and meet three
+  M6 straps of each net.
 
 The M5 straps over a macro stop 1.5 um short of its pin edge, so that the
 router keeps its access to the M4 pins.

@@ -77,8 +77,6 @@ export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 0.54
 
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
-# Two pairs of M6 straps over each register file in place of the core's
-export MACRO_M6_PITCH       = 16.8
 
 # Scan swap after taps and grid
 export POST_PDN_TCL         = $(FLOW_DIR)/scan_swap.tcl

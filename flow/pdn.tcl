@@ -51,13 +51,6 @@ add_pdn_stripe -grid macros -layer M5 -width 0.504 -spacing 0.456 -pitch 1.92 -o
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-# The core's M6 straps took three or four pairs of M6 tracks over each
-# register file, where M6 is the only layer that crosses the array. The
-# macro grid's own short M6 straps replace them there, two pairs a macro.
-if {[info exists ::env(MACRO_M6_PITCH)] && $::env(MACRO_M6_PITCH) ne ""} {
-  add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(MACRO_M6_PITCH) -offset 8.0
-}
-
 # Without an M7 strap above it, a macro's current ran up to 5 um along the
 # thin M6 straps to the next one (run R11), so two pairs of M7 straps stand
 # over each macro as well and meet the M8 straps.

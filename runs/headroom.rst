@@ -61,9 +61,9 @@ channels 30, 40, 40 at density 0.82         499     94     110    287    +18.0
 30, 40, 40; gaps 8.1, 8.1, 5.4, 2.7 um      101     1      48     49     +11.1
 30, 40, 40; gaps 8.1, 8.1, 5.4, 5.4 um      112     3      50     54     +15.4
 same gaps, channels 30, 50, 50              88      3      23     51     +13.5
-and the macro grid's own M6 straps          77      5      34     32     +20.4
-committed set, rows 2.16 um back of col 0   90      3      51     32     +22.3
-committed set at placement density 0.70     63      6      29     28     +14.3
+and the macro grid's own M6 straps (R14)    77      5      34     32     +20.4
+R14 set, rows 2.16 um back of column 0      90      3      51     32     +22.3
+R14 set at placement density 0.70           63      6      29     28     +14.3
 ==========================================  ======  =====  =====  =====  ========
 
 Four changes took effect, each against its own cause.
@@ -86,11 +86,12 @@ Four changes took effect, each against its own cause.
   2.7 um from the south, which takes 2.7 um from the framing band (now
   66.2 um tall) and 2.7 um from the gap under the io row.
 
-The core's M6 straps crossed each register file three or four times. The
-macro grid now lays its own two short pairs over each macro, which join the
-M5 straps to the M7 straps, and the core's straps stop at the macro, which
-gave M6 1.7% more capacity. This moved the overflow from 88 to 77 tracks,
-and its effect on the drop is judged at sign-off.
+The core's M6 straps cross each register file three or four times. In one
+trial the macro grid laid its own two short pairs over each macro, which
+joined the M5 straps to the M7 straps, and the core's straps stopped at the
+macro. M6 gained 1.7% of capacity and the overflow fell from 88 to 77
+tracks, but sign-off of that layout (R14) read 2.70% of drop against 3%,
+where R13 had 2.23%, so the core's straps were put back over the macros.
 
 An inclusive region that held steering's registers west of column 0 made
 matters worse, because steering also feeds both write sides to the north
