@@ -102,10 +102,26 @@ cells into the band and the strip and raised the overflow there.
 3 What limits it
 ================
 
-The 77 tracks that remain are spread thinly, at most 2 tracks in any one
-gcell: about 40 along the west edge of column 0 at the height of bank 1,
-where the crossings drop from M6 to the read side beside the column's own
-M4 pins, and about 40 in the framing band, which is denser now. The
-crossing demand at banks 0 and 1 is close to the M6 capacity over one
-register file plus the M2, M4 and M6 of one gap, and the read and write data
-of columns 1 to 3 alone take about half of it.
+The committed set (R15) leaves 88 tracks of overflow, on 86 gcell edges,
+with at most 2 tracks over on any edge::
+
+  M2   617485  170646  27.64%   1 / 0 /  3
+  M4   700797  332899  47.50%   1 / 0 / 23
+  M6   549768  286752  52.16%   2 / 0 / 51
+  Total                         4 / 2 / 88
+  Tightest area (35.3, 125.4) (37.6, 127.7) um: 108% of what detailed
+  routing can fill; 1.7% of the die is above 100%.
+
+About 55 of the tracks lie in the column of gcells from x = 38.76 to
+39.33 um at the height of bank 1, which straddles the pin edge of column 0
+(x = 39.04 um). The register file blocks M2 and M4 over part of that
+column, so only M6 is counted there, and it carries every crossing of
+column 0 at that height together with the nets that turn down to the
+column's own M4 pins. Setting the rows back 2.16 um from the pin edge did
+not change this, so the cells beside the column are not the cause. About
+30 tracks lie in the framing band, which is about 73% full since the
+channels are capped and the band is 2.7 um shorter. The crossing demand at
+banks 0 and 1 is close to the M6 capacity over one register file plus the
+M2, M4 and M6 of one gap, and the read and write data of columns 1 to 3
+alone take about half of it. The detailed router of R15 ended with no
+violation.
