@@ -75,7 +75,8 @@
       "+test=resets",
       "+test=resetmin",
       "+test=masterup",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=staging"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,6 +79,10 @@ io scoreboard          each owed io flit arrives whole on the io channel with
 io turn                a subport with an owed io flit committed at least 48
                        link clocks ago sees at most one flit of each other
                        subport start before its own
+io turn after write    the same from 16 link clocks after the later of the
+                       flit's commit (k+4) and the write of its entry 0 to
+                       the io buffer, taken from the macro write log, while
+                       ``io_ready_i`` stays high
 CRC error              exactly one pulse for each predicted failure, within
                        12 link clocks of its last word, none otherwise
 credits                held plus owed entries never above allotment times n
@@ -195,6 +199,14 @@ test=masterup           master reset with every       no credit and no input    
 test=mixed +seed=5      random settings, traffic,     all checks                  all
 test=mixed +seed=6      readies, resets and link
                         downs
+test=staging            2x8 io bursts with subport 2  partitions served in turn   2.4, 3.4
+                        ahead of subport 0 after      while the staging FIFO is
+                        each retrain of subport 0,    backed up, staged entries
+                        both subports bursting io     of committed flits kept at
+                        with a failure on either      a rewind, scoreboards
+                        subport while committed
+                        entries wait in the staging
+                        FIFO
 ======================  ============================  ==========================  ==========
 
 3 Design-review findings

@@ -210,6 +210,10 @@ module cxl_ingress_tb;
   int     io_epoch [4];
   longint io_last_seq [4];
   int     io_served [4][4];
+  int     io_key_seq [longint];
+  longint io_written [int];
+  int     io_served_written [4][4];
+  longint io_ready_low_last;
   int     io_cur_seq;
   int     io_cur_entry;
   bit     io_in_flit;
@@ -454,6 +458,12 @@ module cxl_ingress_tb;
         end
       end
     end
+    if (f.kind == KIND_IO) begin
+      logic [255:0] first;
+      first = f.entry(0);
+      io_key_seq[longint'(first[63:0])] = f.seq;
+      io_written.delete(f.seq);
+    end
     cur[s]         = f;
     cur_pos[s]     = 0;
     cur_corrupt[s] = corrupt;
@@ -681,6 +691,43 @@ module cxl_ingress_tb;
 
   function automatic void io_served_clear();
     for (int a = 0; a < 4; a++) for (int b = 0; b < 4; b++) io_served[a][b] = 0;
+    for (int a = 0; a < 4; a++) for (int b = 0; b < 4; b++) io_served_written[a][b] = 0;
+  endfunction
+
+  // A committed io flit is visible once its entry 0 is in the macro. The
+  // margin covers the commit at k+4, the crossing to the io clock and the
+  // channel's two registers, so that a flit of another subport that started
+  // before the flit became visible shows its first beat within it. The check
+  // holds only while io_ready_i stays high, because a stalled channel shows
+  // those first beats late.
+  localparam int IO_SETTLE = 16;
+
+  function automatic bit io_waiting_written(input int s);
+    foreach (io_order[s][i]) begin
+      flit_c  f;
+      longint visible;
+      if (!io_exp.exists(io_order[s][i])) continue;
+      f = io_exp[io_order[s][i]];
+      if (f.got != 0) return 0;
+      if (f.optional) continue;
+      if (!io_written.exists(f.seq)) return 0;
+      visible = f.last_edge + 4;
+      if (io_written[f.seq] > visible) visible = io_written[f.seq];
+      return cyc >= visible + IO_SETTLE && io_ready_low_last < visible - IO_SETTLE;
+    end
+    return 0;
+  endfunction
+
+  // Partitions in turn, counted from the write of a flit's entry 0
+  function automatic void io_turn_written(input int s);
+    for (int other = 0; other < 4; other++) begin
+      if (other == s || !io_waiting_written(other)) continue;
+      io_served_written[s][other]++;
+      if (io_served_written[s][other] > 1)
+        fail($sformatf("io channel starts a second flit of subport %0d while a written flit of subport %0d waits",
+                       s, other));
+    end
+    for (int other = 0; other < 4; other++) io_served_written[other][s] = 0;
   endfunction
 
   function automatic void io_beat(input logic [255:0] data, input bit sof, input bit eof, input int port);
@@ -716,6 +763,7 @@ module cxl_ingress_tb;
       if (seq <= io_last_seq[f.sub]) fail($sformatf("io flit %0d of subport %0d out of order", seq, f.sub));
       io_last_seq[f.sub] = seq;
       io_turn(f.sub);
+      io_turn_written(f.sub);
     end
     f.got[e] = 1'b1;
     if (f.open) begin
@@ -738,6 +786,7 @@ module cxl_ingress_tb;
       fail("io channel outputs unknown");
     if (io_valid === 1'b1 && io_ready && edge_index > io_ignore_to && !finished)
       io_beat(io_data, io_sof, io_eof, io_subport);
+    if (io_ready !== 1'b1) io_ready_low_last = edge_index;
     io_ready <= (($urandom % 100) < io_ready_pct);
   end
 
@@ -821,6 +870,7 @@ module cxl_ingress_tb;
       record = igr_mem_log::writes.pop_front();
       key    = longint'(record.data);
       if (log_dump) $display("bench: write %0d %s %0d %h", edge_of_ps(record.time_ps), record.instance_name, record.address, record.data);
+      if (io_key_seq.exists(key)) io_written[io_key_seq[key]] = edge_of_ps(record.time_ps);
       if (watch_flit.exists(key)) begin
         flit_c  f;
         int     e;
@@ -2121,6 +2171,54 @@ module cxl_ingress_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // staging
+  // --------------------------------------------------------------------------
+
+  // Both subports of 2x8 send eight io flits at line rate, which backs up the
+  // staging FIFO, and flit fail_at of subport s fails while committed entries
+  // of the flits before it still wait there
+  task automatic staged_burst(input int s, input int fail_at);
+    for (int k = 0; k < 4; k += 2) begin
+      for (int i = 0; i < 8; i++) begin
+        if (k == s && i == fail_at) to_send[k].push_back(corrupt_flit(k, KIND_IO, 40, 1));
+        else push(k, KIND_IO, 1);
+      end
+    end
+    quiesce(6000);
+  endtask
+
+  task automatic test_staging();
+    setting_t next;
+
+    // 2x8, subport 2 starts its burst first, so that subport 0's flits are
+    // written behind a backed-up FIFO while the channel serves subport 2.
+    // Subport 0 retrains before each burst, so that every burst starts as
+    // the first one after a link up.
+    next = full_setting(BIF_2X8, 4'b0000);
+    next.part     = '{4, 0, 4, 0};
+    next.io_allot = '{10, 0, 6, 0};
+    apply_setting(next, 0);
+    for (int lead = 0; lead < 8; lead += 2) begin
+      link_down(0);
+      tick(8);
+      link_up(0);
+      wait_credits(0, 600);
+      push(2, KIND_IO, 12);
+      tick(lead);
+      push(0, KIND_IO, 20);
+      quiesce(6000);
+    end
+
+    // Both subports bursting, a failure on each subport in turn
+    next.io_allot = '{8, 0, 8, 0};
+    apply_setting(next, 0);
+    for (int fail_at = 2; fail_at < 8; fail_at += 2) begin
+      staged_burst(2, fail_at);
+      staged_burst(0, fail_at);
+    end
+  endtask
+
 
   // ==========================================================================
   // Command agent
@@ -2235,6 +2333,7 @@ module cxl_ingress_tb;
     io_ignore_to   = 4;
     io_cur_seq     = 0;
     io_cur_entry   = 0;
+    io_ready_low_last = 0;
     io_in_flit     = 0;
     phase_prev     = 0;
     phase_checks   = 0;
@@ -2280,6 +2379,7 @@ module cxl_ingress_tb;
       io_epoch[s]     = 0;
       io_last_seq[s]  = 0;
       for (int other = 0; other < 4; other++) io_served[s][other] = 0;
+      for (int other = 0; other < 4; other++) io_served_written[s][other] = 0;
       ch_last[s]      = -1;
       ready_pct[s]    = 100;
     end
@@ -2314,6 +2414,7 @@ module cxl_ingress_tb;
       "resetmin":   test_resetmin();
       "masterup":   test_masterup();
       "mixed":      test_mixed();
+      "staging":    test_staging();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

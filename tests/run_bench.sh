@@ -50,6 +50,7 @@ runs=(
   "+test=masterup"
   "+test=mixed +seed=5"
   "+test=mixed +seed=6"
+  "+test=staging"
 )
 passed=0
 failed=0
