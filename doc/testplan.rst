@@ -238,3 +238,89 @@ by the datasheet, so the running credit check allows 4 entries a channel and
 the exact check waits for quiescence. The write latency is matched by the
 data of macros 0 and 1 of each entry, so a write with a partial mask is not
 matched.
+
+5 Mutants
+=========
+
+The mutant check of the sign-off draws 30 mutants over all modules and 20 in
+control logic, with the seed and settings of the sign-off configuration, and
+runs every design run on each. The counts of caught mutants before and after
+test=staging and the io turn check after write are listed below.
+
+=======  ===========  =============  =============
+Draw     Bar          Before         After
+=======  ===========  =============  =============
+all      26 of 30     28 (93.3 %)    28 (93.3 %)
+control  14 of 20     14 (70.0 %)    16 (80.0 %)
+=======  ===========  =============  =============
+
+The eight survivors of the earlier draw are listed below with their outcome.
+Each was applied to a copy of the RTL and every run was repeated on it. For
+a mutant called equivalent or unreachable, the condition under which it
+would differ was watched in a copy of the RTL over the design runs and 400
+further seeded runs, and it never occurred.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Place and change
+     - Outcome
+   * - 19 (all)
+     - ``igr_fbuf_write.sv`` line 321, the flit-buffer drain loads its
+       7-clock wait in ST_ZERO instead of ST_SET
+     - Not caught. A drain with no new setting since the previous drain or
+       the master reset skips the wait, so ``lnk_busy_o`` falls up to 7 link
+       clocks earlier after a drain that has already finished (high for 13
+       instead of 20 link clocks after the fall, with the io domain in
+       reset). Outside an io reset the longer drain of the io buffer hides
+       it. The datasheet bounds the busy time only by the drain itself, so
+       no check can require the later fall.
+   * - 32 (all)
+     - ``igr_fbuf_write.sv`` line 121, bit 1 of the owner of bank 3 stuck at
+       0 in the owner-0 test of the bank's write data
+     - Equivalent. The test then also passes for owner 2, but the owner-2
+       arm follows it and takes precedence, so the write data of bank 3 is
+       the same for every owner.
+   * - 95 (control)
+     - ``igr_fbuf_write.sv`` line 127, slot 3 of bank 1 no longer masked
+       from the third entry of subport 0
+     - Unreachable. Three entries arrive in one clock only as entries 5 to 7
+       of a 256-byte flit at x16. A flit starts at a place that is a
+       multiple of 8, so the rotation is then 1 and slot 3 is bank 0. A
+       refused flit stops the rotation elsewhere, but its failure masks the
+       next flit from its third word on, before that flit's three-entry
+       clock.
+   * - 96 (control)
+     - ``igr_iobuf_write.sv`` line 372, the write pointer of the partition
+       of subport 0 ignores the writes
+     - Caught by test=staging (io turn after write). While committed entries
+       of subport 0 wait in the staging FIFO, the io side sees the old
+       pointer, so written flits of subport 0 stay hidden and the channel
+       starts two flits of subport 2 in the meantime.
+   * - 97 (control)
+     - ``igr_iobuf_write.sv`` line 378, the committed tag of subport 2 does
+       not step at a commit
+     - Caught by test=staging. Staged entries of later committed flits stay
+       tentative and are dropped by the next rewind, so the channel delivers
+       stale entries in their place.
+   * - 99 (control)
+     - ``igr_framer.sv`` line 115, copy 4 of the boundary offset of engine 0
+       uses the 16-byte completion test at 32 bytes
+     - Equivalent. Copy 4 selects only carry dwords 8 and 9. A slice that
+       completes a flit at offset 9 to 12 leaves an offset of 0 to 3, so the
+       next slice rewrites those two dwords before any slice reads them.
+   * - 100 (control)
+     - ``igr_steer.sv`` line 167, a start of flit on subport 0 taken while
+       the subport is not up
+     - Equivalent. The engine shows a start with the subport not up only in
+       the clock in which its link falls. No entry is valid in that clock,
+       the queue of pending results is emptied, and the first-entry flags
+       and captured bytes that the start sets are cleared by the link down
+       or replaced at the next flit before they are used.
+   * - 103 (control)
+     - ``igr_fbuf_write.sv`` line 327, bank 2 always set in the drain of
+       subport 2
+     - Equivalent. Subport 2 drains only in 2x8, where bank 2 belongs to it,
+       and a new bifurcation takes effect only once the drain is over.
