@@ -64,9 +64,10 @@ Open:
   register files' power is their typical-only Liberty (1.345 pJ on each
   clock edge) plus the specification's 1.5 and 0.8 mW each, which makes
   them 140.5 of the 198.6 mW. Power and drop are therefore estimates.
-- Eight mutants survive (2 of 30 in all logic, 6 of 20 in control logic,
-  listed in the sign-off report), which the check accepts at its bars;
-  they have no better test yet.
+- Six mutants survive (2 of 30 in all logic, 4 of 20 in control logic).
+  Five of them change no output that a legal partner can reach, and one
+  only makes `lnk_busy_o` fall earlier after a finished drain. Each is
+  given with its reason in the testplan of the top-level bench, section 5.
 - Hold at FF has 9.4 ps of margin, and a flat top with its own parasitics
   may read a few ps less.
 
