@@ -111,8 +111,12 @@ export SCAN_STRIP_HEIGHT    = 10.8
 # in the hook, so that port budgets follow the clock arrival.
 export PRE_CTS_TCL          = $(FLOW_DIR)/pre_cts.tcl
 # A leaf slew aim of 56 ps in place of the libraries' 37.5 ps took a level
-# out of the tree and 7 ps off its latency, at a skew of 16 ps.
-export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -load_ratio 0.9
+# out of the tree and 7 ps off its latency, at a skew of 16 ps. On the
+# placement of R15 the tree grew an eighth level and the latest clk_lnk sink
+# came 381.4 ps after the pin; leaf clusters at most 50 um across gave seven
+# levels again and 358.7 ps.
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -load_ratio 0.9 \
+                              -sink_clustering_max_diameter 50
 export CTS_MACROS_OFF_TREE  ?= 0
 export POST_CTS_TCL         = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
