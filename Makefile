@@ -244,15 +244,21 @@ $(VIEWS)/cxl_ingress.lef: $(VIEWS)/cxl_ingress_func_SS.lib
 # Sign-off: the command on the routed block, then the project's own scripts
 # ----------------------------------------------------------------------------
 
-# Both parts always run, and the target fails when either fails.
-SIGNOFF_OUT ?= build/signoff/cxl_ingress
-OWN_CHECKS  := scan-sim scan-sim-bad xstate xstate-bad xstate-netlist reports reports-bad
+# Both parts always run, and the target fails when either fails. The
+# release adds the command's release bars, under which nothing may be open.
+SIGNOFF_OUT  ?= build/signoff/cxl_ingress
+SIGNOFF_ARGS ?=
+OWN_CHECKS   := scan-sim scan-sim-bad xstate xstate-bad xstate-netlist reports reports-bad
 
 signoff: gds
 	@status=0; \
-	signoff run signoff/cxl_ingress.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/cxl_ingress.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
 clean:
 	rm -rf $(LAYOUT)
