@@ -34,8 +34,8 @@ all: place
 
 # A stamp is rewritten only when the content of its inputs or settings
 # changes, so a stage reruns on new content and never on a newer date.
-# Settings given on the command line count too, but for the checks' own.
-STAGE_OVERRIDES = $(filter-out CHECK_ARGS=%,$(MAKEOVERRIDES))
+# Settings given on the command line count too, but for those of the checks.
+STAGE_OVERRIDES = $(filter-out CHECK_ARGS=% SIGNOFF_ARGS=% SIGNOFF_OUT=%,$(MAKEOVERRIDES))
 # $(1) stage, $(2) input files, $(3) settings as text
 define stamp
 $(LAYOUT)/$(1).inputs: FORCE
