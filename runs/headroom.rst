@@ -90,8 +90,11 @@ The core's M6 straps cross each register file three or four times. In one
 trial the macro grid laid its own two short pairs over each macro, which
 joined the M5 straps to the M7 straps, and the core's straps stopped at the
 macro. M6 gained 1.7% of capacity and the overflow fell from 88 to 77
-tracks, but sign-off of that layout (R14) read 2.70% of drop against 3%,
-where R13 had 2.23%, so the core's straps were put back over the macros.
+tracks, but sign-off of that layout (R14) read 2.70% of drop against 3%.
+The same layout with the core's straps over the macros (R15) read 2.52%, so
+the macro grid's straps cost 0.18 points of drop for 11 tracks, and the
+core's straps were kept. The rest of the rise from the 2.23% of R13 comes
+with the denser band and west strip.
 
 An inclusive region that held steering's registers west of column 0 made
 matters worse, because steering also feeds both write sides to the north
@@ -102,26 +105,30 @@ cells into the band and the strip and raised the overflow there.
 3 What limits it
 ================
 
-The committed set (R15) leaves 88 tracks of overflow, on 86 gcell edges,
-with at most 2 tracks over on any edge::
+The final layout, R16, is the committed set of R15 with the clock tree's
+leaf clusters held to 50 um across (run record "Closure on the frozen
+outline", which gives the reason). Its tree differs, and so does the route.
+It leaves 103 tracks of overflow on 103 gcell edges, never more than one
+track on an edge::
 
-  M2   617485  170646  27.64%   1 / 0 /  3
-  M4   700797  332899  47.50%   1 / 0 / 23
-  M6   549768  286752  52.16%   2 / 0 / 51
-  Total                         4 / 2 / 88
-  Tightest area (35.3, 125.4) (37.6, 127.7) um: 108% of what detailed
-  routing can fill; 1.7% of the die is above 100%.
+  M2   613943  169789  27.66%   1 / 0 /  6
+  M4   700797  331854  47.35%   1 / 0 / 33
+  M6   549768  287377  52.27%   1 / 0 / 52
+  Total                         3 / 3 / 103
+  Tightest area (35.3, 125.4) (37.6, 127.7) um: 109% of what detailed
+  routing can fill; 1.8% of the die is above 100%.
 
-About 55 of the tracks lie in the column of gcells from x = 38.76 to
+About 60 of the tracks lie in the column of gcells from x = 38.76 to
 39.33 um at the height of bank 1, which straddles the pin edge of column 0
 (x = 39.04 um). The register file blocks M2 and M4 over part of that
 column, so only M6 is counted there, and it carries every crossing of
 column 0 at that height together with the nets that turn down to the
 column's own M4 pins. Setting the rows back 2.16 um from the pin edge did
 not change this, so the cells beside the column are not the cause. About
-30 tracks lie in the framing band, which is about 73% full since the
+40 tracks lie in the framing band, which is about 73% full since the
 channels are capped and the band is 2.7 um shorter. The crossing demand at
 banks 0 and 1 is close to the M6 capacity over one register file plus the
 M2, M4 and M6 of one gap, and the read and write data of columns 1 to 3
-alone take about half of it. The detailed router of R15 ended with no
-violation.
+alone take about half of it. The detailed router of R16 ended with no
+violation. The overflow is not zero, and the best figure reached with the
+committed grid is 88 tracks (R15), against 1,498 in R13.
