@@ -174,7 +174,7 @@ $(LAYOUT)/grt.done: $(LAYOUT)/grt.inputs
 	$(ORFS) do-grt
 	touch $@
 
-ROUTE_FILES := $(RESULTS)/5_1_grt.odb $(FLOW)/config.mk
+ROUTE_FILES := $(RESULTS)/5_1_grt.odb $(FLOW)/config.mk $(FLOW)/post_route.tcl
 $(LAYOUT)/route.inputs: $(LAYOUT)/grt.done
 $(eval $(call stamp,route,$(ROUTE_FILES),$(ORFS_VARS)))
 

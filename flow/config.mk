@@ -139,6 +139,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 # on a wide inverter fanout (R5), so the margin covers that.
 export POST_GRT_SLEW_MARGIN  = 30
 export POST_GRT_CAP_MARGIN   = 10
+# Slew and capacitance repair on the extracted routed wires, with the scan
+# enable's tree included, margins in percent
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+export POST_ROUTE_SLEW_MARGIN = 10
+export POST_ROUTE_CAP_MARGIN  = 10
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/pre_final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/timing_summary.tcl
 

@@ -1,0 +1,38 @@
+# ============================================================================
+# post_route.tcl  Slew and capacitance repair on the routed block
+# ============================================================================
+
+# The constraints hold scan_en at 0, so the timer takes its tree for a
+# constant and no repair looks at its slews, which sign-off checks in both
+# modes: a chain of small inverters gave 348 ps against 320 ps in R16. After
+# detailed routing the wires are extracted, the tree is repaired with the
+# case analysis lifted, and the changed nets are routed again.
+set eco_results $::env(RESULTS_DIR)
+orfs_write_db $eco_results/5_2_route_pre_eco.odb
+
+# The timer sees extracted parasitics once they are read back as SPEF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_results/5_2_route_eco.spef
+read_spef $eco_results/5_2_route_eco.spef
+unset_case_analysis [get_ports scan_en]
+
+set slew_before [sta::max_slew_violation_count]
+set cap_before  [sta::max_capacitance_violation_count]
+puts "post_route: $slew_before slew and $cap_before capacitance violations after routing"
+
+if {$slew_before + $cap_before > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(POST_ROUTE_SLEW_MARGIN) -cap_margin $::env(POST_ROUTE_CAP_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_results/5_2_route_eco.spef
+  read_spef $eco_results/5_2_route_eco.spef
+  set slew_after [sta::max_slew_violation_count]
+  set cap_after  [sta::max_capacitance_violation_count]
+  puts "post_route: $slew_after slew and $cap_after capacitance violations after the repair"
+}
+set_case_analysis 0 [get_ports scan_en]
