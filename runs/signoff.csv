@@ -1,17 +1,18 @@
 name,figure,value
 cxl_ingress,bench_cm_rate_pct,100
 cxl_ingress,bench_fabric_latency_core,5
-cxl_ingress,bench_write_latency_lnk,6
-cxl_ingress,cell_area_um2,14814.8
+cxl_ingress,bench_write_latency_lnk,7
+cxl_ingress,cell_area_um2,14814
 cxl_ingress,core_area_um2,31749.2
 cxl_ingress,die_area_um2,32592.1
+cxl_ingress,die_aspect,2
 cxl_ingress,excepted_endpoints,36
 cxl_ingress,exceptions,8
-cxl_ingress,hold_slack_ns,0.009391
+cxl_ingress,hold_slack_ns,0.007077
 cxl_ingress,max_delays_ns,6.418
 cxl_ingress,period_ns,0.709
-cxl_ingress,power_mw,198.64
-cxl_ingress,setup_slack_ns,0.034923
+cxl_ingress,power_mw,197.852
+cxl_ingress,setup_slack_ns,0.043785
 cxl_ingress,synth_cells,84458
 cxl_ingress,timed_endpoints,61462
-cxl_ingress,wire_length_um,1.00175e+06
+cxl_ingress,wire_length_um,965433
