@@ -35,13 +35,18 @@ R10   grid, placement repair      final        +17.9       0      +10.2   1,419 
 R11   R10, clock pin moved        final        +19.1       0      +10.3   2,141      0     -            -
 R12   RTL dae5a64                 final        +22.1       0      +2.5    2,295      0     -            -
 R13   R12, M7 over macros         sign-off     +34.9       0      +9.4    1,498      0     99,736       14,815 (cells)
+R14   headroom set, macro M6      sign-off     +29.0       0      +5.0    77         0     99,329       14,825 (cells)
+R15   R14, core M6 over macros    sign-off     +25.7       0      +9.0    88         0     -            -
+R16   R15, 50 um leaf clusters    sign-off     +43.8       0      +7.1    103        0     -            14,814 (cells)
 ====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
 
 2 Records
 =========
 
-The records of the runs are in ``trial_synthesis.rst``,
-``first_placement.rst``, ``first_route.rst`` and ``closure.rst`` beside this
-table. Rows R2, R4, R5 and R9 to R12 give the flow's own final timing. Rows R7 and R13 give
-sign-off's figures (worst setup at SS, worst hold at FF). Overflow is the global router's, in tracks,
-and DRC the detailed router's markers.
+The runs are recorded in "Trial synthesis, S1-S4", "First placement, P1",
+"First routed runs, R1 to R9", "Closure runs R10-R13", "Routing headroom over
+the register files" and "Closure on the frozen outline". Rows R2, R4, R5 and
+R9 to R12 give the flow's own final timing. Rows R7 and R13 to R17 give sign-
+off's figures (worst setup at SS, worst hold at FF); R14 and R15 from partial
+runs, R16 from a full run that failed electrical only. Overflow is the global
+router's, in tracks, and DRC the detailed router's markers.
