@@ -31,6 +31,57 @@ foreach launch $launches {
 }
 
 # ----------------------------------------------------------------------------
+# Endpoints without a timing check
+# ----------------------------------------------------------------------------
+
+# A port that carries a generated clock, such as io_clk_o, has no data
+# check and is listed apart.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} {
+      dict set clock_ports [get_full_name $source] [get_name $clock]
+    }
+  }
+}
+
+sta::with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+set unconstrained {}
+set listed 0
+foreach line [split [string trim $text] \n] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> listed]} {
+    continue
+  }
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    lappend unconstrained $name
+    continue
+  }
+  if {$line ne ""} {
+    puts "  FAIL  unread line of check_setup: $line"
+    incr failures
+  }
+}
+if {$listed != [llength $unconstrained]} {
+  puts "  FAIL  check_setup counts $listed unconstrained endpoints but lists [llength $unconstrained]"
+  incr failures
+}
+set untimed {}
+foreach name $unconstrained {
+  if {[dict exists $clock_ports $name]} {
+    puts "  clock port $name carries [dict get $clock_ports $name] and has no data check"
+  } else {
+    lappend untimed $name
+  }
+}
+puts "unconstrained endpoints: [llength $untimed]"
+foreach name [lrange $untimed 0 9] {
+  puts "  FAIL  $name has no timing check"
+}
+if {[llength $untimed] > 0} {
+  incr failures
+}
+
+# ----------------------------------------------------------------------------
 # Multicycle exceptions and their enables
 # ----------------------------------------------------------------------------
 
