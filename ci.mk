@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG ?= signoff/cxl_ingress.toml
 CI_OUT         ?= build/ci
 CI_FRONT       ?= lock,design,bench,mutants,coverage
-CI_STEPS       ?= tools front synth layout early final equiv floorplan
+CI_STEPS       ?= tools front synth layout early final equiv floorplan pins
 FLOORPLAN_CHECK = $(firstword $(wildcard flow/check_floorplan.*))
 
 # Each step runs even where an earlier one failed, so that one run shows
@@ -57,7 +57,7 @@ ci-final:
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(CI_OUT)/final
 
 # ------------------------------------------------------------------------------
-# Equivalence and floorplan
+# Equivalence, floorplan and pin order
 # ------------------------------------------------------------------------------
 
 ci-equiv:
@@ -68,3 +68,7 @@ ci-equiv:
 # The check must pass on the placed design and reject the bad case.
 ci-floorplan:
 	$(MAKE) --no-print-directory check check-bad
+
+# The committed pin table must match the placed pins and reject a moved pin.
+ci-pins:
+	$(MAKE) --no-print-directory pin-check pin-check-bad
