@@ -208,37 +208,10 @@ $(LAYOUT)/gds.done: $(LAYOUT)/final.done
 	touch $@
 
 # ----------------------------------------------------------------------------
-# Hand-off views: GDS, LEF, Liberty by mode and corner, netlist, SPEF, SDC
+# Hand-off views and their checks
 # ----------------------------------------------------------------------------
 
-VIEWS       ?= $(BUILD)/views
-VIEW_MODES  := func shift
-VIEW_CORNERS := SS FF
-VIEW_LIBS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/cxl_ingress_$(mode)_$(corner).lib))
-
-.PHONY: views
-views: $(VIEW_LIBS) $(VIEWS)/cxl_ingress.lef
-	cp $(RESULTS)/6_final.gds $(VIEWS)/cxl_ingress.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/cxl_ingress.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/cxl_ingress.spef
-	cp $(REPO)/constraints/func.sdc $(REPO)/constraints/shift.sdc $(REPO)/flow/pins.tcl $(VIEWS)/
-	@ls -l $(VIEWS)
-
-# The timing models come from constraints without driving cells
-# $(1) mode, $(2) corner, $(3) LEF to write as well, or nothing
-define view_rule
-$(VIEWS)/cxl_ingress_$(1)_$(2).lib: $(LAYOUT)/gds.done $(REPO)/constraints/$(1).sdc $(FLOW)/views.tcl
-	@mkdir -p $(VIEWS)/model_sdc
-	sed '/^set_driving_cell/d' $(REPO)/constraints/$(1).sdc > $(VIEWS)/model_sdc/$(1).sdc
-	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(VIEWS)/model_sdc/$(1).sdc \
-	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$$@ VIEW_LEF=$(3) \
-	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit -no_init $(FLOW)/views.tcl > $(VIEWS)/$(1)_$(2).log 2>&1 \
-	  || { tail -n 20 $(VIEWS)/$(1)_$(2).log; rm -f $$@; exit 1; }
-	test -s $$@
-endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner),$(if $(filter func_SS,$(mode)_$(corner)),$(VIEWS)/cxl_ingress.lef)))))
-$(VIEWS)/cxl_ingress.lef: $(VIEWS)/cxl_ingress_func_SS.lib
-	test -s $@
+include $(FLOW)/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off: the command on the routed block, then the project's own scripts
