@@ -148,8 +148,16 @@ The link layer and the fabric stub share the channel west of the pin stack.
 The east edge carries the clocks, the resets and the scan ports. The north
 and south edges abut the neighbouring copies and carry no pins. The order
 assumes that every copy is placed R0. A copy flipped north to south reverses
-the west-edge order, and its neighbours must be flipped with it. The pin
-layers and positions are those of the LEF that ``make views`` writes.
+the west-edge order, and its neighbours must be flipped with it.
+
+The table ``doc/pin_order.csv`` lists every signal pin with its edge, its
+order number along that edge from the south corner, its direction,
+interface group (rx, lnk, fab0 to fab3, io, scan, clk, rst), layer and
+centre in um. Pins are grouped by name, so ``lnk_core_ph_o`` is in lnk and
+``io_clk_o`` in io. The table was written from the final DEF of run R13
+and will be written again from the final run. CI fails when it differs
+from the placed pins, and the LEF that ``make views`` writes has the same
+pins in side, layer and position.
 
 6 Power
 =======
@@ -174,26 +182,66 @@ chip.
 7 Hand-off views
 ================
 
-The views handed to the chip are listed below. The kit's Liberty for both
-register-file macros is a typical-only view (0.7 V, 25 C). The block's
-timing on macro paths is therefore derated by 10% at sign-off, and every
-figure that rests on those paths is an estimate. ``make views`` writes the
-views into ``build/views``. Each timing model is written in a session with
-one corner loaded, from the mode's constraints without their driving cells,
-so that the model's input arcs do not count the driver twice.
+The views handed to the chip are listed below. ``make views`` writes them
+from the final layout into ``build/views``, after ``make gds``. The kit's
+Liberty for both register-file macros is a typical-only view (0.7 V,
+25 C). The block's timing on macro paths is therefore derated by 10% at
+sign-off, and every figure that rests on those paths is an estimate.
 
 =========  ===============================================================
 View       Content
 =========  ===============================================================
-GDS        Layout of the block with the macros merged in
-LEF        Abstract with pins, obstructions on M1 to M7 and supply pins on
-           M8 and M9
+GDS        Layout of the block. The kit has no layout for the register
+           files, so they stay empty cells that the chip must fill
+LEF        Abstract with the signal pins on M4 and M6 at the die edge,
+           obstructions over the whole block on M1 to M7, and the supply
+           pins VDD and VSS on M8 and M9
 Liberty    Timing model for each mode (func, shift) at SS and FF
 Netlist    Verilog netlist after routing, scan chains included
 SPEF       Parasitics of the routed block (one set of RC rules serves
            SS and FF)
-SDC        Constraints for each mode (func, shift)
+SDC        Stand-alone constraints for each mode at SS and FF
+Pin order  The pin table of section 5
 =========  ===============================================================
+
+7.1 Constraints
+---------------
+
+A port budget counts from the clock arrival of one register near the mean
+arrival, which the project's constraints look up in the routed design. The
+register differs between SS and FF, so each mode has one SDC for each
+corner. Each is written by the timer with every clock, exception and port
+budget resolved and needs no other file. Read back alone, each gave the
+same worst setup and hold slack and the same number of timed endpoints as
+the project's constraints on run R13.
+
+7.2 Timing models
+-----------------
+
+Each timing model is written in a session with one corner loaded, from the
+mode's constraints without their driving cells, so that the model's input
+arcs do not count the driver twice. The func models were timed in a top
+that holds one copy, with the budgets of section 2.1, and compared with the
+routed block for every interface. The chip must time them as listed below.
+
+* Every arc is related to ``clk_lnk``. The fabric ports move only on core
+  edges and the io ports only on io edges, so their paths to and from the
+  neighbours need multicycle paths of 2 and 4 link periods.
+* The delay arcs are nominal and take the chip's 5% derate on cell delays.
+  The setup and hold arcs already hold the block's derates.
+* The reset arcs are setup arcs to ``clk_lnk`` that subtract the
+  synchronizers' clock arrival. The block bounds each reset to one link
+  period from its pin to the synchronizers, with 639 ps to spare at SS, so
+  the chip need not time the resets.
+* The models cannot share a clock path with a neighbour, so they lose the
+  block's credit for common clock paths: 9 to 18 ps on the fabric and io
+  ports, and up to 41.5 ps on the io outputs against ``io_clk_o``. On run
+  R13 the models left 10.1 ps of hold on the io outputs at FF.
+
+With the neighbours' clocks placed where the block's constraints place
+them, the models gave the block's slack to within 0.3 ps on most
+interfaces, and to 6.0 ps at most after the lost credit (run R13, Hand-off
+views of R13, section 4). The final run will replace these figures.
 
 8 Test modes
 ============

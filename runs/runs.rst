@@ -42,6 +42,6 @@ R13   R12, M7 over macros         sign-off     +34.9       0      +9.4    1,498 
 
 The records of the runs are in ``trial_synthesis.rst``,
 ``first_placement.rst``, ``first_route.rst`` and ``closure.rst`` beside this
-table. Rows R2, R4, R5 and R9 to R12 give the flow's own final timing. Rows R7 and R13 give
+table, and the hand-off views of R13 in ``views.rst``. Rows R2, R4, R5 and R9 to R12 give the flow's own final timing. Rows R7 and R13 give
 sign-off's figures (worst setup at SS, worst hold at FF). Overflow is the global router's, in tracks,
 and DRC the detailed router's markers.

@@ -55,8 +55,15 @@ Closed:
   skew and insertion per domain and crossing at SS and FF, timed-path
   counts per clock pair, floorplan check; each fails on its bad case in
   `tests/cases`.
-- Hand-off views: `make views` writes the GDS, LEF, Liberty for each mode
-  at SS and FF, netlist, SPEF and both constraint sets.
+- Hand-off views of R13: `make views` writes the GDS (register files as
+  empty cells, since the kit has no layout for them), LEF, Liberty and a
+  stand-alone SDC for each mode at SS and FF, netlist, SPEF, pin table and
+  the clock and path reports. `make views-check` compares the LEF's pins
+  with the final DEF, reads each SDC back alone (same worst slack and
+  endpoint count), times the func models in a one-copy context (within
+  +2 / -8 ps of the block after its clock reconvergence credit) and
+  compares `doc/pin_order.csv` with the placed pins. Each check fails on its
+  bad case (`make views-check-bad`). Record: `runs/views.rst`.
 
 Open:
 
@@ -120,13 +127,17 @@ It runs `signoff run signoff/cxl_ingress.toml --only
 lock,design,bench,mutants,coverage`, synthesis, the layout flow at full size
 to the final database and GDS, `signoff --early` on the placed design,
 sign-off of placement, macros, grid, routing and slack on the final DEF,
-equivalence of the routed netlist with the RTL, and the floorplan check.
+equivalence of the routed netlist with the RTL, the floorplan check and
+the check of the committed pin table against the placed pins.
 A clean checkout with an empty HOME ran it on commit `699d919` in 18.8
 minutes at 8 threads ("ci: 8 passed, 0 failed"; the routed netlist proved
 equivalent to the RTL).
 `make signoff` rebuilds the block to GDS and runs the whole sign-off and the
 project's own scripts with their bad cases, and `make views` writes the
-hand-off views into `build/views`. Other targets: `make synth`,
+hand-off views into `build/views` (after `make gds`). `make views-check`
+and `make views-check-bad` check them, `make pin-table` writes the pin
+table again from a new layout, and `LAYOUT=` points every one of them at
+another layout folder. Other targets: `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route`,
 `make final`, `make gds`, `make check`, `make image`, `make -C model`
 (protocol models, outside CI), `tests/run_bench.sh` and the unit benches in
