@@ -11,11 +11,12 @@ Hand-off views of R13
 
 The views were written from the routed run R13 (``build/layout13``, read
 only) with ``make views``, then checked with ``make views-check`` and
-``make views-check-bad``, at 4 threads. The final layout will be a later run
-with small changes, and its views and every figure below will replace
-these. ``make views`` took about 17 minutes, ``make views-check`` 12 and the
-bad cases two. The files written into ``build/views`` are listed
-below.
+``make views-check-bad``, at 4 threads, in a clean clone of the branch with
+an empty HOME and ``LAYOUT=build/layout13``. All three exited 0, in 15.8,
+11.5 and 1.7 minutes, and gave the same views and check results as the
+working checkout. The final layout will be a later run with small changes,
+and its views and every figure below will replace these. The files written
+into ``build/views`` are listed below.
 
 =============================  ================================================================
 File                           Content
