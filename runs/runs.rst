@@ -45,8 +45,9 @@ R16   R15, 50 um leaf clusters    sign-off     +43.8       0      +7.1    103   
 
 The runs are recorded in "Trial synthesis, S1-S4", "First placement, P1",
 "First routed runs, R1 to R9", "Closure runs R10-R13", "Routing headroom over
-the register files" and "Closure on the frozen outline". Rows R2, R4, R5 and
-R9 to R12 give the flow's own final timing. Rows R7 and R13 to R17 give sign-
-off's figures (worst setup at SS, worst hold at FF); R14 and R15 from partial
-runs, R16 from a full run that failed electrical only. Overflow is the global
-router's, in tracks, and DRC the detailed router's markers.
+the register files", "Closure on the frozen outline" and "Hand-off views".
+Rows R2, R4, R5 and R9 to R12 give the flow's own final timing. Rows R7 and
+R13 to R17 give sign-off's figures (worst setup at SS, worst hold at FF),
+R14 and R15 from partial runs and R16 from a full run that failed electrical
+only. Overflow is the global router's, in tracks, and DRC the detailed
+router's markers.
