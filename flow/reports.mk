@@ -82,10 +82,16 @@ clock-report-bad: report-views
 path-report: report-views
 	$(call openroad_report,path_report.tcl,path,$(REPORT_CORNERS),$(REPORT_SDC))
 
+# The bad run leaves lnk_busy_o without output delays and adds a multicycle
+# path with no recorded enable; both must be reported.
 path-report-bad: report-views
+	@mkdir -p $(REPORTS_DIR)/path_bad
+	sed -f $(CASES)/unconstrained_bad.sed $(REPORT_SDC) > $(REPORTS_DIR)/path_bad/unconstrained.sdc
+	! cmp -s $(REPORT_SDC) $(REPORTS_DIR)/path_bad/unconstrained.sdc
 	! $(MAKE) --no-print-directory path-report REPORT_CORNERS=SS REPORTS_DIR=$(REPORTS_DIR)/path_bad \
 	  REPORT_DEF=$(REPORT_DEF) REPORT_NETLIST=$(REPORT_NETLIST) \
-	  REPORT_SDC="$(REPORT_SDC) $(CASES)/multicycle_bad.sdc" > $(REPORTS_DIR)/path_bad.out 2>&1 \
+	  REPORT_SDC="$(REPORTS_DIR)/path_bad/unconstrained.sdc $(CASES)/multicycle_bad.sdc" > $(REPORTS_DIR)/path_bad.out 2>&1 \
 	  || { cat $(REPORTS_DIR)/path_bad.out; exit 1; }
 	cat $(REPORTS_DIR)/path_bad.out
 	grep -q 'FAIL  no recorded enable' $(REPORTS_DIR)/path_bad.out
+	grep -q 'FAIL  lnk_busy_o\[0\] has no timing check' $(REPORTS_DIR)/path_bad.out
