@@ -273,6 +273,15 @@ setup and hold alike. Pairs with no path in either direction are left out::
       clock port io_clk_o carries io_clk_fwd and has no data check
     unconstrained endpoints: 0
 
+The count of endpoints without a timing check is new in the path report.
+Its bad case drops ``lnk_busy_o`` from the link outputs, and the report
+fails on it as well as on the multicycle path without an enable::
+
+    unconstrained endpoints: 4
+      FAIL  lnk_busy_o[0] has no timing check
+      FAIL  no recorded enable: set_multicycle_path 2 -setup -from [get_clocks clk_lnk] -to [get_clocks clk_io]
+    path report SS: FAIL, 2 failed
+
 7 Not run
 =========
 
