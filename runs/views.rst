@@ -192,10 +192,11 @@ outputs against io_clk_o at FF.
 
 The hold rows of fab0 and fab1 at SS read 6.0 and 5.6 ps less than the
 block after the credit. The model was written with the clock pin undriven,
-so only the zero-slew entries of its tables are timed and the rest are
-interpolated by the writer. At the context's 27.7 ps on clk_lnk, the hold
-table of ``fab0_ready_i`` gives 199.6 ps, 5.1 ps above its zero-slew entry,
-while the routed block needs 193.5 ps at that slew.
+and its hold tables for these two pins rise too steeply with the clock's
+slew. At the context's 27.7 ps on clk_lnk, the hold table of
+``fab0_ready_i`` gives 199.6 ps, 5.1 ps above its zero-slew entry, while
+the routed block needs 193.5 ps at that slew. The other hold rows match
+to 0.3 ps, and the cause inside the writer was not traced further.
 
 The model keeps one arc for each reset, from the synchronizer that is
 tightest counted from clk_lnk. At FF that is ``u_sync_core`` for
