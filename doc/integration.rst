@@ -17,18 +17,19 @@ rectangle with the long edges west and east. Its ports and transfers are
 described in Interface of the CXL bifurcation ingress, and its behaviour in
 the specification.
 
-The main figures are listed below, from the full sign-off run and the clock
-report on layout run R13 (commit 5d8029f).
+The main figures are listed below, from the release run of version 1.0
+(layout run R17, commit 67dcba3): the sign-off command and the project's
+clock report of the same run.
 
 ============================  =============================  ==========================================
 Figure                        Target                         Value
 ============================  =============================  ==========================================
 Outline (width by height)     2:1, long edge west            127.656 x 255.312 um
 Synthesized cells             at most 160,000                84,458
-Insertion delay, clk_lnk      at most 380 ps                 365.3 ps at SS, 208.8 ps at FF
-Insertion delay, divided      at most 450 ps                 364.5 ps (clk_core), 345.6 ps (clk_io) at SS
-Static IR drop                at most 3% per rail            1.76% VDD, 2.23% VSS with assumed bumps
-Power per copy                                               198.6 mW at SS in the workload run
+Insertion delay, clk_lnk      at most 380 ps                 358.7 ps at SS, 208.6 ps at FF
+Insertion delay, divided      at most 450 ps                 356.1 ps (clk_core), 348.5 ps (clk_io) at SS
+Static IR drop                at most 3% per rail            1.90% VDD, 2.56% VSS with assumed bumps
+Power per copy                                               197.9 mW at SS in the workload run
 ============================  =============================  ==========================================
 
 2 Clocks
@@ -38,7 +39,7 @@ Power per copy                                               198.6 mW at SS in t
 --------------
 
 ``clk_lnk`` enters on the east edge at 1.41 GHz (709 ps) from the port PLL,
-between bank rows 0 and 1 (y = 106.2 um).
+between bank rows 0 and 1 (y = 104.9 um).
 The core clock (705 MHz) and the io clock (352.5 MHz) are divided from it
 inside the block by clock gates, and their rising edges coincide with
 rising edges of clk_lnk (the specification, section 4.1). The chip must clock
@@ -154,10 +155,10 @@ The table ``doc/pin_order.csv`` lists every signal pin with its edge, its
 order number along that edge from the south corner, its direction,
 interface group (rx, lnk, fab0 to fab3, io, scan, clk, rst), layer and
 centre in um. Pins are grouped by name, so ``lnk_core_ph_o`` is in lnk and
-``io_clk_o`` in io. The table was written from the final DEF of run R13
-and will be written again from the final run. CI fails when it differs
-from the placed pins, and the LEF that ``make views`` writes has the same
-pins in side, layer and position.
+``io_clk_o`` in io. The table was written from the final DEF of run R17
+by ``make pin-table``. CI fails when it differs from the placed pins, and
+the LEF that ``make views`` writes has the same pins in side, layer and
+position.
 
 6 Power
 =======
@@ -188,21 +189,38 @@ Liberty for both register-file macros is a typical-only view (0.7 V,
 25 C). The block's timing on macro paths is therefore derated by 10% at
 sign-off, and every figure that rests on those paths is an estimate.
 
-=========  ===============================================================
-View       Content
-=========  ===============================================================
-GDS        Layout of the block. The kit has no layout for the register
-           files, so they stay empty cells that the chip must fill
-LEF        Abstract with the signal pins on M4 and M6 at the die edge,
-           obstructions over the whole block on M1 to M7, and the supply
-           pins VDD and VSS on M8 and M9
-Liberty    Timing model for each mode (func, shift) at SS and FF
-Netlist    Verilog netlist after routing, scan chains included
-SPEF       Parasitics of the routed block (one set of RC rules serves
-           SS and FF)
-SDC        Stand-alone constraints for each mode at SS and FF
-Pin order  The pin table of section 5
-=========  ===============================================================
+==========  =====================================  ================================
+View        Content                                File in ``build/views``
+==========  =====================================  ================================
+GDS         Layout of the block. The kit has no    ``cxl_ingress.gds``
+            layout for the register files, so
+            they stay empty cells that the chip
+            must fill
+LEF         Abstract with the signal pins on M4    ``cxl_ingress.lef``
+            and M6 at the die edge, obstructions
+            over the whole block on M1 to M7, and
+            the supply pins VDD and VSS on M8 and
+            M9
+Liberty     Timing model for each mode (func,      ``cxl_ingress_<mode>_<corner>.lib``
+            shift) at SS and FF
+Netlist     Verilog netlist after routing, scan    ``cxl_ingress.v``
+            chains included
+SPEF        Parasitics of the routed block (one    ``cxl_ingress.spef``
+            set of RC rules serves SS and FF)
+SDC         Stand-alone constraints for each mode  ``cxl_ingress_<mode>_<corner>.sdc``
+            at SS and FF
+Pin order   The pin table of section 5             ``pin_order.csv``
+Reports     Clock insertion and skew, crossing     ``reports/``
+            skew and timed-path counts for each
+            clock pair, at SS and FF
+==========  =====================================  ================================
+
+Every file above is written by ``make views``, which reads the final layout
+that ``make gds`` (or ``make release``) builds. ``make pin-table`` writes the
+committed copy of the pin table, ``make views-check`` runs the checks of the
+views (LEF pins against the DEF, the SDCs read back alone, the models in
+context, the pin table), and ``make views-check-bad`` shows each of them
+failing on its bad case.
 
 7.1 Constraints
 ---------------
@@ -260,4 +278,21 @@ pass it, so every register shifts on clk_scan through the 16 chains from
 ``scan_in`` to ``scan_out``. ``io_clk_o`` then carries clk_scan, and
 ``lnk_core_ph_o`` has no meaning, so the neighbours must ignore both. A
 capture with ``scan_en`` low is not one of the timed modes, and its timing
-is unchecked. The chain lengths are to be filled from the first routed run.
+is unchecked.
+
+The 16 chains run from ``scan_in[k]`` to ``scan_out[k]`` and hold 13,967
+scan flops. The flops of the clock divider and of the reset synchronizers
+are left out. The kit's scan flop has only an inverted output, so whether
+a chain delivers its data inverted or in phase depends on the flops that
+it links through that output. The tester must take each chain's polarity
+from the table below, which the scan shift simulation of the release run
+measured on the routed netlist.
+
+======  =====  ==========
+Chain   Flops  Polarity
+======  =====  ==========
+0-12    899    inverting
+13      893    inverting
+14      1096   in phase
+15      291    inverting
+======  =====  ==========

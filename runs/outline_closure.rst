@@ -77,3 +77,83 @@ found 24 slew violations, left none, and the router ended clean.
 
 R17 is R16 with that repair, built from the committed files. Its figures
 are those of the release run below.
+
+3 Release run
+=============
+
+``make release`` ran in a clean clone of commit 67dcba3, with an empty
+``build/``, an empty HOME and the locked limits beside the checkout. It
+synthesized the RTL (84,458 cells), built R17 to GDS, and ran
+``signoff run signoff/cxl_ingress.toml --release`` and the project's
+scripts. The rebuilt DEF is the same file as R17's in the working checkout.
+The last lines of the sign-off were::
+
+    PASS  ir           2 of 2 items passed, 1041 s
+    PASS  exceptions   3 of 3 items passed, 2073 s
+    PASS  clocks       16 of 16 items passed, 2074 s
+    PASS  constrained  19 of 19 items passed, 2074 s
+    PASS  sdc          21 of 21 items passed, 2076 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=197.85 period_ns=0.709 setup_slack_ns=0.043785 hold_slack_ns=0.007077 ...
+    SIGNOFF PASS cxl_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock was compared and passed, and with it the outline goals (die area
+32,592 um2 against at most 32,600, aspect 2.000 within 1.995 to 2.005).
+The worst hold is in shift at FF (+7.1 ps, from ``io_ready_i``), and in func
+at FF it is +9.5 ps. The static drop is 1.90% on VDD and 2.56% on VSS. The
+checks frozen, antenna, rebuilt, levels and faults had nothing to judge:
+the configuration freezes nothing (no ECO is configured), the kit has no
+antenna rules, no committed view is listed for rebuilding, the block has no
+hardened sub-blocks, and the project lists no fault of its own.
+
+The project's scripts on the same layout:
+
+================================  =========================================
+Script                            Result
+================================  =========================================
+Scan shift, 16 chains             pass, 96 of 96 bits in each chain
+Scan shift, bad case              fails as it must (chain 2)
+Four-state reset, RTL             8 passed
+Four-state reset, bad case        fails as it must
+Four-state reset, routed netlist  8 passed (four random starts)
+SLVT share                        8.4% against at most 25%
+Clock report, SS                  pass (clk_lnk latest 358.7 ps, skew 29.0 ps)
+Clock report, FF                  pass (clk_lnk latest 208.6 ps, skew 22.5 ps)
+Path report, SS and FF            pass, no multicycle path
+Bad cases of the reports          each fails as it must
+================================  =========================================
+
+The clock report's crossing skew (in ps, the lowest and highest over the
+paths of each pair) is listed below, at SS and then at FF.
+
+::
+
+    crossing              paths  low skew high skew
+    clk_lnk -> clk_core      72     -10.8      12.9
+    clk_lnk -> clk_io        58      -7.9       3.0
+    clk_core -> clk_lnk     934     -18.2       7.7
+    clk_io -> clk_lnk      5599      -0.7      28.0
+
+    clk_lnk -> clk_core      72     -15.3       2.7
+    clk_lnk -> clk_io        58     -11.9      -4.9
+    clk_core -> clk_lnk     934      -8.9      14.7
+    clk_io -> clk_lnk      5599      -3.5      16.6
+
+The path report's timed endpoints are equal at SS and FF, for setup and
+hold alike (pairs with no path left out)::
+
+    launch -> capture         setup     hold
+    clk_lnk -> clk_lnk        26471    26471
+    clk_lnk -> clk_core          73       73
+    clk_lnk -> clk_io            59       59
+    clk_core -> clk_lnk         935      935
+    clk_core -> clk_core       3361     3361
+    clk_io -> clk_lnk          5600     5600
+    clk_io -> clk_io            872      872
+    clk_io -> io_clk_fwd        261      261
+    io_clk_fwd -> clk_io        289      289
+    multicycle exceptions: 0 in the constraints, 0 loaded
+
+The run took 50.7 minutes at 8 threads, from synthesis to the
+last bad case.
