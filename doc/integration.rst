@@ -231,7 +231,8 @@ register differs between SS and FF, so each mode has one SDC for each
 corner. Each is written by the timer with every clock, exception and port
 budget resolved and needs no other file. Read back alone, each gave the
 same worst setup and hold slack and the same number of timed endpoints as
-the project's constraints on run R13.
+the project's constraints on run R17 (run record "Hand-off views",
+section 8).
 
 7.2 Timing models
 -----------------
@@ -249,17 +250,17 @@ routed block for every interface. The chip must time them as listed below.
   The setup and hold arcs already hold the block's derates.
 * The reset arcs are setup arcs to ``clk_lnk`` that subtract the
   synchronizers' clock arrival. The block bounds each reset to one link
-  period from its pin to the synchronizers, with 639 ps to spare at SS, so
+  period from its pin to the synchronizers, with 638 ps to spare at SS, so
   the chip need not time the resets.
 * The models cannot share a clock path with a neighbour, so they lose the
-  block's credit for common clock paths: 9 to 18 ps on the fabric and io
-  ports, and up to 41.5 ps on the io outputs against ``io_clk_o``. On run
-  R13 the models left 10.1 ps of hold on the io outputs at FF.
+  block's credit for common clock paths: 9 to 30 ps on the fabric and io
+  ports, and up to 40.1 ps on the io outputs against ``io_clk_o``. On run
+  R17 the models leave 14.5 ps of hold on the io outputs at FF.
 
 With the neighbours' clocks placed where the block's constraints place
-them, the models gave the block's slack to within 0.3 ps on most
-interfaces, and to 6.0 ps at most after the lost credit (run R13, Hand-off
-views of R13, section 4). The final run will replace these figures.
+them, the models gave the block's slack on run R17 to within 1.7 ps on
+every interface once the lost credit is taken off (run record "Hand-off
+views", section 8).
 
 8 Test modes
 ============

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. views.rst  Record of the hand-off views of run R13
+.. views.rst  Record of the hand-off views, runs R13 and R17
 .. ============================================================================
 
-=========================
-Hand-off views of R13
-=========================
+==============
+Hand-off views
+==============
 
 1 Run
 =====
@@ -290,3 +290,110 @@ The shift models were written but not timed in a context, since the chip
 times its neighbours against the block in func only. Neither the LEF nor the GDS was read into a chip
 flow, and the LEF's pins were not routed to. The hand-off SDCs were read
 back in OpenROAD only. Sign-off was not run on these views.
+
+8 Views of R17
+==============
+
+Sections 1 to 7 record the views of R13, which developed the checks. The
+views handed off with release 1.0 come from the release layout R17 (the
+DEF of the release run of commit 67dcba3 is the same file). ``make views``,
+``make views-check`` and ``make views-check-bad`` ran on it in the working
+checkout at commit 744b67c and exited 0. Their results::
+
+    PASS  top cell: cxl_ingress
+    PASS  cells: 302, empty: fakeregfile_128x64 fakeregfile_64x64
+    PASS  pins: 1889 in the LEF, 1889 in the DEF
+    PASS  signal and supply pins equal in direction, side, layer and position: 1889 of 1889
+    PASS  no signal pin on M8 M9
+    PASS  obstructions on M1 M2 M3 M4 M5 M6 M7
+    PASS  func SS: hand-off constraints give the source figures
+    PASS  func FF: hand-off constraints give the source figures
+    PASS  shift SS: hand-off constraints give the source figures
+    PASS  shift FF: hand-off constraints give the source figures
+    PASS  model check SS: 27 of 27 rows within +2 / -8 ps
+    PASS  model check FF: 27 of 27 rows within +2 / -8 ps
+    PASS  pin table: 1887 pins (west 1848, east 39) as placed in .../6_final.def
+
+and every bad case failed as it must (LEF pin, SDC reference register, FF
+model at SS, moved pin). The read-back of the func SDC at SS gave 29.2 ps of
+setup and 19.7 ps of hold on OpenROAD's own parasitics, and 9.5 ps of hold
+at FF, equal to the source constraints.
+
+The model check of R17 is listed below in ps, at SS and then at FF. The
+residual is the model's slack less the block's after the block's clock
+reconvergence credit is taken off. Every residual lies within 1.7 ps, so
+no difference beyond 5 ps is left once the credit, which section 4.3
+explains, is accounted for. The rows marked "register file" rest on the
+register files' typical-only view.
+
+::
+
+    Model check at SS, slack in ps; residual is model less block without credit
+
+    group dir    check     block  credit     model    diff residual  notes
+    ----------------------------------------------------------------------
+    rx    input  setup     126.7     0.0     126.7    -0.0     -0.0  
+    rx    input  hold       72.6     0.0      73.0     0.4      0.4  
+    lnk   input  setup      86.7     0.0      86.5    -0.1     -0.1  
+    lnk   input  hold       92.4     0.0      92.9     0.4      0.4  
+    lnk   output setup     166.5     0.0     166.6     0.1      0.1  
+    lnk   output hold      132.4     0.0     132.4    -0.0     -0.0  
+    fab0  input  setup     143.5    17.6     125.9   -17.6      0.0  
+    fab0  input  hold       67.7    17.6      50.2   -17.5      0.1  
+    fab0  output setup     300.6    17.6     282.9   -17.6     -0.0  
+    fab0  output hold      126.8    17.6     109.3   -17.5      0.1  
+    fab1  input  setup     154.5    17.6     136.6   -17.8     -0.2  
+    fab1  input  hold       45.4    17.6      27.9   -17.5      0.1  
+    fab1  output setup     324.4    17.6     306.9   -17.6      0.1  
+    fab1  output hold      126.8    17.6     109.3   -17.5      0.1  
+    fab2  input  setup     164.2    17.6     146.3   -17.9     -0.2  
+    fab2  input  hold       65.6    17.6      48.1   -17.5      0.1  
+    fab2  output setup     415.6    17.6     397.9   -17.7     -0.1  
+    fab2  output hold      128.8    17.6     111.2   -17.5      0.1  
+    fab3  input  setup     219.1    17.6     199.8   -19.3     -1.7  
+    fab3  input  hold       62.4    17.6      45.0   -17.4      0.2  
+    fab3  output setup     421.5    17.6     403.9   -17.7     -0.0  
+    fab3  output hold      123.6    17.6     106.0   -17.6      0.1  
+    io    input  setup     698.5    29.5     670.3   -28.1      1.3  register file
+    io    input  hold       62.1    16.6      45.4   -16.7     -0.1  
+    io    output setup     905.4    18.6     887.7   -17.7      0.9  
+    io    output hold       81.0    40.1      41.8   -39.1      1.0  
+    rst   input  setup     638.1     0.0     638.2     0.1      0.1  
+
+    PASS  model check SS: 27 of 27 rows within +2 / -8 ps
+
+::
+
+    Model check at FF, slack in ps; residual is model less block without credit
+
+    group dir    check     block  credit     model    diff residual  notes
+    ----------------------------------------------------------------------
+    rx    input  setup     266.6     0.0     266.6    -0.1     -0.1  
+    rx    input  hold       22.8     0.0      22.9     0.1      0.1  
+    lnk   input  setup     237.9     0.0     237.3    -0.6     -0.6  
+    lnk   input  hold       33.8     0.0      33.9     0.1      0.1  
+    lnk   output setup     275.5     0.0     275.3    -0.2     -0.2  
+    lnk   output hold       54.6     0.0      54.6     0.0      0.0  
+    fab0  input  setup     362.1     9.1     352.9    -9.1     -0.1  register file
+    fab0  input  hold       20.1     9.1      11.1    -8.9      0.1  
+    fab0  output setup     505.0     9.1     495.9    -9.1      0.0  
+    fab0  output hold       59.0     9.1      49.8    -9.2     -0.1  
+    fab1  input  setup     375.4     9.1     366.2    -9.2     -0.1  
+    fab1  input  hold       18.4     9.1       9.4    -9.0      0.1  
+    fab1  output setup     512.8     9.1     503.8    -9.0      0.1  
+    fab1  output hold       56.2     9.1      47.1    -9.2     -0.1  
+    fab2  input  setup     361.4     9.1     352.3    -9.0      0.0  register file
+    fab2  input  hold       30.3     9.1      21.3    -9.0      0.1  
+    fab2  output setup     559.3     9.1     550.1    -9.2     -0.1  
+    fab2  output hold       55.4     9.1      46.2    -9.2     -0.1  
+    fab3  input  setup     414.8     9.1     405.6    -9.2     -0.1  
+    fab3  input  hold       23.5     9.1      14.5    -9.0      0.1  
+    fab3  output setup     559.3     9.1     550.1    -9.2     -0.1  
+    fab3  output hold       57.9     9.1      48.7    -9.2     -0.1  
+    io    input  setup     915.7    15.9     900.6   -15.2      0.7  register file
+    io    input  hold       23.4     8.6      14.8    -8.6      0.1  
+    io    output setup    1063.7    10.3    1053.9    -9.8      0.5  
+    io    output hold       36.6    22.6      14.5   -22.1      0.5  
+    rst   input  setup     675.7     0.0     675.7    -0.0     -0.0  
+
+    PASS  model check FF: 27 of 27 rows within +2 / -8 ps

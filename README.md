@@ -11,72 +11,77 @@ on the chip. The datasheet is `doc/specification.rst`.
 
 ![Routed design](doc/images/cxl_ingress_routed.png)
 
-*Routed design, run R13 of `runs/runs.rst`, drawn by `make image`: the
-register-file array at the east edge with its rows 5.4 um apart, the
+*Routed design, run R17 of `runs/runs.rst` (the release layout), drawn by
+`make image`: the register-file array at the east edge, the row gaps over
+columns 0 and 1 left free of cells, the lightly filled channels, the
 framing engines in the southern band, signal wires drawn.*
 
-## Status
+## Release 1.0
 
-The design is **signed off**. `make signoff` from a clean checkout of
-commit `947779a` rebuilt the block from synthesis to GDS and gave SIGNOFF
-PASS (28 checks passed; lock, frozen, antenna, rebuilt, levels and faults
-not applicable), and every project script passed and failed on its bad
-case. That checkout had no locked limits beside it, so its lock check was
-not applicable; the same files' run in the working checkout (layout run
-R13, `runs/closure.rst`) compared the lock and passed it, and the record
-check of the clean run passed on all 18 figures that run wrote. Later
-commits change documents and records only. Unless a row says otherwise, the
-figures below come from the sign-off run on R13 and from the project's own
-scripts on the same layout.
+Version 1.0 is commit `67dcba3`. `make release` (the sign-off with
+`signoff run --release`, under which nothing may be open) ran in a clean
+clone of that commit with an empty `build/`, an empty HOME and the locked
+limits beside the checkout. It rebuilt synthesis and the layout to GDS
+(run R17), and gave
 
-Closed:
+    SIGNOFF PASS cxl_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-- Specification (with the floorplan and grid derived), interface,
-  integration notes and design review (`doc/`).
-- Two Murphi models of the link protocol and the flit pipeline; both pass,
-  and their counterexamples are in the specification (`doc/models.rst`).
-- RTL of every unit of the plan. All 12 testbench runs pass, and
-  `+test=resetmin` passes with seeds 1 to 40. Mutants (93.3%, control
-  70.0% at its bar) and coverage (lines 98.7%, branches 97.1%) pass and run
-  in CI. Gate-level simulation on the routed netlist passes 22 of 22 runs.
-- Layout to GDS at full size: router markers 0, DRC and LVS pass (ASAP7 has
-  no LVS deck: sign-off traces metal to the cell pins), and placement,
-  macros, grid, routing, parasitics, corners, electrical, clocks, crossings,
-  structure, rtl, equiv, power, IR, exceptions, constrained and sdc pass.
-- Setup and hold met in func and shift at SS, TT and FF with extracted
-  parasitics and 5% OCV: worst setup +34.9 ps (func, SS), worst hold
-  +9.4 ps (FF).
-- Static IR drop 1.76% on VDD and 2.23% on VSS against 3%, with an assumed
-  bump map (50 um per rail, 16 um pads).
-- Insertion delay and skew within their limits in every domain and on every
-  crossing at SS and FF (own clock report).
-- Project scripts: scan shift through all 16 chains on the routed netlist,
-  four-state reset simulation (RTL and routed netlist), SLVT share, clock
-  skew and insertion per domain and crossing at SS and FF, timed-path
-  counts per clock pair, floorplan check; each fails on its bad case in
-  `tests/cases`.
-- Hand-off views of R13: `make views` writes the GDS (register files as
-  empty cells, since the kit has no layout for them), LEF, Liberty and a
-  stand-alone SDC for each mode at SS and FF, netlist, SPEF, pin table and
-  the clock and path reports. `make views-check` compares the LEF's pins
-  with the final DEF, reads each SDC back alone (same worst slack and
-  endpoint count), times the func models in a one-copy context (within
-  +2 / -8 ps of the block after its clock reconvergence credit) and
-  compares `doc/pin_order.csv` with the placed pins. Each check fails on its
-  bad case (`make views-check-bad`). Record: `runs/views.rst`.
+with the lock compared and `record` passing on all 19 figures. The
+project's scripts passed on the same layout and each failed on its bad case
+(run record "Closure on the frozen outline", section 3). The run took
+50.7 minutes at 8 threads.
 
-Open:
+The hand-off views come from `make views` on R17 (after `make gds`) in the
+working checkout at commit `744b67c`, whose layout inputs are those of the
+release commit; the rebuilt DEF is the same file as the release run's.
+`make views-check` and `make views-check-bad` passed on them (run record
+"Hand-off views", section 8). They are written into `build/views`:
 
-- The drop rests on an assumed bump map, since the chip has none yet. The
-  register files' power is their typical-only Liberty (1.345 pJ on each
-  clock edge) plus the specification's 1.5 and 0.8 mW each, which makes
-  them 140.5 of the 198.6 mW. Power and drop are therefore estimates.
+| View | File |
+|---|---|
+| GDS (register files as empty cells, which the kit has no layout for) | `cxl_ingress.gds` |
+| LEF abstract, pins on M4 and M6, obstructions on M1 to M7, supply pins on M8 and M9 | `cxl_ingress.lef` |
+| Liberty models, func and shift at SS and FF | `cxl_ingress_<mode>_<corner>.lib` |
+| Stand-alone SDC, func and shift at SS and FF | `cxl_ingress_<mode>_<corner>.sdc` |
+| Netlist after routing, scan chains in | `cxl_ingress.v` |
+| SPEF | `cxl_ingress.spef` |
+| Pin order (also committed as `doc/pin_order.csv`) | `pin_order.csv` |
+| Clock skew, insertion and crossing skew, timed-path counts, at SS and FF | `reports/` |
+
+`make views-check` compares the LEF's pins with the final DEF, reads each
+SDC back alone, times the func models in a one-copy context against the
+block, and compares the committed pin table with the placed pins; `make
+views-check-bad` shows each check failing on its bad case. The integration
+notes are `doc/integration.rst`.
+
+Closed: the specification, interface, integration notes and design review
+(`doc/`); two Murphi models of the link protocol and the flit pipeline; the
+RTL of every unit; 12 bench runs on RTL and 24 gate-level runs, coverage
+(lines 98.7%, branches 97.1%) and mutants (93.3%, control 80.0%); equivalence
+of the routed netlist; layout to GDS with no router violation, DRC and LVS;
+timing in both modes at SS, TT and FF; the static drop; the project's scan
+shift, four-state, SLVT, clock, path and floorplan scripts; the hand-off
+views with their checks. The RTL bench figures and sign-off figures below
+all come from the release run.
+
+What stays open or rests on estimates:
+
+- The register files have only a typical view (0.7 V, 25 C). Paths through
+  them are derated by 10% and are estimates, and so is their share of the
+  power (140.5 of 197.9 mW).
+- The static drop rests on an assumed bump map (50 um per rail, 16 um pads),
+  since the chip has none yet.
+- The global route still overflows by 103 tracks (one track on each of 103
+  gcell edges, against 1,498 in R13), which the detailed router clears. The
+  best figure with the committed grid was 88 (R15). The run record
+  "Routing headroom over the register files", section 3, gives what limits
+  it.
 - Six mutants survive (2 of 30 in all logic, 4 of 20 in control logic).
-  Five of them change no output that a legal partner can reach, and one
-  only makes `lnk_busy_o` fall earlier after a finished drain. Each is
-  given with its reason in the testplan of the top-level bench, section 5.
-- Hold at FF has 9.4 ps of margin, and a flat top with its own parasitics
-  may read a few ps less.
+  Five change no output that a legal partner can reach, and one only makes
+  `lnk_busy_o` fall earlier after a finished drain. Each is given with its
+  reason in the testplan, section 5.
+- Hold has 7.1 ps of margin (shift, FF, from `io_ready_i`) and 9.5 ps in
+  func; a flat top with its own parasitics may read a few ps less.
 
 ## RTL freeze
 
@@ -94,29 +99,29 @@ needs a reason from a report, a review or a failing test.
 
 ## Targets against results
 
-The table below compares the specification's targets with the measured
-results, from sign-off on R13 (commit `5d8029f`) unless the run column says
-otherwise.
+The table below compares the specification's targets with the results of
+the release run (R17, commit `67dcba3`): the sign-off command's figures and
+the project's clock, path and SLVT reports from the same run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, both modes, SS/TT/FF | met | +34.9 ps worst (func SS) | R13 sign-off |
-| Hold, both modes, SS/TT/FF | met | +9.4 ps worst (FF) | R13 sign-off |
-| Skew in each domain, SS / FF | 60 ps | 17.7 / 27.8 ps worst (clk_lnk) | R13 clock report |
-| Skew on crossings, SS / FF | 60 ps | 20.9 / 16.5 ps worst (clk_lnk to clk_io) | R13 clock report |
-| Insertion, clk_lnk, SS / FF | 380 ps | 365.3 / 208.8 ps | R13 clock report |
-| Insertion, divided clocks, SS | 450 ps | 364.5 ps (clk_core), 345.6 ps (clk_io) | R13 clock report |
-| Die area | at most 32,600 um2 | 32,592 um2 | R13 sign-off |
-| Die aspect, height over width | 1.995 to 2.005 | 2.000 (255.312 / 127.656 um) | R13 sign-off |
-| Starting utilization | 56% | 56.5% at the floorplan | R13 floorplan check |
-| SLVT share | at most 25% | 8.4% of cells | R13 netlist |
-| Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7 | R13 sign-off |
-| Static IR drop | 3% per rail | 1.76% VDD, 2.23% VSS (assumed bumps) | R13 sign-off |
+| Setup, both modes, SS/TT/FF | met | +43.8 ps worst (func SS) | R17 sign-off |
+| Hold, both modes, SS/TT/FF | met | +7.1 ps worst (shift FF), +9.5 ps (func FF) | R17 sign-off |
+| Skew in each domain, SS / FF | 60 ps | 29.0 / 22.5 ps worst (clk_lnk) | R17 clock report |
+| Skew on crossings, SS / FF | 60 ps | 28.0 / 16.6 ps worst (clk_io to clk_lnk) | R17 clock report |
+| Insertion, clk_lnk, SS / FF | 380 ps | 358.7 / 208.6 ps | R17 clock report |
+| Insertion, divided clocks, SS | 450 ps | 356.1 ps (clk_core), 348.5 ps (clk_io) | R17 clock report |
+| Die area | at most 32,600 um2 | 32,592 um2 | R17 sign-off |
+| Die aspect, height over width | 1.995 to 2.005 | 2.000 (255.312 / 127.656 um) | R17 sign-off |
+| Starting utilization | 56% | 56.5% at the floorplan | R17 floorplan check |
+| SLVT share | at most 25% | 8.4% of cells | R17 netlist |
+| Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7 | R17 sign-off |
+| Static IR drop | 3% per rail | 1.90% VDD, 2.56% VSS (assumed bumps) | R17 sign-off |
 | Cache and mem throughput | 100% | 100% (x16, 2x8) | bench workload |
-| Write latency | at most 7 link clocks | 6 | bench workload |
+| Write latency | at most 7 link clocks | 7 | bench workload |
 | Fabric latency | at most 6 core clocks | 5 | bench workload |
-| Cells | about 80,000 instances | 84,458 synthesized, 99,736 placed | R13 |
-| Power at SS, workload | none set | 198.6 mW (140.5 mW register files) | R13 sign-off |
+| Cells | about 80,000 instances | 84,458 synthesized, 99,750 placed | R17 sign-off |
+| Power at SS, workload | none set | 197.9 mW (140.5 mW register files) | R17 sign-off |
 
 ## Use
 
@@ -130,11 +135,12 @@ to the final database and GDS, `signoff --early` on the placed design,
 sign-off of placement, macros, grid, routing and slack on the final DEF,
 equivalence of the routed netlist with the RTL, the floorplan check and
 the check of the committed pin table against the placed pins.
-A clean checkout with an empty HOME ran it on commit `699d919` in 18.8
-minutes at 8 threads ("ci: 8 passed, 0 failed"; the routed netlist proved
+A clean checkout with an empty HOME ran it on commit `4081199` in 20.3
+minutes at 8 threads ("ci: 9 passed, 0 failed"; the routed netlist proved
 equivalent to the RTL).
 `make signoff` rebuilds the block to GDS and runs the whole sign-off and the
-project's own scripts with their bad cases, and `make views` writes the
+project's own scripts with their bad cases, `make release` does the same
+with the sign-off's release bars, and `make views` writes the
 hand-off views into `build/views` (after `make gds`). `make views-check`
 and `make views-check-bad` check them, `make pin-table` writes the pin
 table again from a new layout, and `LAYOUT=` points every one of them at
