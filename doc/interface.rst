@@ -233,8 +233,10 @@ io partition, has no free place, and when the io staging FIFO is full. The
 rest of the flit is then not written, and the flit is treated as failed
 whatever its CRC. Its pulse comes when its CRC result would. Entries
 committed earlier are not disturbed. A partner that keeps to its credits
-causes a refusal only when a corrupted protocol ID steers a failed flit to
-the wrong buffer, and that flit fails in any case.
+sees a clean flit refused only after a CRC failure, while entries of the
+rewound flits still hold places in the io staging FIFO (the specification,
+section 2.4). Otherwise only a flit whose corrupted protocol ID steers it
+to the wrong buffer is refused, and that flit fails in any case.
 
 While the window is open, every flit of the subport is dropped, clean or
 not, without a pulse and without changing the credit count. A replay mark
@@ -495,7 +497,8 @@ link down as in Section 2.6.
      - The write is refused and the flit is treated as failed (Section
        2.5). No write lands on an entry that has not yet been read.
    * - A write when the io staging FIFO is full
-     - As for a full partition.
+     - As for a full partition. Every flit that offers io entries in that
+       clock is refused.
    * - A link down while a channel is stalled in a started flit
      - The flit is finished when ready returns, and the later committed
        flits are discarded. ``lnk_busy_o`` stays high until then.

@@ -206,7 +206,20 @@ written 3 link clocks after its word, and the last entry of a 256-byte io
 flit at x16 is written 7 link clocks after the word that carried it. A
 partition's committed entries become visible to the io side only once they
 are written. Entries of a rewound flit still in the staging FIFO are
-dropped there.
+dropped there, but keep their places until they reach its head, which
+takes one link clock each without a write.
+
+The entries that a subport's engine completes in one clock are offered to
+the FIFO together at edge k+2 (Section 2.1). Each subport moves one of them
+into the FIFO in that clock (two for subport 0 at x16) and holds the rest
+for the next clock, when they enter ahead of newer entries. The entries
+offered in a clock are accepted only when every entry that enters in that
+clock finds one of the 16 places, one entry leaving in the same clock, and
+when at most 17 entries then wait, held ones included. Otherwise every flit
+that offers entries in that clock is refused, as for a full partition
+(Section 2.2), and none of its later entries is written. Release 1.0 lacks
+this refusal: there an entry that found no place was lost while its flit
+was committed.
 
 The io channel sends one entry an io clock, with ``sof``, ``eof`` and the
 subport number, and takes whole flits from the partitions in turn (round
@@ -248,8 +261,10 @@ The allotments are capped. The cm allotment of a subport is at most 128w/n
 flits. The io allotment of a subport times n is at most its partition size,
 and the sum over the subports of io allotment times n is at most 32 entries,
 so that a line-rate burst of every outstanding io credit fits in the staging
-FIFO (it fills at two entries a clock and drains at one). A configuration
-that breaks a cap is ignored.
+FIFO (it fills at two entries a clock and drains at one). The entries of
+rewound flits are not covered by this, so after a CRC failure a burst can
+find the FIFO full and be refused (Section 2.4). A configuration that
+breaks a cap is ignored.
 
 3.2 Link down and up
 --------------------
