@@ -15,6 +15,7 @@ NUM_CORES ?= 8
 -include $(REPO)/tools/tools.mk
 -include $(REPO)/ci.mk
 -include $(REPO)/flow/reports.mk
+-include $(REPO)/eco/eco.mk
 OPENROAD_EXE ?= $(shell command -v openroad)
 NETLIST   ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/cxl_ingress.v)
 FUNC_SDC  ?= $(REPO)/constraints/func.sdc
