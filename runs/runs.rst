@@ -38,6 +38,7 @@ R13   R12, M7 over macros         sign-off     +34.9       0      +9.4    1,498 
 R14   headroom set, macro M6      sign-off     +29.0       0      +5.0    77         0     99,329       14,825 (cells)
 R15   R14, core M6 over macros    sign-off     +25.7       0      +9.0    88         0     -            -
 R16   R15, 50 um leaf clusters    sign-off     +43.8       0      +7.1    103        0     -            14,814 (cells)
+R17   R16, repair after routing   sign-off     +43.8       0      +7.1    103        0     99,750       14,814 (cells)
 ====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
 
 2 Records
@@ -48,6 +49,8 @@ The runs are recorded in "Trial synthesis, S1-S4", "First placement, P1",
 the register files", "Closure on the frozen outline" and "Hand-off views".
 Rows R2, R4, R5 and R9 to R12 give the flow's own final timing. Rows R7 and
 R13 to R17 give sign-off's figures (worst setup at SS, worst hold at FF),
-R14 and R15 from partial runs and R16 from a full run that failed electrical
-only. Overflow is the global router's, in tracks, and DRC the detailed
-router's markers.
+R14 and R15 from partial runs, R16 from a full run that failed electrical
+only, and R17 from a partial run of placement, electrical, slack, power and
+routing on its final DEF (``build/so_r17/report.json``), whose figures are
+those of the release run. Overflow is the global router's, in tracks, and
+DRC the detailed router's markers, both from the flow's logs of the run.
