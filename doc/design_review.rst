@@ -20,9 +20,10 @@ breaks a target or leaves an interface untimed, and minor when it costs
 margin only.
 
 The covering runs are testbench runs, named by their ``+test`` argument, and
-layout checks. Each entry gives the result of its last run: the testbench on
-the RTL of commit dae5a64, and the layout checks on the routed run R13 of
-``runs/runs.rst``. The findings are listed below.
+layout checks. Each entry gives its result in the release run of version 1.0
+(commit 67dcba3), which ran the testbench on the RTL, unchanged since commit
+dae5a64, built layout R17 of "Implementation runs" and signed it off with the
+locked limits. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -113,8 +114,10 @@ the RTL of commit dae5a64, and the layout checks on the routed run R13 of
      - serious
      - The channels are at least 18 um wide edge to edge, and the macro
        array is about 87 um wide.
-     - Floorplan check script (channels of 18.05, 18.05 and 18.00 um, no
-       cell beyond 30 um of a tap) and sign-off placement on R13: both pass
+     - Sign-off placement in the release run: passes. The floorplan check
+       script (channels of at least 18 um, no cell beyond 30 um of a tap) is
+       not part of the release run and passed in CI on commit 4081199,
+       whose layout inputs are those of the release
    * - DR-10
      - The four engines may fill the southern band to 70% at synthesis and
        to more than 80% after scan insertion and repair, which costs timing
@@ -122,8 +125,9 @@ the RTL of commit dae5a64, and the layout checks on the routed run R13 of
      - minor
      - The engine area is checked against the band after trial synthesis,
        and the engines may grow north along the west edge.
-     - Trial-synthesis record and the routed run R13, whose setup and hold
-       are met in sign-off at every corner
+     - Trial-synthesis record and the release run (R17), whose setup and
+       hold are met in sign-off at every corner (+43.8 ps and +7.1 ps
+       worst)
    * - SR-1
      - In a full bank, a failed flit whose protocol ID was corrupted from
        CXL.io to CXL.mem holds no cm credit. Its entries were written behind
@@ -151,7 +155,7 @@ the RTL of commit dae5a64, and the layout checks on the routed run R13 of
      - serious
      - The functional constraints create a generated clock on
        ``io_clk_o``, and the io pins are checked against it at SS and FF.
-     - Sign-off slack on R13, which times the io pins against
+     - Sign-off slack in the release run, which times the io pins against
        ``io_clk_fwd`` at SS, TT and FF: passes
    * - SR-4
      - A link could come back up in its new bifurcation before the block
@@ -200,8 +204,9 @@ are entered below in the same form as the findings.
      - serious
      - ``clk_lnk`` enters in the gap between bank rows 0 and 1, with the
        clock root beside it (section 6.3).
-     - Clock report at SS and FF and the floorplan check (on R13: both
-       pass, clk_lnk latest at 365.3 ps at SS)
+     - Clock report at SS and FF in the release run: passes, clk_lnk latest
+       at 358.7 ps at SS and 208.6 ps at FF. The floorplan check passed in CI
+       on commit 4081199
    * - PC-2
      - Every global route began with overflow over column 0 (1,498 tracks in
        R13), because the placer spread every unit evenly into the channels
@@ -213,5 +218,7 @@ are entered below in the same form as the findings.
        global placement, no rows in the gaps over columns 0 and 1, gaps of
        8.1, 8.1, 5.4 and 2.7 um from the south (the band 2.7 um shorter)
        (section 6.2).
-     - Run record "Routing headroom over the register files" and the
-       floorplan check
+     - Run record "Routing headroom over the register files", and runs R14
+       to R17 in "Closure on the frozen outline". In the release run the
+       global route overflows by 103 tracks, against 1,498 in R13, and the
+       detailed router leaves none
