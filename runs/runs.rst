@@ -46,11 +46,12 @@ R17   R16, repair after routing   sign-off     +43.8       0      +7.1    103   
 
 The runs are recorded in "Trial synthesis, S1-S4", "First placement, P1",
 "First routed runs, R1 to R9", "Closure runs R10-R13", "Routing headroom over
-the register files", "Closure on the frozen outline" and "Hand-off views".
-Rows R2, R4, R5 and R9 to R12 give the flow's own final timing. Rows R7 and
-R13 to R17 give sign-off's figures (worst setup at SS, worst hold at FF),
-R14 and R15 from partial runs, R16 from a full run that failed electrical
-only, and R17 from a partial run of placement, electrical, slack, power and
-routing on its final DEF (``build/so_r17/report.json``), whose figures are
-those of the release run. Overflow is the global router's, in tracks, and
-DRC the detailed router's markers, both from the flow's logs of the run.
+the register files", "Closure on the frozen outline", "Hand-off views" and
+"Static IR drop, flow report and sign-off". Rows R2, R4, R5 and R9 to R12
+give the flow's own final timing. Rows R7 and R13 to R17 give sign-off's
+figures (worst setup at SS, worst hold at FF), R14 and R15 from partial
+runs, R16 from a full run that failed electrical only, and R17 from a
+partial run of placement, electrical, slack, power and routing on its final
+DEF (``build/so_r17/report.json``), whose figures are those of the release
+run. Overflow is the global router's, in tracks, and DRC the detailed
+router's markers, both from the flow's logs of the run.
