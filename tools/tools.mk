@@ -58,6 +58,22 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	python3 $(TOOLS_DIR)/cell_mix.py $@ > $(SYNTH_DIR)/reports/cell_mix.txt; \
 	  status=$$?; cat $(SYNTH_DIR)/reports/cell_mix.txt; exit $$status
 
+# Logic of an ECO, synthesized alone against a budget of its own. The
+# caller names the folder, the top, its files and its constraints.
+ROOM_DIR    ?= build/eco/room
+ROOM_TOP    ?=
+ROOM_FILES  ?=
+ROOM_SDC    ?= $(ROOM_DIR)/room.sdc
+
+.PHONY: room-synth
+room-synth:
+	@mkdir -p $(ROOM_DIR)
+	ROOM_TOP=$(ROOM_TOP) ROOM_SDC=$(ROOM_SDC) ROOM_NETLIST=$(ROOM_DIR)/room.v \
+	ROOM_REPORTS=$(ROOM_DIR) ROOM_THREADS=$(THREADS) \
+	gatesyn $(TOOLS_DIR)/room_synth.tcl $(ROOM_FILES) > $(ROOM_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(ROOM_DIR)/synth.log; exit 1; }
+	grep -A 12 'Startpoint' $(ROOM_DIR)/paths.txt | head -n 40
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
