@@ -216,8 +216,18 @@ for the next clock, when they enter ahead of newer entries. The entries
 offered in a clock are accepted only when every entry that enters in that
 clock finds one of the 16 places, one entry leaving in the same clock, and
 when at most 17 entries then wait, held ones included. Otherwise every flit
-that offers entries in that clock is refused, as for a full partition
-(Section 2.2), and none of its later entries is written. Release 1.0 lacks
+that offers io entries in that clock is refused, as for a full partition
+(Section 2.2), and none of its later entries is written.
+
+The decision is taken a clock ahead from registered state, so that it adds
+no logic to the refusal itself. The FIFO count and the held entries are
+taken as if every entry offered in the clock before had been accepted, and
+the entries that the other subports' engines complete in the clock count
+whatever their class, since the steer stage has not yet classed them. A
+flit can therefore be refused in the clock after a refusal or a rewind, or
+beside another subport's CXL.cache or CXL.mem entries, where an exact count
+would have found room. No flit is refused while the FIFO holds 11 or fewer
+entries in the clock before. Release 1.0 lacks
 this refusal: there an entry that found no place was lost while its flit
 was committed.
 

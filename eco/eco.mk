@@ -28,3 +28,85 @@ $(ECO_DIR)/src.done: $(ECO_DIR)/src.inputs
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 $(REPO)/eco/design_json.py $(ECO_SRC)/design.json build/eco/src > $(ECO_DIR)/design.json
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------------------
+
+# Sign-off proves the ECO netlist against this netlist and the patched RTL
+ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
+
+.PHONY: eco-synth
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth \
+	  SYNTH_NETLIST=$(ECO_SYNTH)
+
+# ------------------------------------------------------------------------------
+# Room logic, synthesized against its budget on the 1.0 database
+# ------------------------------------------------------------------------------
+
+ECO_LAYOUT  := $(ECO_DIR)/layout
+ECO_RESULTS := $(ECO_LAYOUT)/results/asap7/cxl_ingress/base
+ECO_ROOM    := $(ECO_DIR)/room
+ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               $(subst WORK_HOME=$(LAYOUT),WORK_HOME=$(ECO_LAYOUT),$(ORFS_VARS))
+
+.PHONY: eco-start eco-budget eco-room
+
+# The ECO starts from the final database of 1.0, its constraints and wires
+eco-start: $(ECO_RESULTS)/6_0_start.odb
+
+$(ECO_RESULTS)/6_0_start.odb: $(LAYOUT)/final.done
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_start.spef
+	cp $(RESULTS)/6_final.odb $@
+
+eco-budget: $(ECO_ROOM)/room.sdc
+
+$(ECO_ROOM)/room.sdc: $(ECO_RESULTS)/6_0_start.odb $(FLOW)/eco_budget.tcl $(REPO)/eco/room_taps.csv
+	mkdir -p $(ECO_ROOM)
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW)/eco_budget.tcl RUN_LOG_NAME_STEM=6_0_budget \
+	  ECO_TAPS=$(REPO)/eco/room_taps.csv ECO_ROOM_SDC=$@.new > $(ECO_ROOM)/budget.log 2>&1 \
+	  || { tail -n 30 $(ECO_ROOM)/budget.log; exit 1; }
+	grep '^eco_budget:' $(ECO_ROOM)/budget.log
+	mv $@.new $@
+
+eco-room: $(ECO_ROOM)/room.v
+
+$(ECO_ROOM)/room.v: $(ECO_ROOM)/room.sdc $(ECO_DIR)/src.done $(REPO)/eco/room_eco.sv $(TOOLS_DIR)/room_synth.tcl
+	$(MAKE) --no-print-directory room-synth ROOM_DIR=$(ECO_ROOM) ROOM_TOP=igr_iobuf_room_eco \
+	  ROOM_FILES="$(ECO_SRC)/rtl/igr_iobuf_room.sv $(REPO)/eco/room_eco.sv"
+
+# ------------------------------------------------------------------------------
+# Splice, placement and routing on the 1.0 database, then its final views
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-layout eco-final eco-gds
+
+$(ECO_ROOM)/splice.tcl: $(ECO_ROOM)/room.v $(REPO)/eco/room_taps.csv $(FLOW)/eco_splice.py
+	python3 $(FLOW)/eco_splice.py --netlist $< --taps $(REPO)/eco/room_taps.csv \
+	  --prefix u_iobuf_write/u_room --tcl $@
+
+eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_start.odb $(ECO_ROOM)/splice.tcl $(FLOW)/eco.tcl
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SPLICE=$(ECO_ROOM)/splice.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -n 40 $(ECO_DIR)/eco.log; exit 1; }
+	grep '^eco:' $(ECO_DIR)/eco.log
+	test -s $@
+
+eco-final: $(ECO_DIR)/final.done
+
+$(ECO_DIR)/final.done: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report
+	test -s $(ECO_RESULTS)/6_final.def
+	touch $@
+
+eco-gds: $(ECO_DIR)/gds.done
+
+$(ECO_DIR)/gds.done: $(ECO_DIR)/final.done
+	$(ORFS_ECO) do-gds
+	test -s $(ECO_RESULTS)/6_final.gds
+	touch $@

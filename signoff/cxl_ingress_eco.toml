@@ -84,7 +84,7 @@ model = ["tb/macros/igr_mem_log.sv", "tb/macros/fakeregfile_64x64.sv"]
 
 # The ECO's layout and the resynthesized patched RTL
 [vars]
-layout = "build/eco/layout"
+layout = "build/eco/layout/results/asap7/cxl_ingress/base"
 
 [files]
 synth = "build/eco/synth/cxl_ingress.v"
