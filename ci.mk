@@ -5,7 +5,8 @@
 SIGNOFF_CONFIG ?= signoff/cxl_ingress.toml
 CI_OUT         ?= build/ci
 CI_FRONT       ?= lock,design,bench,mutants,coverage
-CI_STEPS       ?= tools front synth layout early final equiv floorplan pins
+CI_STEPS       ?= tools front synth layout early final equiv floorplan pins eco-front eco-layout eco-final eco-equiv
+CI_ECO_CONFIG  ?= signoff/cxl_ingress_eco.toml
 FLOORPLAN_CHECK = $(firstword $(wildcard flow/check_floorplan.*))
 
 # Each step runs even where an earlier one failed, so that one run shows
@@ -72,3 +73,23 @@ ci-floorplan:
 # The committed pin table must match the placed pins and reject a moved pin.
 ci-pins:
 	$(MAKE) --no-print-directory pin-check pin-check-bad
+
+# ------------------------------------------------------------------------------
+# Release 1.1: the ECO on the 1.0 database
+# ------------------------------------------------------------------------------
+
+# The patched RTL and bench under the ECO's configuration
+ci-eco-front:
+	$(MAKE) --no-print-directory eco-src
+	signoff run $(CI_ECO_CONFIG) --only $(CI_FRONT) --out $(CI_OUT)/eco_front
+
+ci-eco-layout:
+	$(MAKE) --no-print-directory eco-gds
+	test -s $(ECO_RESULTS)/6_final.def
+
+# As for 1.0, and no cell of 1.0 moved, resized away or removed
+ci-eco-final:
+	signoff run $(CI_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen --out $(CI_OUT)/eco_final
+
+ci-eco-equiv:
+	$(MAKE) --no-print-directory eco-equiv

@@ -223,7 +223,8 @@ The decision is taken a clock ahead from registered state, so that it adds
 no logic to the refusal itself. The FIFO count and the held entries are
 taken as if every entry offered in the clock before had been accepted, and
 the entries that the other subports' engines complete in the clock count
-whatever their class, since the steer stage has not yet classed them. A
+whatever their class and even where their flit is refused or dropped,
+since the steer stage has not yet classed them. A
 flit can therefore be refused in the clock after a refusal or a rewind, or
 beside another subport's CXL.cache or CXL.mem entries, where an exact count
 would have found room. No flit is refused while the FIFO holds 11 or fewer

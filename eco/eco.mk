@@ -110,3 +110,25 @@ $(ECO_DIR)/gds.done: $(ECO_DIR)/final.done
 	$(ORFS_ECO) do-gds
 	test -s $(ECO_RESULTS)/6_final.gds
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Own checks on the ECO layout
+# ------------------------------------------------------------------------------
+
+# The bad cases of these checks run on 1.0, whose files they edit by name.
+# Here the checks read the ECO's netlist, layout and patched RTL.
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_VARS     = LAYOUT_DIR=$(ECO_LAYOUT) REPORT_RESULTS=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+               DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth SYNTH_NETLIST=$(ECO_SYNTH)
+ECO_CHECKS  := scan-sim xstate xstate-netlist reports eco-equiv
+
+.PHONY: eco-checks eco-equiv
+eco-checks: eco-gds
+	$(MAKE) --no-print-directory -k $(filter-out eco-equiv,$(ECO_CHECKS)) $(ECO_VARS)
+	$(MAKE) --no-print-directory eco-equiv
+
+# The routed ECO netlist against the patched RTL, scan held off
+eco-equiv: eco-gds
+	$(MAKE) --no-print-directory report-views $(ECO_VARS)
+	$(MAKE) --no-print-directory equiv $(ECO_VARS) EQUIV_NETLIST=$(ECO_REPORTS)/6_final.v EQUIV_NAME=eco \
+	  EQUIV_HOLD=scan_en EQUIV_REMOVE=scan_out

@@ -166,7 +166,9 @@ detailed_route {*}$route_args
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }
-check_old $old_places routing
+if {[llength [check_old $old_places routing]] > 0} {
+  error "eco: cells of 1.0 were moved or resized"
+}
 
 # ----------------------------------------------------------------------------
 # Fill and write

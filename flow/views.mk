@@ -3,7 +3,9 @@
 # ==============================================================================
 
 # Everything here reads the final results of the layout as they stand
-# (make gds first) and writes only below VIEWS.
+# (make eco-gds first) and writes only below VIEWS. The views are those of
+# the released layout, release 1.1, which is the ECO on the 1.0 database.
+VIEW_RESULTS   ?= $(ECO_RESULTS)
 VIEWS          ?= $(BUILD)/views
 VIEW_WORK       = $(VIEWS)/work
 VIEW_REPORTS    = $(VIEWS)/reports
@@ -14,8 +16,8 @@ VIEW_TIMER     ?= openroad
 MODEL_TIMER    ?= sta
 VIEW_CASES     ?= $(REPO)/tests/cases
 
-FINAL_DEF      := $(RESULTS)/6_final.def
-FINAL_SPEF     := $(RESULTS)/6_final.spef
+FINAL_DEF      := $(VIEW_RESULTS)/6_final.def
+FINAL_SPEF     := $(VIEW_RESULTS)/6_final.spef
 PIN_TABLE      := $(REPO)/doc/pin_order.csv
 SKIPPED_INPUTS := clk_lnk clk_scan scan_mode scan_en
 LEF_OBSTRUCTION_LAYERS := M1 M2 M3 M4 M5 M6 M7
@@ -44,13 +46,13 @@ views-check-bad: lef-check-bad sdc-check-bad model-check-bad pin-check-bad
 # ------------------------------------------------------------------------------
 
 # The kit has no layout for the register files, so they stay empty cells.
-$(VIEWS)/cxl_ingress.gds: $(RESULTS)/6_final.gds $(FLOW)/gds_cells.py
+$(VIEWS)/cxl_ingress.gds: $(VIEW_RESULTS)/6_final.gds $(FLOW)/gds_cells.py
 	@mkdir -p $(VIEW_REPORTS)
 	python3 $(FLOW)/gds_cells.py $< --top cxl_ingress --allow-empty 'fakeregfile_*' \
 	  --result $(VIEW_REPORTS)/gds_cells.txt
 	cp $< $@
 
-$(VIEWS)/cxl_ingress.v: $(RESULTS)/6_final.v
+$(VIEWS)/cxl_ingress.v: $(VIEW_RESULTS)/6_final.v
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -67,10 +69,10 @@ $(VIEWS)/cxl_ingress.spef: $(FINAL_SPEF)
 # otherwise count into every input arc.
 # $(1) mode, $(2) corner, $(3) LEF to write as well, or nothing
 define view_rule
-$(VIEWS)/cxl_ingress_$(1)_$(2).lib: $(RESULTS)/6_final.odb $(FINAL_SPEF) $(REPO)/constraints/$(1).sdc $(FLOW)/views.tcl
+$(VIEWS)/cxl_ingress_$(1)_$(2).lib: $(VIEW_RESULTS)/6_final.odb $(FINAL_SPEF) $(REPO)/constraints/$(1).sdc $(FLOW)/views.tcl
 	@mkdir -p $(VIEW_WORK)
 	sed '/^set_driving_cell/d' $(REPO)/constraints/$(1).sdc > $(VIEW_WORK)/model_$(1)_$(2).sdc
-	VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL_SPEF) VIEW_SDC=$(VIEW_WORK)/model_$(1)_$(2).sdc \
+	VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_SPEF=$(FINAL_SPEF) VIEW_SDC=$(VIEW_WORK)/model_$(1)_$(2).sdc \
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$$@ VIEW_LEF=$(3) \
 	  $(OPENROAD_EXE) -threads $(VIEW_THREADS) -exit -no_init $(FLOW)/views.tcl > $(VIEW_WORK)/model_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(VIEW_WORK)/model_$(1)_$(2).log; rm -f $$@; exit 1; }
@@ -161,7 +163,7 @@ MODEL_TOP      := $(VIEW_WORK)/cxl_ingress_context.v
 MODEL_CONTEXT  := $(REPO)/constraints/model_context.sdc
 MODEL_SCRIPTS  := $(FLOW)/boundary.tcl $(FLOW)/model_context.tcl $(MODEL_CONTEXT)
 
-$(MODEL_TOP): $(RESULTS)/6_final.v $(FLOW)/model_top.py
+$(MODEL_TOP): $(VIEW_RESULTS)/6_final.v $(FLOW)/model_top.py
 	@mkdir -p $(VIEW_WORK)
 	python3 $(FLOW)/model_top.py $< --module cxl_ingress --top cxl_ingress_context -o $@
 
@@ -218,7 +220,7 @@ model-check-bad: $(VIEWS)/cxl_ingress_func_FF.lib $(MODEL_TOP) $(VIEW_WORK)/mode
 
 view-reports:
 	$(MAKE) --no-print-directory clock-report path-report REPORTS_DIR=$(VIEW_REPORTS) \
-	  REPORT_RESULTS=$(RESULTS) REPORT_DEF=$(FINAL_DEF) REPORT_NETLIST=$(RESULTS)/6_final.v \
+	  REPORT_RESULTS=$(VIEW_RESULTS) REPORT_DEF=$(FINAL_DEF) REPORT_NETLIST=$(VIEW_RESULTS)/6_final.v \
 	  REPORT_SPEF=$(FINAL_SPEF) REPORT_THREADS=$(VIEW_THREADS) REPORT_OPENROAD=$(VIEW_TIMER)
 
 # ------------------------------------------------------------------------------
