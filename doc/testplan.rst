@@ -86,7 +86,16 @@ io turn after write    the same from 16 link clocks after the later of the
                        the io buffer, taken from the macro write log, while
                        ``io_ready_i`` stays high
 CRC error              exactly one pulse for each predicted failure, within
-                       12 link clocks of its last word, none otherwise
+                       12 link clocks of its last word, and otherwise only
+                       a staging FIFO refusal
+staging FIFO refusal   a pulse for a clean flit comes exactly at its CRC
+                       result (5 link clocks after its last word), is for
+                       an io flit whose entries the upper bound of the
+                       FIFO model finds no room for, and replays the flit
+                       and every later one, none of them delivered before
+                       the replay commits
+staging FIFO room      an io flit whose entries the lower bound of the
+                       FIFO model finds no room for is refused
 credits                held plus owed entries never above allotment times n
                        (plus 4 entries of read-ahead a channel), never more
                        credits than the allotment, none while down or absent,
@@ -106,6 +115,40 @@ busy time              ``lnk_busy_o`` is sampled low within the bound of the
                        datasheet, section 3.2, after a link down, or of
                        section 3.3 when a setting takes effect at its end
 =====================  ======================================================
+
+The bench models the io staging FIFO of the datasheet, section 2.4, from
+the entries that its link models send: the entries that each subport's
+engine completes in a clock are offered two clocks later, each subport
+moves one a clock into the FIFO (two for subport 0 at x16) and holds the
+rest, one entry leaves a clock, entries of rewound flits keep their places,
+and the entries offered in a clock are refused when one that enters finds
+none of the 16 places or more than 17 would then wait. The model cannot see
+the FIFO, so it keeps a lower and an upper bound of the places taken. The
+lower bound leaves out, and the upper bound takes in, the entries whose
+fate the datasheet leaves to the timing, listed below.
+
+* Entries offered in the clock after a failed or refused flit's CRC result
+  (k+4), before its pulse at k+5, which may still take places.
+* Entries of configuration messages and of flits whose protocol ID was
+  corrupted to the io code, which may be consumed or refused for a full
+  partition.
+* Entries of the two clocks after a link down, and held entries for two
+  clocks longer.
+* Entries from 8 link clocks before an io reset to 60 after its release.
+* For the refusal decision only, the later entries of a refused flit and
+  held entries in the clock in which they are dropped.
+* Both outcomes of a decision on which the bounds disagree, until the flit's
+  pulse shows or its CRC result passes. The bounds are not brought together
+  after that, so a difference lasts until the upper bound empties.
+
+A refusal that the upper bound rules out fails the run, and so does a
+missing refusal that the lower bound requires. To see a refusal at its CRC
+result, the bench commits a clean flit only at the clock of its pulse.
+In 1300 runs on the RTL of release 1.1 (100 seeds of each design run and of
+test=iofull), with the model compared each clock with the FIFO count inside
+the RTL, the count stayed within the bounds, and every refusal other than
+those of a full partition in test=pidswap came in a clock in which the
+upper bound found the FIFO full.
 
 The busy-time bound is met with no margin in most runs, and each run prints
 its least margin. ``+busy_tighten=N`` lowers the bound by N edges, and a run
@@ -224,6 +267,13 @@ test=drain              link down in each of 16       started flits finished,   
                         subport, fabric channels
                         stalled and released in each
                         clock around the stop
+test=crc, iofull        x16 with 256-byte flits, the  no entry lost, a refusal    2.4, 3.1,
+                        whole io allotment of four    only where the FIFO model   3.4
+                        io flits at line rate, with   allows it and the refused
+                        the first, second, third and  flit replayed, committed
+                        last flit failing its CRC in  flits delivered whole
+                        turn, so that the replay
+                        meets the rewound entries
 test=masterup, staging  2x8 io bursts with subport 2  partitions served in turn   2.4, 3.4
                         ahead of subport 0 after      while the staging FIFO is
                         each retrain of subport 0,    backed up, staged entries
@@ -271,9 +321,10 @@ The mutant check of the sign-off draws 30 mutants over all modules and 20 in
 control logic, with the seed and settings of the sign-off configuration, and
 runs every design run on each. The bench may have twelve runs, so the
 staging sequence runs after the master-reset sequence in test=masterup
-(+test=staging runs it alone). The counts of caught mutants before and
-after the staging sequence and the io turn check after write are listed
-below.
+(+test=staging runs it alone), and the directed staging FIFO sequence after
+the CRC sequence in test=crc (+test=iofull runs it alone). The counts of
+caught mutants before and after the staging sequence and the io turn check
+after write are listed below.
 
 =======  ===========  =============  =============
 Draw     Bar          Before         After
@@ -281,6 +332,14 @@ Draw     Bar          Before         After
 all      26 of 30     28 (93.3 %)    28 (93.3 %)
 control  14 of 20     14 (70.0 %)    16 (80.0 %)
 =======  ===========  =============  =============
+
+With the RTL and bench patches of release 1.1 the draw, run by the sign-off
+configuration of the ECO, catches 28 of 30 mutants (93.3 %) and 16 of 20 in
+control logic (80.0 %), with line coverage at 98.7 % and branch coverage at
+97.1 %. Its six survivors are the changes of mutants 19, 32, 95, 99, 100 and
+103 below, the first two drawn as 20 and 33. The one mutant drawn in the
+room logic of the staging FIFO (13, a bit of the count of lanes taken by the
+other subports inverted) is caught by test=replay.
 
 The eight survivors of the earlier draw are listed below with their outcome.
 Each was applied to a copy of the RTL and every run was repeated on it. For
