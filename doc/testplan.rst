@@ -29,6 +29,9 @@ tb/igr_tb_pkg.sv           flit builder, CRC-16 and CRC-64, settings and caps
 tb/cxl_ingress_tb.sv       clocks, link models, sinks, scoreboards, runs
 tb/macros/                 register-file models and their write and read log
 tests/run_bench.sh         build and run of every run
+tests/run_seeds.sh         seed regression of a source set or a netlist
+tests/seeds.mk             targets of the seed regression
+eco/bench.patch            bench of release 1.1, applied to a copy
 =========================  ===================================================
 
 1.1 Stimulus
@@ -314,7 +317,59 @@ the exact check waits for quiescence. The write latency is matched by the
 data of macros 0 and 1 of each entry, so a write with a partial mask is not
 matched.
 
-5 Mutants
+5 Seed regression
+=================
+
+The seed regression runs outside continuous integration. ``tests/run_seeds.sh``
+builds the bench once for a set of RTL and bench sources, or for a
+gate-level netlist with the kit's cell models and the register-file models,
+and runs 1,000 seeds of test=crc and 200 of every other design run, 8 at a
+time (``SEEDS_JOBS``). It prints a pass and fail count for each run with its
+failing seeds, the first failure of each kind, and fails when any run fails.
+A run of 3,200 seeds takes about 80 s after a build of about 2.5 minutes. In
+the netlist the kit's flop models switch their outputs in the time step of
+the clock edge, so the script delays them by 2 ps, so that a flop behind a
+deeper clock buffer still takes the old value.
+
+The targets of ``tests/seeds.mk`` are listed below.
+
+==================  ==========================================================
+Target              Sources
+==================  ==========================================================
+seeds-1.0           RTL and bench of release 1.0 as they are
+seeds-1.0-bench     RTL of release 1.0 with the bench of release 1.1
+seeds-eco           patched copy of ``make eco-src`` (release 1.1)
+seeds-netlist       ``NETLIST=``, a gate-level netlist with the bench of
+                    release 1.1, test=crc at the nine seeds that lost an io
+                    entry in release 1.0 and test=iofull at the same seeds
+==================  ==========================================================
+
+The results at seeds 1 to 1,000 (crc) and 1 to 200 are listed below. Every
+run not listed passed all its seeds.
+
+================================  ======  ========  ======================================
+Sources                           Run     Passed    Failing seeds
+================================  ======  ========  ======================================
+release 1.0                       crc     991       116, 147, 254, 479, 494, 525, 679,
+                                                    735, 937
+RTL 1.0, bench 1.1                crc     0         all, in test=iofull (io channel
+                                                    interleaves flit 618 entry 6 into
+                                                    flit 626), and 10 of them before it
+                                                    (116, 147, 160, 254, 275, 446, 477,
+                                                    479, 494, 590)
+release 1.1                       all     3,200     none
+final netlist of 1.0, bench 1.1   crc     0 of 9    all nine, in test=iofull
+final netlist of 1.0, bench 1.1   iofull  0 of 9    all nine
+================================  ======  ========  ======================================
+
+The seeds that fail before test=iofull under the bench of release 1.1 differ
+from those of release 1.0, because the bench commits a clean flit a few
+clocks later and its waits end later, so a seed draws other traffic. A seed
+also draws other traffic on the netlist, whose runs do not follow those of
+the RTL clock for clock (test=iofull fails 3 link clocks earlier there). test=iofull fails alone on the RTL of release 1.0 with
+``io channel interleaves flit 5 entry 6 into flit 13``, at every seed.
+
+6 Mutants
 =========
 
 The mutant check of the sign-off draws 30 mutants over all modules and 20 in
