@@ -35,6 +35,9 @@ read_rtl -top $top {*}$argv
 link_design $top
 read_sdc $env(ROOM_SDC)
 
+# Kit cells that the top instantiates as its last gates stay as written
+set_dont_touch [get_cells -quiet -hierarchical *u_final*]
+
 synthesize -effort max -goal speed
 report_checks -path_count 6 -format full > $env(ROOM_REPORTS)/paths.txt
 report_cell_usage -flat                  > $env(ROOM_REPORTS)/cells.txt
