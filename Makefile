@@ -16,6 +16,7 @@ NUM_CORES ?= 8
 -include $(REPO)/ci.mk
 -include $(REPO)/flow/reports.mk
 -include $(REPO)/eco/eco.mk
+-include $(REPO)/tests/seeds.mk
 OPENROAD_EXE ?= $(shell command -v openroad)
 NETLIST   ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/cxl_ingress.v)
 FUNC_SDC  ?= $(REPO)/constraints/func.sdc

@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG ?= signoff/cxl_ingress.toml
 CI_OUT         ?= build/ci
 CI_FRONT       ?= lock,design,bench,mutants,coverage
-CI_STEPS       ?= tools front synth layout early final equiv floorplan pins eco-front eco-layout eco-final eco-equiv
+CI_STEPS       ?= tools front synth layout early final equiv floorplan pins eco-front eco-layout eco-final
 CI_ECO_CONFIG  ?= signoff/cxl_ingress_eco.toml
 FLOORPLAN_CHECK = $(firstword $(wildcard flow/check_floorplan.*))
 
@@ -87,9 +87,7 @@ ci-eco-layout:
 	$(MAKE) --no-print-directory eco-gds
 	test -s $(ECO_RESULTS)/6_final.def
 
-# As for 1.0, and no cell of 1.0 moved, resized away or removed
+# As for 1.0, no cell of 1.0 moved or removed, and the routed netlist
+# against the patched RTL
 ci-eco-final:
-	signoff run $(CI_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen --out $(CI_OUT)/eco_final
-
-ci-eco-equiv:
-	$(MAKE) --no-print-directory eco-equiv
+	signoff run $(CI_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen,rtl --out $(CI_OUT)/eco_final

@@ -17,14 +17,14 @@ ECO_PATCHES := $(wildcard $(REPO)/eco/rtl.patch $(REPO)/eco/bench.patch)
 # files from the repository root, as the sign-off configuration reads it.
 $(ECO_DIR)/src.inputs: FORCE
 	@mkdir -p $(ECO_DIR)
-	@{ cd $(REPO) && sha256sum design.json rtl/* tb/*.sv tb/macros/* tests/run_bench.sh $(ECO_PATCHES); } > $@.new
+	@{ cd $(REPO) && sha256sum design.json rtl/* tb/*.sv tb/macros/* tests/run_bench.sh tests/unit/* $(ECO_PATCHES); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco-src: inputs changed"; fi
 
 eco-src: $(ECO_DIR)/src.done
 
 $(ECO_DIR)/src.done: $(ECO_DIR)/src.inputs
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	cd $(REPO) && cp -r design.json rtl tb $(ECO_SRC)/ && cp tests/run_bench.sh $(ECO_SRC)/tests/
+	cd $(REPO) && cp -r design.json rtl tb $(ECO_SRC)/ && cp -r tests/run_bench.sh tests/unit $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 $(REPO)/eco/design_json.py $(ECO_SRC)/design.json build/eco/src > $(ECO_DIR)/design.json
 	touch $@
@@ -42,7 +42,7 @@ eco-synth: eco-src
 	  SYNTH_NETLIST=$(ECO_SYNTH)
 
 # ------------------------------------------------------------------------------
-# Room logic, synthesized against its budget on the 1.0 database
+# The ECO on the 1.0 database
 # ------------------------------------------------------------------------------
 
 ECO_LAYOUT  := $(ECO_DIR)/layout
@@ -51,20 +51,33 @@ ECO_ROOM    := $(ECO_DIR)/room
 ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                $(subst WORK_HOME=$(LAYOUT),WORK_HOME=$(ECO_LAYOUT),$(ORFS_VARS))
 
-.PHONY: eco-start eco-budget eco-room
+# The whole ECO reruns when the content of 1.0's final database or of any
+# ECO input changes, never on a date. It takes a few minutes.
+ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+             $(ECO_SRC)/rtl/igr_iobuf_room.sv $(REPO)/eco/room_eco.sv $(REPO)/eco/room_taps.csv \
+             $(FLOW)/eco_budget.tcl $(FLOW)/eco_splice.py $(FLOW)/eco.tcl $(FLOW)/config.mk \
+             $(TOOLS_DIR)/room_synth.tcl
 
-# The ECO starts from the final database of 1.0, its constraints and wires
+.PHONY: eco-start eco-budget eco-room eco-layout eco-final eco-gds
+
+$(ECO_DIR)/layout.inputs: $(LAYOUT)/final.done $(ECO_DIR)/src.done FORCE
+	@{ sha256sum $(ECO_INPUTS); echo '$(ORFS_VARS) $(STAGE_OVERRIDES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+
+# The ECO starts from the final database of 1.0, its constraints and wires.
+# The steps below run in turn from the final target, which clears them first.
 eco-start: $(ECO_RESULTS)/6_0_start.odb
 
-$(ECO_RESULTS)/6_0_start.odb: $(LAYOUT)/final.done
+$(ECO_RESULTS)/6_0_start.odb:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_start.spef
 	cp $(RESULTS)/6_final.odb $@
 
+# Arrival and required times at the taps, as the room logic's constraints
 eco-budget: $(ECO_ROOM)/room.sdc
 
-$(ECO_ROOM)/room.sdc: $(ECO_RESULTS)/6_0_start.odb $(FLOW)/eco_budget.tcl $(REPO)/eco/room_taps.csv
+$(ECO_ROOM)/room.sdc: | $(ECO_RESULTS)/6_0_start.odb
 	mkdir -p $(ECO_ROOM)
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW)/eco_budget.tcl RUN_LOG_NAME_STEM=6_0_budget \
 	  ECO_TAPS=$(REPO)/eco/room_taps.csv ECO_ROOM_SDC=$@.new > $(ECO_ROOM)/budget.log 2>&1 \
@@ -72,33 +85,33 @@ $(ECO_ROOM)/room.sdc: $(ECO_RESULTS)/6_0_start.odb $(FLOW)/eco_budget.tcl $(REPO
 	grep '^eco_budget:' $(ECO_ROOM)/budget.log
 	mv $@.new $@
 
+# The room logic of the patched RTL, alone
 eco-room: $(ECO_ROOM)/room.v
 
-$(ECO_ROOM)/room.v: $(ECO_ROOM)/room.sdc $(ECO_DIR)/src.done $(REPO)/eco/room_eco.sv $(TOOLS_DIR)/room_synth.tcl
+$(ECO_ROOM)/room.v: | $(ECO_ROOM)/room.sdc
 	$(MAKE) --no-print-directory room-synth ROOM_DIR=$(ECO_ROOM) ROOM_TOP=igr_iobuf_room_eco \
 	  ROOM_FILES="$(ECO_SRC)/rtl/igr_iobuf_room.sv $(REPO)/eco/room_eco.sv"
 
-# ------------------------------------------------------------------------------
-# Splice, placement and routing on the 1.0 database, then its final views
-# ------------------------------------------------------------------------------
-
-.PHONY: eco-layout eco-final eco-gds
-
-$(ECO_ROOM)/splice.tcl: $(ECO_ROOM)/room.v $(REPO)/eco/room_taps.csv $(FLOW)/eco_splice.py
-	python3 $(FLOW)/eco_splice.py --netlist $< --taps $(REPO)/eco/room_taps.csv \
+$(ECO_ROOM)/splice.tcl: | $(ECO_ROOM)/room.v
+	python3 $(FLOW)/eco_splice.py --netlist $(ECO_ROOM)/room.v --taps $(REPO)/eco/room_taps.csv \
 	  --prefix u_iobuf_write/u_room --tcl $@
 
+# Splice, placement, repair of the new logic and routing
 eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_start.odb $(ECO_ROOM)/splice.tcl $(FLOW)/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: | $(ECO_ROOM)/splice.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SPLICE=$(ECO_ROOM)/splice.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -n 40 $(ECO_DIR)/eco.log; exit 1; }
 	grep '^eco:' $(ECO_DIR)/eco.log
 	test -s $@
 
+# Final database, DEF, netlist and SPEF, then GDS
 eco-final: $(ECO_DIR)/final.done
 
-$(ECO_DIR)/final.done: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_DIR)/final.done: $(ECO_DIR)/layout.inputs
+	rm -f $(ECO_RESULTS)/6_0_start.odb $(ECO_ROOM)/room.sdc $(ECO_ROOM)/room.v $(ECO_ROOM)/splice.tcl \
+	  $(ECO_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report
 	test -s $(ECO_RESULTS)/6_final.def

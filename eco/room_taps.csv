@@ -18,6 +18,7 @@ entering_0_n[1],u_steer/io_valid_q[1]$_SDFF_PP0_,QN
 entering_0_n[2],u_steer/io_valid_q[2]$_SDFF_PP0_,QN
 entering_2_n[0],u_steer/io_valid_q[6]$_SDFF_PP0_,QN
 entering_2_n[1],u_steer/io_valid_q[7]$_SDFF_PP0_,QN
+entering_2_n[2],u_steer/io_valid_q[8]$_DFF_P_,QN
 offered_0_n[0],gen_engine[0].gen_framer.u_framer/valid_q[0]$_SDFF_PP0_,QN
 offered_0_n[1],gen_engine[0].gen_framer.u_framer/valid_q[1]$_SDFF_PP0_,QN
 offered_0_n[2],gen_engine[0].gen_framer.u_framer/valid_q[2]$_SDFF_PP0_,QN

@@ -218,3 +218,15 @@ diff -ruN a/rtl/igr_iobuf_write.sv b/rtl/igr_iobuf_write.sv
            held_q[s]      <= held_d[s];
            tag_cur_q[s]   <= tag_cur_d[s];
            tag_com_q[s]   <= tag_com_d[s];
+diff -ruN a/tests/unit/run_back.sh b/tests/unit/run_back.sh
+--- a/tests/unit/run_back.sh
++++ b/tests/unit/run_back.sh
+@@ -18,7 +18,7 @@
+   "$rtl/igr_rx.sv" "$rtl/igr_crc16.sv" "$rtl/igr_crc64.sv" "$rtl/igr_framer.sv" \
+   "$rtl/igr_steer.sv" "$rtl/igr_config.sv" "$rtl/igr_credits.sv" \
+   "$rtl/igr_fbuf_write.sv" "$rtl/igr_fbuf_read.sv" \
+-  "$rtl/igr_iobuf_write.sv" "$rtl/igr_iobuf_read.sv" \
++  "$rtl/igr_iobuf_write.sv" "$rtl/igr_iobuf_room.sv" "$rtl/igr_iobuf_read.sv" \
+   "$rtl/igr_ram_128x64.sv" "$rtl/igr_ram_64x64.sv" "$rtl/cxl_ingress.sv" \
+   "$here/../../tb/cells/asap7_cells.sv" \
+   "$here/back_regfile_128x64.sv" "$here/back_regfile_64x64.sv" "$here/back_tb.sv"

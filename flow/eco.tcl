@@ -143,7 +143,7 @@ check_old $old_places repair_design
 # Placement estimates show misses on paths of 1.0 that the routed wires do
 # not have, and those cells are held, so every end within reach is taken.
 set_opt_config -close_reachable 1
-repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_last_gasp
+repair_timing -setup -setup_margin 50 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_last_gasp
 check_old $old_places repair_timing
 place_new $old_insts
 check_old $old_places legalization

@@ -65,7 +65,7 @@ def main():
         return "{" + name + "}"
 
     def plain(name):
-        return re.sub(r"\[(\d+)\]", r"_\1", name)
+        return re.sub(r"\[(\d+)\]", r"_\1", name.lstrip("\\"))
 
     out = []
     out.append(f"# Written by flow/eco_splice.py from {args.netlist} and {args.taps}")

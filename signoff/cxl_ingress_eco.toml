@@ -4,6 +4,7 @@
 
 include = "signoff/cxl_ingress.limits.toml"
 name    = "cxl_ingress-eco"
+patience = 3
 design  = "build/eco/design.json"
 
 # ------------------------------------------------------------------------------
