@@ -5,7 +5,9 @@
 SIGNOFF_CONFIG ?= signoff/cxl_ingress.toml
 CI_OUT         ?= build/ci
 CI_FRONT       ?= lock,design,bench,mutants,coverage
-CI_STEPS       ?= tools front synth layout early final equiv floorplan pins eco-front eco-layout eco-final
+CI_STEPS       ?= tools front synth layout early final equiv floorplan pins
+# The ECO steps (make ci-eco-front ci-eco-layout ci-eco-final) are not in
+# the default sequence yet: no clean-checkout CI run of them has finished.
 CI_ECO_CONFIG  ?= signoff/cxl_ingress_eco.toml
 FLOORPLAN_CHECK = $(firstword $(wildcard flow/check_floorplan.*))
 
