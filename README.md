@@ -83,6 +83,29 @@ What stays open or rests on estimates:
 - Hold has 7.1 ps of margin (shift, FF, from `io_ready_i`) and 9.5 ps in
   func; a flat top with its own parasitics may read a few ps less.
 
+## Fault found after release 1.0, and release 1.1 (open)
+
+Release 1.0 loses an io buffer entry and still commits its flit when entries
+of flits rewound after a CRC failure fill the io staging FIFO: `+test=crc`
+fails on 9 of 1,216 seeds (116, 147, 254, 479, 494, 525, 679, 735, 937).
+The interface's rule for a write that finds the FIFO full (refusal) was not
+built. The fix is `eco/rtl.patch` with the bench in `eco/bench.patch`
+(specification section 2.4), applied to a copy by `make eco-src`, and
+built as an ECO on the routed 1.0 database by `make eco-gds` (`eco/`,
+`flow/eco*.tcl`).
+
+Measured at commit `0788604` in the working checkout: the seed regression
+(`make seeds-eco`, 1,000 crc seeds and 200 of every other run) passes
+3,200 of 3,200 on the fix, and the directed run `+test=iofull` fails on
+1.0; the ECO adds 154 cells, moves or removes no 1.0 cell and leaves no
+router violation; sign-off's slack (+13.6 ps setup, +7.2 ps hold),
+electrical, frozen and rtl checks pass under `signoff/cxl_ingress_eco.toml`.
+Not done: a full sign-off of the ECO configuration, its `--record`, a
+clean-checkout `make release` of both configurations, a CI run of the ECO
+steps, and the run record of the ECO. Sign-off's equiv check against the
+resynthesized RTL leaves 2 CRC registers undecided (`signoff/pending`).
+Release 1.1 is therefore not signed off.
+
 ## RTL freeze
 
 The RTL was frozen at commit `08ecac9` and changed once since, at commit
