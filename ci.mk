@@ -5,9 +5,8 @@
 SIGNOFF_CONFIG ?= signoff/cxl_ingress.toml
 CI_OUT         ?= build/ci
 CI_FRONT       ?= lock,design,bench,mutants,coverage
-CI_STEPS       ?= tools front synth layout early final equiv floorplan pins
-# The ECO steps (make ci-eco-front ci-eco-layout ci-eco-final) are not in
-# the default sequence yet: no clean-checkout CI run of them has finished.
+CI_STEPS       ?= tools front synth layout early final equiv floorplan \
+                  eco-front eco-layout eco-final eco-equiv pins
 CI_ECO_CONFIG  ?= signoff/cxl_ingress_eco.toml
 FLOORPLAN_CHECK = $(firstword $(wildcard flow/check_floorplan.*))
 
@@ -72,7 +71,8 @@ ci-equiv:
 ci-floorplan:
 	$(MAKE) --no-print-directory check check-bad
 
-# The committed pin table must match the placed pins and reject a moved pin.
+# The committed pin table must match the pins of the ECO layout, from which
+# the views are written, and reject a moved pin.
 ci-pins:
 	$(MAKE) --no-print-directory pin-check pin-check-bad
 
@@ -90,6 +90,9 @@ ci-eco-layout:
 	test -s $(ECO_RESULTS)/6_final.def
 
 # As for 1.0, no cell of 1.0 moved or removed, and the routed netlist
-# against the patched RTL
+# against its synthesized netlist and the patched RTL
 ci-eco-final:
-	signoff run $(CI_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen,rtl --out $(CI_OUT)/eco_final
+	signoff run $(CI_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/eco_final
+
+ci-eco-equiv:
+	$(MAKE) --no-print-directory eco-equiv

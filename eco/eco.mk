@@ -55,10 +55,11 @@ ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # ECO input changes, never on a date. It takes a few minutes.
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
              $(ECO_SRC)/rtl/igr_iobuf_room.sv $(REPO)/eco/room_eco.sv $(REPO)/eco/room_taps.csv \
-             $(FLOW)/eco_budget.tcl $(FLOW)/eco_splice.py $(FLOW)/eco.tcl $(FLOW)/config.mk \
+             $(FLOW)/eco_budget.tcl $(FLOW)/eco_splice.py $(FLOW)/eco.tcl $(FLOW)/eco_netlist.tcl \
+             $(FLOW)/config.mk $(NETLIST) \
              $(TOOLS_DIR)/room_synth.tcl
 
-.PHONY: eco-start eco-budget eco-room eco-layout eco-final eco-gds
+.PHONY: eco-start eco-budget eco-room eco-layout eco-final eco-netlist eco-gds
 
 $(ECO_DIR)/layout.inputs: $(LAYOUT)/final.done $(ECO_DIR)/src.done FORCE
 	@{ sha256sum $(ECO_INPUTS); echo '$(ORFS_VARS) $(STAGE_OVERRIDES)'; } > $@.new
@@ -117,7 +118,21 @@ $(ECO_DIR)/final.done: $(ECO_DIR)/layout.inputs
 	test -s $(ECO_RESULTS)/6_final.def
 	touch $@
 
-eco-gds: $(ECO_DIR)/gds.done
+# The synthesized netlist of 1.0 with the same splice. Sign-off proves the
+# routed ECO netlist against it, as it proves 1.0's against 1.0's.
+ECO_NETLIST := $(ECO_DIR)/netlist/$(TOP).v
+
+eco-netlist: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_DIR)/final.done
+	mkdir -p $(dir $@)
+	$(ORFS_ECO) run RUN_SCRIPT=$(FLOW)/eco_netlist.tcl RUN_LOG_NAME_STEM=6_0_netlist \
+	  ECO_NETLIST_START=$(abspath $(NETLIST)) ECO_SPLICE=$(ECO_ROOM)/splice.tcl ECO_NETLIST=$(abspath $@).new \
+	  > $(ECO_DIR)/netlist.log 2>&1 || { tail -n 30 $(ECO_DIR)/netlist.log; exit 1; }
+	grep '^eco_netlist:' $(ECO_DIR)/netlist.log
+	mv $@.new $@
+
+eco-gds: $(ECO_DIR)/gds.done $(ECO_NETLIST)
 
 $(ECO_DIR)/gds.done: $(ECO_DIR)/final.done
 	$(ORFS_ECO) do-gds
