@@ -222,3 +222,67 @@ are entered below in the same form as the findings.
        to R17 in "Closure on the frozen outline". In the release run the
        global route overflows by 103 tracks, against 1,498 in R13, and the
        detailed router leaves none
+
+3 Change after release 1.0
+==========================
+
+The io staging FIFO refusal of release 1.1 adds a unit, so the change was
+reviewed before the ECO with the specification, the 1.0 RTL and the patch
+as input, in the same way as the plan. The review worked on the first form
+of the change, which decided from the steer stage's io flags of the same
+clock. Its findings, and the fault that led to the change, are listed
+below. The results are those of the seed regression and the ECO sign-off
+recorded in "Release 1.1, functional ECO on the 1.0 block".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - A CRC failure rewound flits whose entries were still in the io
+       staging FIFO, where they keep their places until they reach its
+       head. The replay burst then filled the FIFO, an entry that found no
+       place was dropped, and its flit was still committed, so the io
+       channel delivered a stale entry (``+test=crc``, 9 of 1,216 seeds
+       on 1.0).
+     - serious
+     - Entries offered in a clock are accepted only when each finds a
+       place, else their flits are refused as for a full partition,
+       decided a clock ahead from registered state (section 2.4).
+     - ``+test=iofull``: fails on 1.0 at every seed, passes on the fix.
+       ``make seeds-eco``: 3,200 of 3,200 pass. The nine seeds on the ECO
+       netlist: see the run record
+   * - FR-2
+     - The first form of the change put the steer stage's io flags, the
+       FIFO count and the held entries through the room logic into the
+       refusal flags in one link clock. In a trial ECO on the 1.0
+       database that path missed setup by 57 ps in the flow's timing.
+     - serious
+     - The decision uses registered state one clock ahead and counts the
+       entries that the engines will offer, of any class, so the refusal
+       flags see only one OR gate after the old next value.
+     - ECO sign-off of release 1.1: setup +13.6 ps at SS, hold +7.2 ps at
+       FF (run E13)
+   * - FR-3
+     - At 2x8 the rule counts the held entry and every entry offered by
+       the other subport, so a flit can be refused where an exact count
+       would have found room.
+     - minor
+     - Kept, and stated in section 2.4. No flit is refused while the FIFO
+       holds 11 entries or fewer.
+     - A unit harness of the io write path, 48 million link clocks in each
+       of three traffic sets on the final RTL: no entry lost and no
+       overflow; no refusal under the io credit cap without CRC failures,
+       19 with CRC failures, link downs and resets, and 10,686 with io
+       credits beyond the cap
+   * - FR-4
+     - The unit bench of the back end did not list the new unit's file, so
+       it failed to build on the patched sources.
+     - minor
+     - ``eco/rtl.patch`` adds the file to the unit bench's list.
+     - The unit bench on the patched sources

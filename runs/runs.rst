@@ -39,6 +39,20 @@ R14   headroom set, macro M6      sign-off     +29.0       0      +5.0    77    
 R15   R14, core M6 over macros    sign-off     +25.7       0      +9.0    88         0     -            -
 R16   R15, 50 um leaf clusters    sign-off     +43.8       0      +7.1    103        0     -            14,814 (cells)
 R17   R16, repair after routing   sign-off     +43.8       0      +7.1    103        0     99,750       14,814 (cells)
+E1    1.1, exact rule             ECO final    -153.5      -      -       -          -     -            -
+E2    E1, anchors                 ECO final    -94.0       -      -       -          -     -            -
+E3    1.1, registered state       ECO final    -243.3      -      -       -          -     -            -
+E4    E3, repair of new cells     ECO final    +1.1        -      -       -          -     -            -
+E5    E4, kit list barred         ECO final    -18.9       -      -       -          -     -            -
+E6    E5, distance budget         ECO final    -15.6       -      -       -          -     -            -
+E7    E6, gates by registers      ECO final    +0.3        -      -       -          -     -            -
+E8    E7, 60 ps on all inputs     ECO final    -46.5       -      -       -          -     -            -
+E9    E8, D-pin taps kept         ECO final    -18.6       -      -       -          -     -            -
+E10   E9, change check            ECO          -           -      -       -          -     -            -
+E11   E9, close_reachable         ECO final    +12.5       -      -       -          -     -            -
+E12   E11, missing tap added      ECO final    -5.0        -      -       -          -     -            -
+E13   E12, kit OR2, margin 50     ECO final    -4.0        -      -       -          0     99,949       14,833 (cells)
+E13   as above                    sign-off     +13.6       0      +7.2    -          0     99,949       14,833 (cells)
 ====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
 
 2 Records
@@ -55,3 +69,9 @@ partial run of placement, electrical, slack, power and routing on its final
 DEF (``build/so_r17/report.json``), whose figures are those of the release
 run. Overflow is the global router's, in tracks, and DRC the detailed
 router's markers, both from the flow's logs of the run.
+
+Runs E1 to E13 are the ECO of release 1.1 on R17's final database, recorded
+in "Release 1.1, functional ECO on the 1.0 block". Their WNS is the flow's
+own final figure, and only that was kept for E1 to E12. The second E13 row
+gives the full sign-off run of the ECO configuration at commit ff63e90. The
+incremental global route's overflow was not recorded for the ECO runs.

@@ -16,3 +16,20 @@ cxl_ingress,setup_slack_ns,0.043785
 cxl_ingress,synth_cells,84458
 cxl_ingress,timed_endpoints,61462
 cxl_ingress,wire_length_um,965433
+cxl_ingress-eco,bench_cm_rate_pct,100
+cxl_ingress-eco,bench_fabric_latency_core,5
+cxl_ingress-eco,bench_write_latency_lnk,7
+cxl_ingress-eco,cell_area_um2,14833.4
+cxl_ingress-eco,core_area_um2,31749.2
+cxl_ingress-eco,die_area_um2,32592.1
+cxl_ingress-eco,die_aspect,2
+cxl_ingress-eco,excepted_endpoints,36
+cxl_ingress-eco,exceptions,8
+cxl_ingress-eco,hold_slack_ns,0.007174
+cxl_ingress-eco,max_delays_ns,6.418
+cxl_ingress-eco,period_ns,0.709
+cxl_ingress-eco,power_mw,197.795
+cxl_ingress-eco,setup_slack_ns,0.013585
+cxl_ingress-eco,synth_cells,84612
+cxl_ingress-eco,timed_endpoints,61462
+cxl_ingress-eco,wire_length_um,967024
