@@ -147,7 +147,11 @@ $(ECO_DIR)/gds.done: $(ECO_DIR)/final.done
 # Here the checks read the ECO's netlist, layout and patched RTL.
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_VARS     = LAYOUT_DIR=$(ECO_LAYOUT) REPORT_RESULTS=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
-               DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth SYNTH_NETLIST=$(ECO_SYNTH)
+               DESIGN_JSON=$(ECO_DIR)/design.json SYNTH_DIR=$(ECO_DIR)/synth SYNTH_NETLIST=$(ECO_SYNTH) \
+               SCAN_STITCH_LOG=$(ECO_STITCH_LOG)
+
+# The ECO adds no flop, so the chains are those that 1.0's placement stitched
+ECO_STITCH_LOG = $(LAYOUT)/logs/asap7/$(TOP)/base/3_3_place_gp.log
 ECO_CHECKS  := scan-sim xstate xstate-netlist reports eco-equiv
 
 .PHONY: eco-checks eco-equiv
