@@ -33,7 +33,7 @@ $(ECO_DIR)/src.done: $(ECO_DIR)/src.inputs
 # Synthesis of the patched RTL
 # ------------------------------------------------------------------------------
 
-# Sign-off proves the ECO netlist against this netlist and the patched RTL
+# Its stages guide the equivalence run of the routed ECO netlist
 ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
 
 .PHONY: eco-synth
@@ -159,8 +159,10 @@ eco-checks: eco-gds
 	$(MAKE) --no-print-directory -k $(filter-out eco-equiv,$(ECO_CHECKS)) $(ECO_VARS)
 	$(MAKE) --no-print-directory eco-equiv
 
-# The routed ECO netlist against the patched RTL, scan held off
-eco-equiv: eco-gds
+# The routed ECO netlist against the patched RTL, scan held off. The
+# stages of the patched RTL's synthesis guide the proof, which stays
+# inconclusive without them.
+eco-equiv: eco-gds eco-synth
 	$(MAKE) --no-print-directory report-views $(ECO_VARS)
 	$(MAKE) --no-print-directory equiv $(ECO_VARS) EQUIV_NETLIST=$(ECO_REPORTS)/6_final.v EQUIV_NAME=eco \
 	  EQUIV_HOLD=scan_en EQUIV_REMOVE=scan_out
