@@ -32,6 +32,13 @@ Static IR drop                at most 3% per rail            1.90% VDD, 2.56% VS
 Power per copy                                               197.9 mW at SS in the workload run
 ============================  =============================  ==========================================
 
+Release 1.1 is a functional ECO on that layout (run record "Release 1.1,
+functional ECO on the 1.0 block"). It adds 199 cells and moves, removes or
+resizes no cell of 1.0, so the outline, pins, pin order, clock tree and the
+figures above stay as they are. The hand-off views are written from the ECO
+layout. Its worst setup slack is +13.6 ps at SS, against +43.8 ps in 1.0,
+and its worst hold slack +7.2 ps at FF.
+
 2 Clocks
 ========
 
@@ -215,8 +222,8 @@ Reports     Clock insertion and skew, crossing     ``reports/``
             clock pair, at SS and FF
 ==========  =====================================  ================================
 
-Every file above is written by ``make views``, which reads the final layout
-that ``make gds`` (or ``make release``) builds. ``make pin-table`` writes the
+Every file above is written by ``make views``, which reads the ECO layout
+that ``make eco-gds`` (or ``make release``) builds. ``make pin-table`` writes the
 committed copy of the pin table, ``make views-check`` runs the checks of the
 views (LEF pins against the DEF, the SDCs read back alone, the models in
 context, the pin table), and ``make views-check-bad`` shows each of them

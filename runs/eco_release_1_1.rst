@@ -29,8 +29,8 @@ places until they reach it, so the count of the FIFO did not fall. The
 replay burst that followed filled it to 16. In a clock with one place
 free, three entries were offered, and the push of the second lane found no
 place and was dropped without a signal, while the partition's tentative
-pointer counted all three entries. Entry 14 of flit 169 was lost and the flit was still
-committed.
+pointer counted all three entries. The entry for address 14 was lost, and
+flit 169 was still committed.
 
 The interface requires a write that finds no place to be refused, with its
 flit treated as failed, as for a full partition. Release 1.0 built that
@@ -50,19 +50,22 @@ clock (all taken as accepted) and the entries that the framing engines will
 offer next (of any class). Its flags are ORed into the partitions' refusal
 flags ``free_low_q``. The structure of the other units is unchanged and no
 flop is added. The decision is conservative, so a flit can be refused
-where an exact count would have found room, but never while the FIFO holds
-11 entries or fewer. The change was reviewed before the ECO, as section 3 of
+where an exact count would have found room, but never while the FIFO held
+11 entries or fewer in the clock before. The change was reviewed before the ECO, as section 3 of
 the design review records.
 
 The bench change is ``eco/bench.patch``. It adds a model of the staging
 FIFO to the scoreboard, which checks every refusal against the rule, and the
-directed run ``+test=iofull``, which rewinds a flit with entries in the FIFO
-and sends a replay burst at 2x8 at line rate. ``make eco-src`` applies both
+directed run ``+test=iofull``. At x16 with 256-byte flits it spends the
+whole io allotment of four flits at line rate, four times, with a different
+flit of each burst failing its CRC, so that the replay meets the entries of
+the rewound flits in the FIFO. ``make eco-src`` applies both
 patches to a copy of the sources in ``build/eco/src``, so that 1.0's RTL
 and scripts stay as they were.
 
 The seed regression, ``tests/seeds.mk``, runs 1,000 seeds of ``crc`` and
-200 of every other run. Its results at commit ff63e90 are listed below.
+200 of every other run. Its results on the patches as committed at
+0788604 (unchanged since) are listed below.
 
 =============================  ======================  ===========  ===========================================
 Target                         RTL and bench           Runs         Result
@@ -73,9 +76,9 @@ Target                         RTL and bench           Runs         Result
 ``make seeds-netlist``         ECO netlist, patched    18           see section 5
 =============================  ======================  ===========  ===========================================
 
-On 1.0's RTL, the patched bench fails every crc seed, because its directed
-part runs ``+test=iofull`` first, which loses an entry on 1.0 at every seed
-with::
+On 1.0's RTL, the patched bench fails every crc seed, because the crc run
+ends with the directed sequence of ``+test=iofull``, which loses an entry on
+1.0 at every seed with::
 
     BENCH FAIL ... io channel interleaves flit 5 entry 6 into flit 13
 
@@ -217,9 +220,7 @@ The items below were not run, or rest on less than a proof.
 - The nine fault seeds and ``+test=iofull`` on the routed ECO netlist
   (``make seeds-netlist``) had not finished at this commit.
 - The flow's own final report reads -4.0 ps of setup on E13, where sign-off
-  reads +13.6 ps at the same corner. The flow loads both corners in one
-  session and its parasitics differ from sign-off's. The difference was not
-  traced further.
+  reads +13.6 ps at the same corner. The difference was not traced.
 - Sign-off's rtl check leaves 817 CRC compare points to random runs, as in
   1.0. The project's equivalence run (``make eco-equiv``) proved the routed
   ECO netlist equal to the patched RTL with ``scan_en`` held at 0.

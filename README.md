@@ -83,28 +83,59 @@ What stays open or rests on estimates:
 - Hold has 7.1 ps of margin (shift, FF, from `io_ready_i`) and 9.5 ps in
   func; a flat top with its own parasitics may read a few ps less.
 
-## Fault found after release 1.0, and release 1.1 (open)
+## Fault found after release 1.0
 
-Release 1.0 loses an io buffer entry and still commits its flit when entries
-of flits rewound after a CRC failure fill the io staging FIFO: `+test=crc`
-fails on 9 of 1,216 seeds (116, 147, 254, 479, 494, 525, 679, 735, 937).
-The interface's rule for a write that finds the FIFO full (refusal) was not
-built. The fix is `eco/rtl.patch` with the bench in `eco/bench.patch`
-(specification section 2.4), applied to a copy by `make eco-src`, and
-built as an ECO on the routed 1.0 database by `make eco-gds` (`eco/`,
-`flow/eco*.tcl`).
+Release 1.0 can lose an io buffer entry and still commit its flit. When
+entries of flits rewound after a CRC failure fill the io staging FIFO, an
+entry that finds no place is dropped, and the io channel then delivers a
+stale entry inside a later flit. The RTL bench shows it in `+test=crc` on
+9 of 1,216 seeds (116, 147, 254, 479, 494, 525, 679, 735, 937), and `make
+seeds-1.0` gives the same 9 failures in 1,000 crc seeds. The interface
+required a refusal when the FIFO is full, and 1.0 did not build it.
+Specification section 2.4 now gives the rule.
 
-Measured at commit `0788604` in the working checkout: the seed regression
-(`make seeds-eco`, 1,000 crc seeds and 200 of every other run) passes
-3,200 of 3,200 on the fix, and the directed run `+test=iofull` fails on
-1.0; the ECO adds 154 cells, moves or removes no 1.0 cell and leaves no
-router violation; sign-off's slack (+13.6 ps setup, +7.2 ps hold),
-electrical, frozen and rtl checks pass under `signoff/cxl_ingress_eco.toml`.
-Not done: a full sign-off of the ECO configuration, its `--record`, a
-clean-checkout `make release` of both configurations, a CI run of the ECO
-steps, and the run record of the ECO. Sign-off's equiv check against the
-resynthesized RTL leaves 2 CRC registers undecided (`signoff/pending`).
-Release 1.1 is therefore not signed off.
+## Release 1.1 (ECO)
+
+Release 1.1 fixes the fault as an ECO on the routed database of 1.0. The
+RTL and scripts of 1.0 are unchanged, so `make` still rebuilds 1.0. The
+RTL fix (`eco/rtl.patch`, a new unit `igr_iobuf_room` and no new flop) and
+the bench change (`eco/bench.patch`, a model of the FIFO and the directed
+run `+test=iofull`) are applied to a copy by `make eco-src`. `make eco-gds`
+runs the ECO on 1.0's final database. It synthesizes the new logic alone
+against budgets taken from that database, splices it in, places it with
+every 1.0 cell locked, repairs only the new cells and nets, and routes
+incrementally. The sign-off configuration is `signoff/cxl_ingress_eco.toml`
+(`cxl_ingress-eco`, the same locked limits, a `[frozen]` table on 1.0's
+final DEF, and goals of no 1.0 cell moved or removed). The run record is
+"Release 1.1, functional ECO on the 1.0 block" in `runs/`.
+
+The full sign-off of the ECO configuration ran in the working checkout at
+commit `ff63e90` with the locked limits beside it, and gave
+
+    SIGNOFF PASS cxl_ingress-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It wrote the ECO's figures into `runs/signoff.csv`. A clean-checkout `make
+release` of both configurations has not finished yet. The figures of the
+ECO sign-off run are listed below against 1.0's release run.
+
+| Item | 1.0 (R17) | 1.1 (E13) |
+|---|---|---|
+| Setup, worst (func SS) | +43.8 ps | +13.6 ps |
+| Hold, worst (shift FF) | +7.1 ps | +7.2 ps |
+| Cells added, removed, moved, resized | | 199, 0, 0, 0 |
+| Nets rerouted | | 250 |
+| Router and sign-off DRC, LVS | clean | clean |
+| Cell area | 14,814 um2 | 14,833 um2 |
+| Static drop, VDD / VSS | 1.90 / 2.56% | 1.90 / 2.56% |
+| Power at SS, workload | 197.85 mW | 197.80 mW |
+
+No 1.0 cell or clock tree cell moved, and the project's clock report on
+the ECO layout gives the same skew and insertion as 1.0's in the table
+below. The SLVT share is 8.5% (8.4% in 1.0). The seed regression (`make
+seeds-eco`, 1,000 crc seeds and 200 of every other run) passes 3,200 of
+3,200 on the fix, and `+test=iofull` fails on 1.0 at every seed. The
+project's equivalence run proves the routed ECO netlist equal to the
+patched RTL.
 
 ## RTL freeze
 
@@ -156,22 +187,35 @@ It runs `signoff run signoff/cxl_ingress.toml --only
 lock,design,bench,mutants,coverage`, synthesis, the layout flow at full size
 to the final database and GDS, `signoff --early` on the placed design,
 sign-off of placement, macros, grid, routing and slack on the final DEF,
-equivalence of the routed netlist with the RTL, the floorplan check and
-the check of the committed pin table against the placed pins.
-A clean checkout with an empty HOME ran it on commit `4081199` in 20.3
-minutes at 8 threads ("ci: 9 passed, 0 failed"; the routed netlist proved
-equivalent to the RTL).
-`make signoff` rebuilds the block to GDS and runs the whole sign-off and the
-project's own scripts with their bad cases, `make release` does the same
-with the sign-off's release bars, and `make views` writes the
-hand-off views into `build/views` (after `make gds`). `make views-check`
-and `make views-check-bad` check them, `make pin-table` writes the pin
-table again from a new layout, and `LAYOUT=` points every one of them at
-another layout folder. Other targets: `make synth`,
-`make floorplan`, `make place`, `make cts`, `make grt`, `make route`,
-`make final`, `make gds`, `make check`, `make image`, `make -C model`
-(protocol models, outside CI), `tests/run_bench.sh` and the unit benches in
-`tests/unit/`.
+equivalence of the routed netlist with the RTL and the floorplan check.
+For release 1.1 it then runs the same front-end checks on the patched
+sources under `signoff/cxl_ingress_eco.toml`, the ECO on the routed 1.0
+database, sign-off of placement, macros, grid, routing, slack, frozen
+items, equivalence and rtl on the ECO layout, the equivalence of the routed
+ECO netlist with the patched RTL, and last the check of the committed pin
+table against the ECO layout's pins.
+A clean checkout with an empty HOME ran it on commit `0ef9657` in 56.9
+minutes at 8 threads. Twelve steps passed, and `ci-eco-equiv` stopped
+inconclusive, because the stages of the patched RTL's synthesis, which
+guide the proof, had not been built. With `make eco-equiv` building them
+first (commit `499f553`), `make ci-eco-equiv` in the same checkout proved the
+routed ECO netlist equivalent to the patched RTL in about a minute.
+`make signoff` rebuilds 1.0 to GDS, applies the ECO, and runs the whole
+sign-off of both configurations and the project's own scripts (with their
+bad cases on 1.0, and scan shift, four-state, clock, path and SLVT reports
+and equivalence on the ECO layout). `make release` does the same with the
+sign-off's release bars. `make views` writes the hand-off views of the ECO
+layout into `build/views` (after `make eco-gds`). `make views-check` and
+`make views-check-bad` check them, `make pin-table` writes the pin table
+again from a new layout, and `VIEW_RESULTS=` points them at another layout
+folder. The ECO's own targets are `make eco-src` (patched sources in
+`build/eco/src`), `make eco-gds`, `make eco-checks` and `make eco-equiv`.
+The seed regression runs outside CI: `make seeds-1.0`, `make
+seeds-1.0-bench`, `make seeds-eco` and `make seeds-netlist NETLIST=...`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make grt`, `make route`, `make final`, `make gds`, `make check`, `make
+image`, `make -C model` (protocol models, outside CI), `tests/run_bench.sh`
+and the unit benches in `tests/unit/`.
 
 Needed tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform,
