@@ -73,10 +73,12 @@ Target                         RTL and bench           Runs         Result
 ``make seeds-1.0``             1.0, 1.0                3,200        3,191 pass, crc fails at the 9 seeds above
 ``make seeds-1.0-bench``       1.0, patched            3,200        2,200 pass, crc fails at all 1,000 seeds
 ``make seeds-eco``             patched, patched        3,200        3,200 pass
-``make seeds-netlist``         ECO netlist, patched    18           see section 5
+``make seeds-netlist``         ECO netlist, patched    18           18 pass: crc and iofull at the 9 seeds
 =============================  ======================  ===========  ===========================================
 
-On 1.0's RTL, the patched bench fails every crc seed, because the crc run
+``make seeds-netlist`` ran on the routed ECO netlist of E13 (commit
+499f553) with the kit's cell models, in about 50 minutes of build and 209 s
+of runs at 4 jobs. On 1.0's RTL, the patched bench fails every crc seed, because the crc run
 ends with the directed sequence of ``+test=iofull``, which loses an entry on
 1.0 at every seed with::
 
@@ -212,13 +214,23 @@ drop, crossings and equivalence passed as in 1.0. The bench, coverage
 patched RTL and bench. Sign-off's bench has at most twelve runs, so
 ``+test=crc`` runs the directed sequence of ``+test=iofull`` after its own.
 
+``make release`` at commit 499f553, in a clean clone with an empty build
+folder and the lock beside it, rebuilt 1.0 and the ECO and gave the same
+figures for both configurations (``record`` passed on 19 of 19 each)::
+
+    SIGNOFF PASS cxl_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO step in that run reported, as in E13::
+
+    eco: 154 cells added, 179 nets touched
+    eco: after routing, 0 cells of 1.0 changed
+
 6 Not run or unchecked
 ======================
 
 The items below were not run, or rest on less than a proof.
 
-- The nine fault seeds and ``+test=iofull`` on the routed ECO netlist
-  (``make seeds-netlist``) had not finished at this commit.
 - The flow's own final report reads -4.0 ps of setup on E13, where sign-off
   reads +13.6 ps at the same corner. The difference was not traced.
 - Sign-off's rtl check leaves 817 CRC compare points to random runs, as in

@@ -94,7 +94,7 @@ seeds-1.0` gives the same 9 failures in 1,000 crc seeds. The interface
 required a refusal when the FIFO is full, and 1.0 did not build it.
 Specification section 2.4 now gives the rule.
 
-## Release 1.1 (ECO)
+## Release 1.1 (ECO, signed off)
 
 Release 1.1 fixes the fault as an ECO on the routed database of 1.0. The
 RTL and scripts of 1.0 are unchanged, so `make` still rebuilds 1.0. The
@@ -109,14 +109,22 @@ incrementally. The sign-off configuration is `signoff/cxl_ingress_eco.toml`
 final DEF, and goals of no 1.0 cell moved or removed). The run record is
 "Release 1.1, functional ECO on the 1.0 block" in `runs/`.
 
-The full sign-off of the ECO configuration ran in the working checkout at
-commit `ff63e90` with the locked limits beside it, and gave
+Release 1.1 is commit `499f553`. `make release` ran in a clean clone of
+that commit with an empty `build/`, an empty HOME and the locked limits
+beside the checkout. It rebuilt 1.0 to GDS, applied the ECO, ran both
+configurations with the release bars and the project's scripts, and
+exited 0 after 89.3 minutes at 8 threads:
 
-    SIGNOFF PASS cxl_ingress-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cxl_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-It wrote the ECO's figures into `runs/signoff.csv`. A clean-checkout `make
-release` of both configurations has not finished yet. The figures of the
-ECO sign-off run are listed below against 1.0's release run.
+`record` passed on all 19 figures of each configuration against
+`runs/signoff.csv`, whose ECO rows come from a full `--record` run at commit
+`ff63e90` on the same ECO layout. The project's scripts passed on 1.0 and
+failed on each bad case, and on the ECO layout the scan shift simulation (16
+chains), the four-state runs on RTL and netlist, the SLVT, clock and path
+reports and the equivalence of the routed ECO netlist with the patched RTL
+passed. The figures of the release run are listed below against 1.0's.
 
 | Item | 1.0 (R17) | 1.1 (E13) |
 |---|---|---|
@@ -133,9 +141,19 @@ No 1.0 cell or clock tree cell moved, and the project's clock report on
 the ECO layout gives the same skew and insertion as 1.0's in the table
 below. The SLVT share is 8.5% (8.4% in 1.0). The seed regression (`make
 seeds-eco`, 1,000 crc seeds and 200 of every other run) passes 3,200 of
-3,200 on the fix, and `+test=iofull` fails on 1.0 at every seed. The
-project's equivalence run proves the routed ECO netlist equal to the
-patched RTL.
+3,200 on the fix, and `+test=iofull` fails on 1.0 at every seed. On the
+routed ECO netlist, `make seeds-netlist` passes crc and iofull at the nine
+seeds of the fault (18 of 18). The views of release 1.1 come from the ECO
+layout; `make views-check` passed on them in the working checkout, with the
+LEF and pin table equal to 1.0's.
+
+Open or not run for release 1.1: the flow's own final timing of the ECO
+reads -4.0 ps where sign-off reads +13.6 ps, and the difference was not
+traced. Sign-off's bench holds at most twelve runs, so the directed
+`+test=iofull` sequence runs at the end of `+test=crc`. The unit harness
+that checked the refusal rule over 144 million link clocks is not part of
+the repository. The items of release 1.0 below that rest on estimates hold
+for 1.1 as well.
 
 ## RTL freeze
 
