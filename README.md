@@ -212,12 +212,9 @@ database, sign-off of placement, macros, grid, routing, slack, frozen
 items, equivalence and rtl on the ECO layout, the equivalence of the routed
 ECO netlist with the patched RTL, and last the check of the committed pin
 table against the ECO layout's pins.
-A clean checkout with an empty HOME ran it on commit `0ef9657` in 56.9
-minutes at 8 threads. Twelve steps passed, and `ci-eco-equiv` stopped
-inconclusive, because the stages of the patched RTL's synthesis, which
-guide the proof, had not been built. With `make eco-equiv` building them
-first (commit `499f553`), `make ci-eco-equiv` in the same checkout proved the
-routed ECO netlist equivalent to the patched RTL in about a minute.
+A clean checkout with an empty HOME ran it on commit `4b6d54f` in 36.4
+minutes at 8 threads ("ci: 13 passed, 0 failed"; the routed 1.0 and ECO
+netlists proved equivalent to their RTL).
 `make signoff` rebuilds 1.0 to GDS, applies the ECO, and runs the whole
 sign-off of both configurations and the project's own scripts (with their
 bad cases on 1.0, and scan shift, four-state, clock, path and SLVT reports
