@@ -16,12 +16,18 @@ NUM_CORES ?= 8
 -include $(REPO)/ci.mk
 -include $(REPO)/flow/reports.mk
 -include $(REPO)/eco/eco.mk
+-include $(REPO)/grade/grade.mk
 -include $(REPO)/tests/seeds.mk
 OPENROAD_EXE ?= $(shell command -v openroad)
 NETLIST   ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/cxl_ingress.v)
 FUNC_SDC  ?= $(REPO)/constraints/func.sdc
 
-ORFS_VARS := DESIGN_CONFIG=$(FLOW)/config.mk WORK_HOME=$(LAYOUT) \
+# The settings file that the flow reads, and every file whose content
+# counts for the stamps. A grade's settings include 1.0's.
+LAYOUT_CONFIG   ?= $(FLOW)/config.mk
+LAYOUT_SETTINGS ?= $(FLOW)/config.mk
+
+ORFS_VARS := DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT) \
              SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
              NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
@@ -80,7 +86,7 @@ outline: $(NETLIST)
 # Floorplan: import, outline, pins, macros, taps, grid, scan swap
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_FILES := $(NETLIST) $(FUNC_SDC) $(FLOW)/config.mk $(FLOW)/geometry.tcl \
+FLOORPLAN_FILES := $(NETLIST) $(FUNC_SDC) $(LAYOUT_SETTINGS) $(FLOW)/geometry.tcl \
                    $(FLOW)/floorplan.tcl $(FLOW)/pins.tcl $(FLOW)/macros.tcl \
                    $(FLOW)/pdn.tcl $(FLOW)/scan_swap.tcl
 $(LAYOUT)/floorplan.inputs: $(NETLIST)
@@ -103,7 +109,7 @@ $(LAYOUT)/floorplan.done: $(LAYOUT)/floorplan.inputs
 # ----------------------------------------------------------------------------
 
 PLACE_FILES := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
-               $(FLOW)/config.mk $(FLOW)/scan_stitch.tcl $(FLOW)/clock_place.tcl \
+               $(LAYOUT_SETTINGS) $(FLOW)/scan_stitch.tcl $(FLOW)/clock_place.tcl \
                $(FLOW)/post_place.tcl $(FLOW)/port_buffers.tcl $(FLOW)/post_resize.tcl
 $(LAYOUT)/place.inputs: $(LAYOUT)/floorplan.done
 $(eval $(call stamp,place,$(PLACE_FILES),$(ORFS_VARS)))
@@ -126,7 +132,7 @@ CHECK_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209
 
 check:
 	python3 $(FLOW)/check_floorplan.py --placed $(RESULTS)/3_place.def \
-	  --floorplan $(RESULTS)/2_1_floorplan.def --settings $(FLOW)/config.mk \
+	  --floorplan $(RESULTS)/2_1_floorplan.def $(addprefix --settings ,$(LAYOUT_SETTINGS)) \
 	  $(addprefix --lef ,$(CHECK_LEFS)) $(CHECK_ARGS)
 
 # The check must fail on the bad case, which edits the placed DEF and the
@@ -136,7 +142,7 @@ check-bad:
 	mkdir -p $(LAYOUT)/check_bad
 	sed -f $(BAD_CASE).sed $(RESULTS)/3_place.def > $(LAYOUT)/check_bad/3_place.def
 	! python3 $(FLOW)/check_floorplan.py --placed $(LAYOUT)/check_bad/3_place.def \
-	  --floorplan $(RESULTS)/2_1_floorplan.def --settings $(FLOW)/config.mk \
+	  --floorplan $(RESULTS)/2_1_floorplan.def $(addprefix --settings ,$(LAYOUT_SETTINGS)) \
 	  --settings $(BAD_CASE).mk $(addprefix --lef ,$(CHECK_LEFS)) $(CHECK_ARGS)
 
 # The picture of the routed block, with signal wires shown
@@ -151,7 +157,7 @@ image:
 # ----------------------------------------------------------------------------
 
 CTS_FILES := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(FUNC_SDC) \
-             $(FLOW)/config.mk $(FLOW)/pre_cts.tcl $(FLOW)/post_cts.tcl
+             $(LAYOUT_SETTINGS) $(FLOW)/pre_cts.tcl $(FLOW)/post_cts.tcl
 $(LAYOUT)/cts.inputs: $(LAYOUT)/place.done
 $(eval $(call stamp,cts,$(CTS_FILES),$(ORFS_VARS)))
 
@@ -165,7 +171,7 @@ $(LAYOUT)/cts.done: $(LAYOUT)/cts.inputs
 # Global and detailed routing, fill cells
 # ----------------------------------------------------------------------------
 
-GRT_FILES := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(FLOW)/config.mk $(FLOW)/post_grt.tcl \
+GRT_FILES := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(LAYOUT_SETTINGS) $(FLOW)/post_grt.tcl \
              $(FLOW)/timing_summary.tcl
 $(LAYOUT)/grt.inputs: $(LAYOUT)/cts.done
 $(eval $(call stamp,grt,$(GRT_FILES),$(ORFS_VARS)))
@@ -176,7 +182,7 @@ $(LAYOUT)/grt.done: $(LAYOUT)/grt.inputs
 	$(ORFS) do-grt
 	touch $@
 
-ROUTE_FILES := $(RESULTS)/5_1_grt.odb $(FLOW)/config.mk $(FLOW)/post_route.tcl
+ROUTE_FILES := $(RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(FLOW)/post_route.tcl
 $(LAYOUT)/route.inputs: $(LAYOUT)/grt.done
 $(eval $(call stamp,route,$(ROUTE_FILES),$(ORFS_VARS)))
 
@@ -191,7 +197,7 @@ $(LAYOUT)/route.done: $(LAYOUT)/route.inputs
 # Final database, DEF, netlist and SPEF, then GDS
 # ----------------------------------------------------------------------------
 
-FINAL_FILES := $(RESULTS)/5_route.odb $(FLOW)/config.mk $(FLOW)/pre_final.tcl $(FLOW)/timing_summary.tcl
+FINAL_FILES := $(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) $(FLOW)/pre_final.tcl $(FLOW)/timing_summary.tcl
 $(LAYOUT)/final.inputs: $(LAYOUT)/route.done
 $(eval $(call stamp,final,$(FINAL_FILES),$(ORFS_VARS)))
 

@@ -1,0 +1,21 @@
+# ============================================================================
+# config.mk  Layout settings of the 1.6 GHz grade
+# ============================================================================
+
+GRADE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# The grade keeps 1.0's outline, pins, macro array, grid and scan, so it
+# starts from 1.0's settings and changes only what the faster clocks need.
+include $(GRADE_FLOW_DIR)/../config.mk
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export SDC_FILE             = $(REPO_DIR)/constraints/grade_1600/func.sdc
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+export CONSTRAINTS_SDC      = $(REPO_DIR)/constraints/grade_1600/func.sdc
