@@ -19,3 +19,14 @@ export SDC_FILE             = $(REPO_DIR)/constraints/grade_1600/func.sdc
 # ----------------------------------------------------------------------------
 
 export CONSTRAINTS_SDC      = $(REPO_DIR)/constraints/grade_1600/func.sdc
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# Extraction by OpenROAD on the final DEF, and slack per corner
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/pre_final.tcl
+export POST_FINAL_REPORT_TCL = $(GRADE_FLOW_DIR)/post_final.tcl
+export FINAL_SUMMARY_TCL     = $(FLOW_DIR)/timing_summary.tcl
+export FINAL_EXTRACT_TCL     = $(GRADE_FLOW_DIR)/extract.tcl
+export FINAL_RCX_EXE        ?= $(shell command -v openroad)
