@@ -24,9 +24,14 @@ export CONSTRAINTS_SDC      = $(REPO_DIR)/constraints/grade_1600/func.sdc
 # Final report
 # ----------------------------------------------------------------------------
 
-# Extraction by OpenROAD on the final DEF, and slack per corner
-export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/pre_final.tcl
+# Extraction by OpenROAD on the final DEF, slack per corner, and the drop
+# with the rails fed under the assumed pads. M8 and M9 get 0.401 ohm a
+# square at their 40 nm width, in kohm per um.
+export PRE_FINAL_REPORT_TCL  = $(GRADE_FLOW_DIR)/pre_final.tcl
 export POST_FINAL_REPORT_TCL = $(GRADE_FLOW_DIR)/post_final.tcl
 export FINAL_SUMMARY_TCL     = $(FLOW_DIR)/timing_summary.tcl
 export FINAL_EXTRACT_TCL     = $(GRADE_FLOW_DIR)/extract.tcl
 export FINAL_RCX_EXE        ?= $(shell command -v openroad)
+export FINAL_FEED_POINTS     = $(REPO_DIR)/signoff/feed_points.py
+export FINAL_TOP_LAYER_RES   = 1.0025e-2
+export FINAL_MACRO_POWER     = fakeregfile_128x64 1.5e-3 fakeregfile_64x64 0.8e-3

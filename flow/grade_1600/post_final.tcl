@@ -1,5 +1,5 @@
 # ============================================================================
-# post_final.tcl  Final parasitics and slack per corner
+# post_final.tcl  Final parasitics, slack per corner and drop at the pads
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -31,4 +31,38 @@ foreach corner {slow fast} {
     }
     puts [format "final slack %-4s %-5s %8.2f ps" $corner $check $worst]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Drop at the pads
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set table [exec python3 $::env(FINAL_FEED_POINTS) $::env(RESULTS_DIR)/6_final.def \
+  --width [expr {[$die dx] / $microns}] --height [expr {[$die dy] / $microns}]]
+
+# Register-file power beyond their Liberty, per macro
+set scene [sta::find_scene slow]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $::env(FINAL_MACRO_POWER) $master]} continue
+  set power [lindex [sta::instance_power [get_cells [$inst getName]] $scene] 3]
+  set_pdnsim_inst_power -inst [$inst getName] -corner slow \
+    -power [expr {$power + [dict get $::env(FINAL_MACRO_POWER) $master]}]
+}
+
+# Each feed point is a 1.6 um source on an M9 strap under a pad
+foreach {net volts} $::final_supplies {
+  set sources $::env(OBJECTS_DIR)/6_final_$net.vsrc
+  set out [open $sources w]
+  set listed 0
+  foreach line [split $table \n] {
+    if {[regexp {^sources\.(\S+)} $line -> rail]} { set listed [expr {$rail eq $net}] }
+    if {$listed && [regexp {"M9", ([0-9.]+), ([0-9.]+)} $line -> x y]} { puts $out "$x, $y, 1.6, $volts" }
+  }
+  close $out
+  set_pdnsim_net_voltage -net $net -voltage $volts -corner slow
+  analyze_power_grid -net $net -corner slow -vsrc $sources -error_file $::env(REPORTS_DIR)/$net.rpt
 }
