@@ -197,7 +197,10 @@ $(LAYOUT)/route.done: $(LAYOUT)/route.inputs
 # Final database, DEF, netlist and SPEF, then GDS
 # ----------------------------------------------------------------------------
 
-FINAL_FILES := $(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) $(FLOW)/pre_final.tcl $(FLOW)/timing_summary.tcl
+# A grade names its own final hooks, so that they count for its stamp only
+FINAL_HOOKS ?=
+FINAL_FILES := $(RESULTS)/5_route.odb $(LAYOUT_SETTINGS) $(FLOW)/pre_final.tcl $(FLOW)/timing_summary.tcl \
+               $(FINAL_HOOKS)
 $(LAYOUT)/final.inputs: $(LAYOUT)/route.done
 $(eval $(call stamp,final,$(FINAL_FILES),$(ORFS_VARS)))
 

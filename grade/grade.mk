@@ -17,7 +17,8 @@ GRADE_PERIOD  := 0.625
 # settings and build folder.
 GRADE_VARS = DESIGN_JSON=$(GRADE_JSON) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_NETLIST=$(GRADE_NETLIST) \
              SYNTH_SDC=$(GRADE_SDC) FUNC_SDC=$(GRADE_SDC) LAYOUT=$(GRADE_LAYOUT) \
-             LAYOUT_CONFIG=$(GRADE_CONFIG) LAYOUT_SETTINGS="$(FLOW)/config.mk $(GRADE_CONFIG)"
+             LAYOUT_CONFIG=$(GRADE_CONFIG) LAYOUT_SETTINGS="$(FLOW)/config.mk $(GRADE_CONFIG)" \
+             FINAL_HOOKS="$(wildcard $(REPO)/flow/grade_1600/*.tcl) $(REPO)/signoff/feed_points.py"
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(REPO)/Makefile $(GRADE_VARS)
 
 .PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route \
