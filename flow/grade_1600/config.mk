@@ -34,4 +34,4 @@ export FINAL_EXTRACT_TCL     = $(GRADE_FLOW_DIR)/extract.tcl
 export FINAL_RCX_EXE        ?= $(shell command -v openroad)
 export FINAL_FEED_POINTS     = $(REPO_DIR)/signoff/feed_points.py
 export FINAL_TOP_LAYER_RES   = 1.0025e-2
-export FINAL_MACRO_POWER     = fakeregfile_128x64 1.5e-3 fakeregfile_64x64 0.8e-3
+export FINAL_MACRO_POWER     = fakeregfile_128x64 1.70e-3 fakeregfile_64x64 0.91e-3
