@@ -45,6 +45,15 @@ $(ENDPOINTS_DIR)/release_1_0/%.spef: $(RELEASE_1_0_SPEF)/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The clock arc of the kit's ICG cells carries a condition on ENA and SE,
+# which the timer reads as off once SE is held at 1 (scan_mode in shift).
+# The copies drop that condition and keep the arc's tables.
+ENDPOINTS_SEQ := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,$(ENDPOINTS_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(ENDPOINTS_SEQ): $(ENDPOINTS_DIR)/liberty/%: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%
+	@mkdir -p $(@D)
+	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@.new && mv $@.new $@
+
 # ------------------------------------------------------------------------------
 # OpenROAD runs, one mode and corner a session
 # ------------------------------------------------------------------------------
@@ -55,7 +64,7 @@ define endpoint_run
 	@log=$(ENDPOINTS_DIR)/$(1)/$(2)_$(3)/endpoints.log; start=$$(date +%s); \
 	REPORT_CORNER=$(3) REPORT_MODE=$(2) REPORT_DEF=$(ENDPOINTS_DIR)/$(1)/6_final.def \
 	REPORT_SPEF=$(ENDPOINTS_DIR)/$(1)/$(3).spef REPORT_SDC=$(4) REPORT_MARGIN=$(5) \
-	REPORT_DIR=$(ENDPOINTS_DIR)/$(1)/$(2)_$(3) \
+	REPORT_DIR=$(ENDPOINTS_DIR)/$(1)/$(2)_$(3) REPORT_SEQ_DIR=$(ENDPOINTS_DIR)/liberty \
 	  timeout $(ENDPOINTS_WALL) $(ENDPOINTS_OPENROAD) -threads $(ENDPOINTS_THREADS) -exit -no_init \
 	  $(ENDPOINTS_SCRIPT) > $$log 2>&1; status=$$?; \
 	echo "$(1) $(2) $(3): exit $$status after $$(( $$(date +%s) - start )) s, log $$log"; \
@@ -66,11 +75,11 @@ ENDPOINTS_1_1 := $(foreach run,$(ENDPOINTS_RUNS),$(ENDPOINTS_DIR)/release_1_1/$(
 
 $(ENDPOINTS_1_1): $(ENDPOINTS_DIR)/release_1_1/%/summary.txt: $(ENDPOINTS_DIR)/release_1_1/6_final.def \
     $(ENDPOINTS_DIR)/release_1_1/SS.spef $(ENDPOINTS_DIR)/release_1_1/FF.spef $(ENDPOINTS_SCRIPT) \
-    $(FLOW)/corner_libs.tcl $(REPO)/constraints/grade_1600/func.sdc $(REPO)/constraints/grade_1600/shift.sdc
+    $(ENDPOINTS_SEQ) $(REPO)/constraints/grade_1600/func.sdc $(REPO)/constraints/grade_1600/shift.sdc
 	$(call endpoint_run,release_1_1,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(REPO)/constraints/grade_1600/$(word 1,$(subst _, ,$*)).sdc,0)
 
 $(ENDPOINTS_DIR)/release_1_0/func_SS/summary.txt: $(ENDPOINTS_DIR)/release_1_0/6_final.def \
-    $(ENDPOINTS_DIR)/release_1_0/SS.spef $(ENDPOINTS_SCRIPT) $(FLOW)/corner_libs.tcl $(REPO)/constraints/func.sdc
+    $(ENDPOINTS_DIR)/release_1_0/SS.spef $(ENDPOINTS_SCRIPT) $(ENDPOINTS_SEQ) $(REPO)/constraints/func.sdc
 	$(call endpoint_run,release_1_0,func,SS,$(REPO)/constraints/func.sdc,$(RELEASE_1_0_MARGIN))
 
 # Two sessions of two threads each side by side: make -j 2 grade-endpoints

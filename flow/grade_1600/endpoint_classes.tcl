@@ -8,6 +8,9 @@ set def_file  $::env(REPORT_DEF)
 set spef_file $::env(REPORT_SPEF)
 set out_dir   $::env(REPORT_DIR)
 set margin    [expr {[info exists ::env(REPORT_MARGIN)] ? $::env(REPORT_MARGIN) : 0.0}]
+if {$corner ni {SS FF}} {
+  error "corner $corner is neither SS nor FF"
+}
 foreach file [concat $def_file $spef_file $::env(REPORT_SDC)] {
   if {![file readable $file]} {
     error "$file is missing"
@@ -24,7 +27,23 @@ foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5
              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef} {
   read_lef $lef_dir/$lef
 }
-source [file join [file dirname [info script]] .. corner_libs.tcl]
+# The clock gates' ICG cells come from copies in REPORT_SEQ_DIR. The kit's
+# own make the clock arc depend on the enables, and the timer turns it off
+# wherever SE is held at 1, which stops clk_scan at both gates in shift.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set seq_dir $::env(REPORT_SEQ_DIR)
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $seq_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# The register files have a typical view only
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+
 read_def $def_file
 read_spef $spef_file
 
