@@ -27,6 +27,7 @@ foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5
              asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef} {
   read_lef $lef_dir/$lef
 }
+
 # The clock gates' ICG cells come from copies in REPORT_SEQ_DIR. The kit's
 # own make the clock arc depend on the enables, and the timer turns it off
 # wherever SE is held at 1, which stops clk_scan at both gates in shift.
