@@ -182,7 +182,9 @@ $(LAYOUT)/grt.done: $(LAYOUT)/grt.inputs
 	$(ORFS) do-grt
 	touch $@
 
-ROUTE_FILES := $(RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(FLOW)/post_route.tcl
+# A grade names its own route hooks too
+ROUTE_HOOKS ?=
+ROUTE_FILES := $(RESULTS)/5_1_grt.odb $(LAYOUT_SETTINGS) $(FLOW)/post_route.tcl $(ROUTE_HOOKS)
 $(LAYOUT)/route.inputs: $(LAYOUT)/grt.done
 $(eval $(call stamp,route,$(ROUTE_FILES),$(ORFS_VARS)))
 

@@ -18,6 +18,7 @@ GRADE_PERIOD  := 0.625
 GRADE_VARS = DESIGN_JSON=$(GRADE_JSON) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_NETLIST=$(GRADE_NETLIST) \
              SYNTH_SDC=$(GRADE_SDC) FUNC_SDC=$(GRADE_SDC) LAYOUT=$(GRADE_LAYOUT) \
              LAYOUT_CONFIG=$(GRADE_CONFIG) LAYOUT_SETTINGS="$(FLOW)/config.mk $(GRADE_CONFIG)" \
+             ROUTE_HOOKS=$(REPO)/flow/grade_1600/post_route.tcl \
              FINAL_HOOKS="$(wildcard $(REPO)/flow/grade_1600/*.tcl) $(REPO)/signoff/feed_points.py"
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(REPO)/Makefile $(GRADE_VARS)
 
@@ -63,3 +64,39 @@ grade-floorplan grade-place grade-cts grade-grt grade-route grade-final grade-gd
 
 grade-check grade-check-bad: grade-src
 	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+
+# ------------------------------------------------------------------------------
+# Own checks on the grade's layout
+# ------------------------------------------------------------------------------
+
+# The scan shift simulation, the four-state runs on RTL and netlist, the
+# SLVT, clock and path reports under the grade's constraints, the floorplan
+# check and the equivalence of the routed netlist with the grade's RTL. The
+# bad cases of the simulations and reports run on 1.0, whose files they edit.
+GRADE_REPORTS := $(GRADE_DIR)/reports
+GRADE_CHECK_VARS = LAYOUT_DIR=$(GRADE_LAYOUT) REPORT_RESULTS=$(GRADE_RESULTS) REPORTS_DIR=$(GRADE_REPORTS) \
+                   DESIGN_JSON=$(GRADE_JSON) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_NETLIST=$(GRADE_NETLIST) \
+                   REPORT_SDC=constraints/grade_1600/func.sdc \
+                   SCAN_STITCH_LOG=$(GRADE_LAYOUT)/logs/asap7/$(TOP)/base/3_3_place_gp.log
+GRADE_CHECKS  := scan-sim xstate xstate-netlist reports
+
+.PHONY: grade-checks grade-equiv
+grade-checks: grade-gds
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(GRADE_CHECKS) $(GRADE_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory grade-check grade-check-bad || status=1; \
+	$(MAKE) --no-print-directory grade-equiv || status=1; \
+	exit $$status
+
+# The routed netlist against the grade's RTL, scan held off, with the
+# stages of the grade's synthesis as guides
+grade-equiv: grade-gds grade-synth
+	$(MAKE) --no-print-directory report-views $(GRADE_CHECK_VARS)
+	$(MAKE) --no-print-directory equiv $(GRADE_CHECK_VARS) EQUIV_NETLIST=$(GRADE_REPORTS)/6_final.v \
+	  EQUIV_NAME=grade EQUIV_HOLD=scan_en EQUIV_REMOVE=scan_out
+
+# ------------------------------------------------------------------------------
+# Failing endpoints of release 1.1 under the grade's constraints
+# ------------------------------------------------------------------------------
+
+include $(REPO)/grade/endpoints.mk

@@ -21,6 +21,14 @@ export SDC_FILE             = $(REPO_DIR)/constraints/grade_1600/func.sdc
 export CONSTRAINTS_SDC      = $(REPO_DIR)/constraints/grade_1600/func.sdc
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# 1.0's slew repair, then the nets at any violation the router left are
+# routed again
+export POST_DETAIL_ROUTE_TCL = $(GRADE_FLOW_DIR)/post_route.tcl
+
+# ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 
