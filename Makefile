@@ -43,7 +43,7 @@ all: place
 # A stamp is rewritten only when the content of its inputs or settings
 # changes, so a stage reruns on new content and never on a newer date.
 # Settings given on the command line count too, but for those of the checks.
-STAGE_OVERRIDES = $(filter-out CHECK_ARGS=% SIGNOFF_ARGS=% SIGNOFF_OUT=% SIGNOFF_ECO_OUT=%,$(MAKEOVERRIDES))
+STAGE_OVERRIDES = $(filter-out CHECK_ARGS=% SIGNOFF_ARGS=% SIGNOFF_OUT=% SIGNOFF_ECO_OUT=% SIGNOFF_GRADE_OUT=%,$(MAKEOVERRIDES))
 # $(1) stage, $(2) input files, $(3) settings as text
 define stamp
 $(LAYOUT)/$(1).inputs: FORCE
@@ -231,20 +231,25 @@ include $(FLOW)/views.mk
 # ----------------------------------------------------------------------------
 
 # 1.0 is rebuilt and signed off first, then the ECO of release 1.1 is
-# applied to its routed database and signed off with its own configuration.
-# Every part always runs, and the target fails when any fails. The release
-# adds the command's release bars, under which nothing may be open.
-SIGNOFF_OUT     ?= build/signoff/cxl_ingress
-SIGNOFF_ECO_OUT ?= build/signoff/cxl_ingress-eco
-SIGNOFF_ARGS    ?=
-OWN_CHECKS      := scan-sim scan-sim-bad xstate xstate-bad xstate-netlist reports reports-bad
+# applied to its routed database and signed off with its own configuration,
+# then the 1.6 GHz grade is built from the sources of release 1.1 and signed
+# off with its own. Every part always runs, and the target fails when any
+# fails. The release adds the command's release bars, under which nothing
+# may be open.
+SIGNOFF_OUT       ?= build/signoff/cxl_ingress
+SIGNOFF_ECO_OUT   ?= build/signoff/cxl_ingress-eco
+SIGNOFF_GRADE_OUT ?= build/signoff/cxl_ingress_1600
+SIGNOFF_ARGS      ?=
+OWN_CHECKS        := scan-sim scan-sim-bad xstate xstate-bad xstate-netlist reports reports-bad
 
-signoff: gds eco-gds
+signoff: gds eco-gds grade-gds
 	@status=0; \
 	signoff run signoff/cxl_ingress.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	signoff run signoff/cxl_ingress_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	signoff run signoff/cxl_ingress_1600.toml --out $(SIGNOFF_GRADE_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k grade-checks || status=1; \
 	exit $$status
 
 .PHONY: release

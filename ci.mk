@@ -10,18 +10,44 @@ CI_STEPS       ?= tools front synth layout early final equiv floorplan \
 CI_ECO_CONFIG  ?= signoff/cxl_ingress_eco.toml
 FLOORPLAN_CHECK = $(firstword $(wildcard flow/check_floorplan.*))
 
+# The grade's steps need nothing of 1.0's or the ECO's, so they run in a
+# second lane beside them, with its output kept in its own log until the
+# end. The grade shares its sources and bench with the ECO, whose front
+# steps check them once for both.
+CI_GRADE_STEPS ?= grade-layout grade-early grade-final grade-equiv grade-floorplan grade-pins
+CI_GRADE_LOG    = $(CI_OUT)/grade_lane.log
+
 # Each step runs even where an earlier one failed, so that one run shows
 # every fault; the last line counts them.
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
-ci:
+# $(1) steps
+define ci_lane
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== ci-$$step"; \
+	for step in $(1); do \
+	  echo "=== ci-$$step"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== ci-$$step FAILED"; fi; \
+	  echo "=== ci-$$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci lane: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: ci ci-lane ci-grade-lane $(addprefix ci-,$(CI_STEPS) $(CI_GRADE_STEPS))
+ci:
+	@mkdir -p $(CI_OUT)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-grade-lane > $(CI_GRADE_LOG) 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-lane; main_status=$$?; \
+	wait $$grade; grade_status=$$?; \
+	echo "=== grade lane, from $(CI_GRADE_LOG)"; cat $(CI_GRADE_LOG); \
+	echo "ci: 1.0 and ECO lane exit $$main_status, grade lane exit $$grade_status, $$(( $$(date +%s) - start )) s"; \
+	test $$main_status -eq 0 -a $$grade_status -eq 0
+
+ci-lane:
+	$(call ci_lane,$(CI_STEPS))
+
+ci-grade-lane:
+	$(call ci_lane,$(CI_GRADE_STEPS))
 
 # ------------------------------------------------------------------------------
 # Tools, sources and testbench
@@ -96,3 +122,33 @@ ci-eco-final:
 
 ci-eco-equiv:
 	$(MAKE) --no-print-directory eco-equiv
+
+# ------------------------------------------------------------------------------
+# Release 1.2: the 1.6 GHz grade
+# ------------------------------------------------------------------------------
+
+CI_GRADE_CONFIG ?= signoff/cxl_ingress_1600.toml
+
+# The grade's synthesis and flow at full size through detailed routing
+ci-grade-layout:
+	$(MAKE) --no-print-directory grade-synth grade-gds
+	test -s $(GRADE_RESULTS)/6_final.def
+
+ci-grade-early:
+	$(MAKE) --no-print-directory placed-def $(GRADE_CHECK_VARS) PLACED_DEF=$(GRADE_LAYOUT)/placed.def
+	signoff run $(CI_GRADE_CONFIG) --early $(GRADE_LAYOUT)/placed.def --out $(CI_OUT)/grade_early
+
+# The frozen outline and pins are compared with 1.0's final DEF in the
+# full sign-off. Here the pin table stands in for them, so that this lane
+# waits for nothing of 1.0's.
+ci-grade-final:
+	signoff run $(CI_GRADE_CONFIG) --only placement,macros,grid,routing,slack --out $(CI_OUT)/grade_final
+
+ci-grade-equiv:
+	$(MAKE) --no-print-directory grade-equiv
+
+ci-grade-floorplan:
+	$(MAKE) --no-print-directory grade-check grade-check-bad
+
+ci-grade-pins:
+	$(MAKE) --no-print-directory pin-check pin-check-bad $(GRADE_VIEW_VARS)

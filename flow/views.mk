@@ -15,6 +15,7 @@ VIEW_THREADS   ?= 4
 VIEW_TIMER     ?= openroad
 MODEL_TIMER    ?= sta
 VIEW_CASES     ?= $(REPO)/tests/cases
+VIEW_CONSTRAINTS ?= $(REPO)/constraints
 
 FINAL_DEF      := $(VIEW_RESULTS)/6_final.def
 FINAL_SPEF     := $(VIEW_RESULTS)/6_final.spef
@@ -69,9 +70,9 @@ $(VIEWS)/cxl_ingress.spef: $(FINAL_SPEF)
 # otherwise count into every input arc.
 # $(1) mode, $(2) corner, $(3) LEF to write as well, or nothing
 define view_rule
-$(VIEWS)/cxl_ingress_$(1)_$(2).lib: $(VIEW_RESULTS)/6_final.odb $(FINAL_SPEF) $(REPO)/constraints/$(1).sdc $(FLOW)/views.tcl
+$(VIEWS)/cxl_ingress_$(1)_$(2).lib: $(VIEW_RESULTS)/6_final.odb $(FINAL_SPEF) $(VIEW_CONSTRAINTS)/$(1).sdc $(FLOW)/views.tcl
 	@mkdir -p $(VIEW_WORK)
-	sed '/^set_driving_cell/d' $(REPO)/constraints/$(1).sdc > $(VIEW_WORK)/model_$(1)_$(2).sdc
+	sed '/^set_driving_cell/d' $(VIEW_CONSTRAINTS)/$(1).sdc > $(VIEW_WORK)/model_$(1)_$(2).sdc
 	VIEW_ODB=$(VIEW_RESULTS)/6_final.odb VIEW_SPEF=$(FINAL_SPEF) VIEW_SDC=$(VIEW_WORK)/model_$(1)_$(2).sdc \
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$$@ VIEW_LEF=$(3) \
 	  $(OPENROAD_EXE) -threads $(VIEW_THREADS) -exit -no_init $(FLOW)/views.tcl > $(VIEW_WORK)/model_$(1)_$(2).log 2>&1 \
@@ -112,10 +113,10 @@ lef-check-bad: $(VIEWS)/cxl_ingress.lef
 # corner. The session also records the figures that the read-back must give.
 # $(1) mode, $(2) corner
 define handoff_rule
-$(VIEWS)/cxl_ingress_$(1)_$(2).sdc: $(ROUTED_TIMING) $(REPO)/constraints/$(1).sdc $(FLOW)/sdc_handoff.tcl $(FLOW)/sdc_figures.tcl
+$(VIEWS)/cxl_ingress_$(1)_$(2).sdc: $(ROUTED_TIMING) $(VIEW_CONSTRAINTS)/$(1).sdc $(FLOW)/sdc_handoff.tcl $(FLOW)/sdc_figures.tcl
 	@mkdir -p $(VIEW_WORK)
 	TIMING_CORNER=$(2) TIMING_DEF=$(FINAL_DEF) TIMING_SPEF=$(FINAL_SPEF) HANDOFF_MODE=$(1) HANDOFF_ROLE=source HANDOFF_SKIPPED_INPUTS="$(SKIPPED_INPUTS)" \
-	HANDOFF_SOURCES=$(REPO)/constraints/$(1).sdc HANDOFF_SDC=$$@ HANDOFF_FIGURES=$(VIEW_WORK)/sdc_source_$(1)_$(2).txt \
+	HANDOFF_SOURCES=$(VIEW_CONSTRAINTS)/$(1).sdc HANDOFF_SDC=$$@ HANDOFF_FIGURES=$(VIEW_WORK)/sdc_source_$(1)_$(2).txt \
 	  $(VIEW_TIMER) -threads $(VIEW_THREADS) -exit -no_init $(FLOW)/sdc_handoff.tcl > $(VIEW_WORK)/sdc_source_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(VIEW_WORK)/sdc_source_$(1)_$(2).log; rm -f $$@; exit 1; }
 	test -s $$@
@@ -160,7 +161,7 @@ sdc-check-bad: $(VIEWS)/cxl_ingress_func_SS.sdc
 # ------------------------------------------------------------------------------
 
 MODEL_TOP      := $(VIEW_WORK)/cxl_ingress_context.v
-MODEL_CONTEXT  := $(REPO)/constraints/model_context.sdc
+MODEL_CONTEXT  := $(VIEW_CONSTRAINTS)/model_context.sdc
 MODEL_SCRIPTS  := $(FLOW)/boundary.tcl $(FLOW)/model_context.tcl $(MODEL_CONTEXT)
 
 $(MODEL_TOP): $(VIEW_RESULTS)/6_final.v $(FLOW)/model_top.py
@@ -169,9 +170,9 @@ $(MODEL_TOP): $(VIEW_RESULTS)/6_final.v $(FLOW)/model_top.py
 
 # The routed block with the source constraints, and the clock arrivals
 # that its port budgets count from
-$(VIEW_WORK)/model_block_%.txt: $(ROUTED_TIMING) $(REPO)/constraints/func.sdc $(FLOW)/model_block.tcl $(FLOW)/boundary.tcl
+$(VIEW_WORK)/model_block_%.txt: $(ROUTED_TIMING) $(VIEW_CONSTRAINTS)/func.sdc $(FLOW)/model_block.tcl $(FLOW)/boundary.tcl
 	@mkdir -p $(VIEW_WORK)
-	TIMING_CORNER=$* TIMING_DEF=$(FINAL_DEF) TIMING_SPEF=$(FINAL_SPEF) MODEL_SOURCES=$(REPO)/constraints/func.sdc \
+	TIMING_CORNER=$* TIMING_DEF=$(FINAL_DEF) TIMING_SPEF=$(FINAL_SPEF) MODEL_SOURCES=$(VIEW_CONSTRAINTS)/func.sdc \
 	MODEL_ROWS=$@.new MODEL_VALUES=$(VIEW_WORK)/model_values_$*.tcl \
 	  $(VIEW_TIMER) -threads $(VIEW_THREADS) -exit -no_init $(FLOW)/model_block.tcl > $(VIEW_WORK)/model_block_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEW_WORK)/model_block_$*.log; rm -f $@.new; exit 1; }

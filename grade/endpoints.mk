@@ -88,3 +88,30 @@ grade-endpoints: $(ENDPOINTS_1_1)
 
 grade-endpoints-1.0: $(ENDPOINTS_DIR)/release_1_0/func_SS/summary.txt
 	@cat $<
+
+# ------------------------------------------------------------------------------
+# The grade's own layout
+# ------------------------------------------------------------------------------
+
+# Endpoints within GRADE_MARGIN ps of failing on the grade's routed block,
+# with sign-off's parasitics of it, show which classes bind after closure.
+GRADE_SPEF   ?= $(BUILD)/signoff/cxl_ingress_1600/parasitics
+GRADE_MARGIN ?= 20
+ENDPOINTS_GRADE := $(foreach run,$(ENDPOINTS_RUNS),$(ENDPOINTS_DIR)/grade/$(run)/summary.txt)
+
+$(ENDPOINTS_DIR)/grade/6_final.def: $(GRADE_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ENDPOINTS_DIR)/grade/%.spef: $(GRADE_SPEF)/%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ENDPOINTS_GRADE): $(ENDPOINTS_DIR)/grade/%/summary.txt: $(ENDPOINTS_DIR)/grade/6_final.def \
+    $(ENDPOINTS_DIR)/grade/SS.spef $(ENDPOINTS_DIR)/grade/FF.spef $(ENDPOINTS_SCRIPT) \
+    $(ENDPOINTS_SEQ) $(REPO)/constraints/grade_1600/func.sdc $(REPO)/constraints/grade_1600/shift.sdc
+	$(call endpoint_run,grade,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(REPO)/constraints/grade_1600/$(word 1,$(subst _, ,$*)).sdc,$(GRADE_MARGIN))
+
+.PHONY: grade-endpoints-grade
+grade-endpoints-grade: $(ENDPOINTS_GRADE)
+	@for run in $(ENDPOINTS_RUNS); do cat $(ENDPOINTS_DIR)/grade/$$run/summary.txt; echo; done

@@ -100,3 +100,30 @@ grade-equiv: grade-gds grade-synth
 # ------------------------------------------------------------------------------
 
 include $(REPO)/grade/endpoints.mk
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the grade
+# ------------------------------------------------------------------------------
+
+# The views of release 1.1 and of the grade are written side by side, each
+# with its own constraints. The grade's sit in its own build folder.
+GRADE_VIEW_VARS = VIEW_RESULTS=$(GRADE_RESULTS) VIEWS=$(GRADE_DIR)/views \
+                  VIEW_CONSTRAINTS=$(REPO)/constraints/grade_1600 \
+                  REPORT_SDC=$(REPO)/constraints/grade_1600/func.sdc \
+                  PIN_BAD_DIR=$(GRADE_DIR)/pin_check_bad GRADE_VIEWS_ONLY=1
+
+.PHONY: grade-views grade-views-check grade-views-check-bad
+grade-views: grade-gds
+	$(MAKE) --no-print-directory views $(GRADE_VIEW_VARS)
+
+grade-views-check: grade-views
+	$(MAKE) --no-print-directory views-check $(GRADE_VIEW_VARS)
+
+grade-views-check-bad: grade-views
+	$(MAKE) --no-print-directory views-check-bad $(GRADE_VIEW_VARS)
+
+ifeq ($(GRADE_VIEWS_ONLY),)
+views: grade-views
+views-check: grade-views-check
+views-check-bad: grade-views-check-bad
+endif
