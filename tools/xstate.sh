@@ -21,9 +21,11 @@ done
 
 # The RTL bench sets each start phase of the divider itself. In a netlist
 # the three registers without reset (the phase counter and the core phase)
-# are the only DFFHQNx1_ASAP7_75t_R cells, so that cell alone starts in
-# random two-state values, one draw for each seed, and all else from X. The
-# seeds below happen to draw all four phases, and the runs must show that.
+# are the only plain DFFHQN flops, every other one being a scan flop or a
+# synchronizer stage. Their cells alone start in random two-state values,
+# one draw for each seed, and all else from X. Repair may size them apart,
+# so every cell kind that they use must hold nothing else. The seeds below
+# happen to draw all four phases, and the runs must show that.
 case $view in
   rtl)
     sources=("$@" tb/cells/asap7_cells.sv)
@@ -31,11 +33,15 @@ case $view in
     ;;
   netlist)
     "$root/tb/cells/kit_cells.sh" "$folder/kit_cells.v" || { echo "x-state: FAIL no kit cell models"; exit 1; }
-    unreset=$(grep -E '^ *DFFHQNx1_ASAP7_75t_R ' "$1")
+    unreset=$(grep -E '^ *DFFHQN[A-Za-z0-9_]* ' "$1")
     [ "$(echo "$unreset" | grep -cE 'u_clocks/(phase_q\[[01]\]|core_phase_q)')" -eq 3 ] \
       && [ "$(echo "$unreset" | wc -l)" -eq 3 ] \
-      || { echo "x-state: FAIL DFFHQNx1_ASAP7_75t_R is not just the divider and core phase"; exit 1; }
-    sources=("$folder/kit_cells.v" "$@" -nospecify -DNETLIST --two-state-module DFFHQNx1_ASAP7_75t_R)
+      || { echo "x-state: FAIL the plain DFFHQN flops are not just the divider and core phase"; exit 1; }
+    parts=()
+    for cell in $(echo "$unreset" | awk '{print $1}' | sort -u); do
+      parts+=(--two-state-module "$cell")
+    done
+    sources=("$folder/kit_cells.v" "$@" -nospecify -DNETLIST "${parts[@]}")
     starts="--two-state=random:1 --two-state=random:2 --two-state=random:3 --two-state=random:9"
     ;;
   *)
