@@ -13,9 +13,9 @@ The bench ``cxl_ingress_tb`` drives the block only through its ports and
 checks it against a reference model written from the datasheet of the CXL
 bifurcation ingress. Beyond the ports it reads only the log that the
 register-file models keep of their writes and reads. It is built by Verilator with ``--binary --timing`` and
-run by ``tests/run_bench.sh``, which builds into
-``/var/cache/cxl_ingress/build/bench`` (or ``$BUILD_DIR``) and runs every run
-with ``+period_ns=0.709``. Each run prints ``BENCH PASS`` as its last line, or
+run by ``tests/run_bench.sh``, which builds into ``build/bench`` under the
+repository root (or ``$BUILD_DIR``) and runs every run with
+``+period_ns=0.709``. Each run prints ``BENCH PASS`` as its last line, or
 ``BENCH FAIL`` with ``$error`` on the first mismatches. A watchdog ends a run
 after 120 000 link clocks. Randomness comes from ``$urandom`` seeded by
 ``+seed``.

@@ -5,7 +5,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BUILD_DIR:-/var/cache/cxl_ingress/build/bench}
+build=${BUILD_DIR:-$root/build/bench}
 period=${PERIOD_NS:-0.709}
 mkdir -p "$build"
 cd "$root"

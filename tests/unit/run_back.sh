@@ -6,7 +6,7 @@ set -e
 
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$here/../../rtl
-build=/var/cache/cxl_ingress/build/unit_back
+build=$(cd "$here/../.." && pwd)/build/unit_back
 
 for framers in ${FRAMERS_LIST:-2 4}; do
 dir=$build/f$framers

@@ -6,7 +6,7 @@ set -e
 
 here=$(cd "$(dirname "$0")" && pwd)
 rtl=$here/../../rtl
-build=/var/cache/cxl_ingress/build/unit_framer
+build=$(cd "$here/../.." && pwd)/build/unit_framer
 
 mkdir -p "$build"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
