@@ -388,13 +388,14 @@ all      26 of 30     28 (93.3 %)    28 (93.3 %)
 control  14 of 20     14 (70.0 %)    16 (80.0 %)
 =======  ===========  =============  =============
 
-With the RTL and bench patches of release 1.1 the draw, run by the sign-off
-configuration of the ECO, catches 28 of 30 mutants (93.3 %) and 16 of 20 in
-control logic (80.0 %), with line coverage at 98.7 % and branch coverage at
-97.1 %. Its six survivors are the changes of mutants 19, 32, 95, 99, 100 and
-103 below, the first two drawn as 20 and 33. The one mutant drawn in the
-room logic of the staging FIFO (13, a bit of the count of lanes taken by the
-other subports inverted) is caught by test=replay.
+With the RTL and bench patches of release 1.1 the release run of the
+sign-off configuration of the ECO caught 27 of 30 mutants (90.0 %) and 16 of
+20 in control logic (80.0 %), with line coverage at 98.7 % and branch
+coverage at 97.1 %. Its seven survivors are mutant 10 and the changes of
+mutants 19, 32, 95, 99, 100 and 103 below, the first two of these drawn as
+20 and 33. Mutant 10 is the one drawn in the room logic of the staging
+FIFO, where the second term of the refusal rule (``waiting_all > 7'd18`` in
+``igr_iobuf_room``) is stuck at 0, and no run catches it.
 
 The eight survivors of the earlier draw are listed below with their outcome.
 Each was applied to a copy of the RTL and every run was repeated on it. For
