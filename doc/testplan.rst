@@ -274,9 +274,14 @@ test=crc, iofull        x16 with 256-byte flits, the  no entry lost, a refusal  
                         whole io allotment of four    only where the FIFO model   3.4
                         io flits at line rate, with   allows it and the refused
                         the first, second, third and  flit replayed, committed
-                        last flit failing its CRC in  flits delivered whole
-                        turn, so that the replay
-                        meets the rewound entries
+                        last flit failing its CRC in  flits delivered whole; in
+                        turn, so that the replay      2x8, at least four
+                        meets the rewound entries;    refusals of the replayed
+                        then 2x8 with 256-byte        flits
+                        flits and two io flits a
+                        subport, the first failing
+                        on both subports in the
+                        same clock
 test=masterup, staging  2x8 io bursts with subport 2  partitions served in turn   2.4, 3.4
                         ahead of subport 0 after      while the staging FIFO is
                         each retrain of subport 0,    backed up, staged entries
@@ -367,7 +372,10 @@ from those of release 1.0, because the bench commits a clean flit a few
 clocks later and its waits end later, so a seed draws other traffic. A seed
 also draws other traffic on the netlist, whose runs do not follow those of
 the RTL clock for clock (test=iofull fails 3 link clocks earlier there). test=iofull fails alone on the RTL of release 1.0 with
-``io channel interleaves flit 5 entry 6 into flit 13``, at every seed.
+``io channel interleaves flit 5 entry 6 into flit 13``, at every seed. The
+row of release 1.1 was repeated after the 2x8 sequence was added to
+test=iofull, with the same result, and test=iofull alone passed at seeds 1
+to 200.
 
 6 Mutants
 =========
@@ -394,8 +402,10 @@ sign-off configuration of the ECO caught 27 of 30 mutants (90.0 %) and 16 of
 coverage at 97.1 %. Its seven survivors are mutant 10 and the changes of
 mutants 19, 32, 95, 99, 100 and 103 below, the first two of these drawn as
 20 and 33. Mutant 10 is the one drawn in the room logic of the staging
-FIFO, where the second term of the refusal rule (``waiting_all > 7'd18`` in
-``igr_iobuf_room``) is stuck at 0, and no run catches it.
+FIFO. The 2x8 sequence of test=iofull, added after the release, catches it
+(table below), and with it the mutant check of the same configuration, run
+alone, catches 28 of 30 (93.3 %), mutant 10 by test=crc, and 16 of 20 in
+control logic (80.0 %).
 
 The eight survivors of the earlier draw are listed below with their outcome.
 Each was applied to a copy of the RTL and every run was repeated on it. For
@@ -467,3 +477,38 @@ further seeded runs, and it never occurred.
        subport 2
      - Equivalent. Subport 2 drains only in 2x8, where bank 2 belongs to it,
        and a new bifurcation takes effect only once the drain is over.
+
+The survivor of the ECO draw is listed below with its outcome. The mutant
+was applied to a copy of the patched RTL, and the runs were repeated on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Place and change
+     - Outcome
+   * - 10 (all)
+     - ``igr_iobuf_room.sv`` line 83, the second term of the refusal rule,
+       ``waiting_all > 7'd18``, stuck at 0 in ``room_low``
+     - Caught by the 2x8 sequence of test=iofull, which also runs at the
+       end of test=crc. The term refuses alone only when at least two
+       entries stay held after the clock while every entry that enters
+       still finds a place. At x16 subport 0 has two lanes and at most one
+       entry stays held, so the first term fires whenever the second does.
+       At 2x8 the FIFO must hold 15 with no entry held when both subports
+       offer two entries in the same clock. The FIFO then holds 16 and two
+       entries are held, 18 waiting against 17. A line-rate burst of the
+       whole io allotment holds only 14 when the last entries of both
+       subports arrive together, so the sequence adds the places that
+       refused entries keep. A copy of the RTL that reports every clock in
+       which the second term alone refuses an entry reports it for both
+       subports in the sequence (test=iofull, seed 1, FIFO at 15, entries 6
+       and 7 offered), and in none of the twelve design runs of the release
+       bench at seed 1. With the mutant, test=crc and test=iofull fail at
+       each of seeds 1 to 200 (``io channel interleaves flit 628 entry 7
+       into flit 635`` and ``flit 15 entry 7 into flit 22``). The mutant
+       accepts the entries, and one of the two held entries finds no place
+       in the next clock. Without the mutant both runs pass at the same
+       seeds. With the bench of the release the mutant passes every design
+       run at seed 1.

@@ -408,7 +408,7 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
    endfunction
  
    // Master reset of the given length, then every present subport trained
-@@ -2224,6 +2503,28 @@
+@@ -2224,6 +2503,44 @@
    endtask
  
  
@@ -422,6 +422,7 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
 +  // staging FIFO, and fills it when the third flit fails.
 +  task automatic test_iofull();
 +    int possible;
++    int seen;
 +    apply_setting(full_setting(BIF_X16, 4'b0001), 0);
 +    possible = refusals_sure + refusals_maybe;
 +    for (int fail_at = 0; fail_at < 4; fail_at++) begin
@@ -432,12 +433,27 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
 +      quiesce(6000);
 +    end
 +    if (refusals_sure + refusals_maybe == possible) fail("bench: the io bursts never filled the staging FIFO model");
++
++    // 2x8 with 256-byte flits, two io flits a subport, the first failing on
++    // both subports in the same clock. The first replay of the second flits
++    // is refused at 16 places. Their entries still hold places at the next
++    // replay, so the FIFO holds 15 with no entry held when both subports
++    // offer entries 6 and 7, and only the bound of 17 waiting entries
++    // refuses them.
++    apply_setting(full_setting(BIF_2X8, 4'b0101), 0);
++    seen = refusals_seen;
++    for (int s = 0; s < 4; s += 2) begin
++      to_send[s].push_back(corrupt_flit(s, KIND_IO, 100, 1));
++      push(s, KIND_IO, 1);
++    end
++    quiesce(6000);
++    if (refusals_seen - seen < 4) fail("bench: fewer than four refusals of the 2x8 replays");
 +  endtask
 +
    // ==========================================================================
    // Command agent
    // ==========================================================================
-@@ -2345,9 +2646,16 @@
+@@ -2345,9 +2662,16 @@
      if (data[7:6] != 2'b10) return null;
      e   = int'(data[3:1]);
      seq = int'({data[15:8], data[23:16], data[31:24]});
@@ -455,7 +471,7 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
      if (e >= f.n) return null;
      entry = f.entry(e);
      if (entry[63:0] != data) return null;
-@@ -2661,7 +2969,15 @@
+@@ -2661,7 +2985,15 @@
        for (int other = 0; other < 4; other++) io_served_written[s][other] = 0;
        ch_last[s]      = -1;
        ready_pct[s]    = 100;
@@ -471,7 +487,7 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
  
      log_dump  = $test$plusargs("log_dump");
      test_name = "workload";
-@@ -2683,7 +2999,9 @@
+@@ -2683,7 +3015,9 @@
  
      case (test_name)
        "workload":   test_workload();
@@ -482,7 +498,7 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
        "replay":     test_replay();
        "linkdown":   test_linkdown();
        "config":     test_config();
-@@ -2695,6 +3013,7 @@
+@@ -2695,6 +3029,7 @@
        // the master reset in one run; +test=staging runs it alone.
        "masterup":   begin test_masterup(); test_staging(); end
        "staging":    test_staging();
@@ -490,7 +506,7 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
        "mixed":      test_mixed();
        "drain":      test_drain();
        default:      fail($sformatf("unknown test %s", test_name));
-@@ -2702,6 +3021,8 @@
+@@ -2702,6 +3037,8 @@
  
      quiesce(6000);
      drain_summary();
