@@ -275,11 +275,15 @@ recorded in "Release 1.1, functional ECO on the 1.0 block".
      - minor
      - Kept, and stated in section 2.4. No flit is refused while the FIFO
        holds 11 entries or fewer.
-     - A unit harness of the io write path, 48 million link clocks in each
-       of three traffic sets on the final RTL: no entry lost and no
-       overflow; no refusal under the io credit cap without CRC failures,
-       19 with CRC failures, link downs and resets, and 10,686 with io
-       credits beyond the cap
+     - The staging FIFO model of the bench, in every design run. Its upper
+       bound takes in held entries, the entries of the clock after a
+       refusal or rewind and the later entries of a refused flit, so such a
+       refusal is allowed and any other fails the run (``make seeds-eco``:
+       3,200 of 3,200 pass). The bound counts only the other subport's io
+       entries, so a refusal caused by its CXL.cache or CXL.mem entries
+       would fail a run, and none has. The unit harness of the io write
+       path cited here before is not in the repository, so its figures are
+       withdrawn
    * - FR-4
      - The unit bench of the back end did not list the new unit's file, so
        it failed to build on the patched sources.
