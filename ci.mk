@@ -17,6 +17,11 @@ FLOORPLAN_CHECK = $(firstword $(wildcard flow/check_floorplan.*))
 CI_GRADE_STEPS ?= grade-layout grade-early grade-final grade-equiv grade-floorplan grade-pins
 CI_GRADE_LOG    = $(CI_OUT)/grade_lane.log
 
+# Two sign-off runs can meet, one from each lane, so each takes about half
+# of the machine's cores. With every core each, two routing checks at once
+# ran out of memory.
+CI_SIGNOFF_CORES ?= 7
+
 # Each step runs even where an earlier one failed, so that one run shows
 # every fault; the last line counts them.
 # $(1) steps
@@ -57,7 +62,7 @@ ci-tools:
 	$(MAKE) --no-print-directory tools-check
 
 ci-front:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FRONT) --out $(CI_OUT)/front
+	signoff run -j $(CI_SIGNOFF_CORES) $(SIGNOFF_CONFIG) --only $(CI_FRONT) --out $(CI_OUT)/front
 
 # ------------------------------------------------------------------------------
 # Synthesis and layout
@@ -77,12 +82,12 @@ ci-layout:
 
 ci-early:
 	$(MAKE) --no-print-directory placed-def
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
+	signoff run -j $(CI_SIGNOFF_CORES) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
 
 # Placement, macros, supply connections, router violations and opens, and
 # slack in both modes. A miss passes only as a row of signoff/pending.
 ci-final:
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(CI_OUT)/final
+	signoff run -j $(CI_SIGNOFF_CORES) $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(CI_OUT)/final
 
 # ------------------------------------------------------------------------------
 # Equivalence, floorplan and pin order
@@ -109,7 +114,7 @@ ci-pins:
 # The patched RTL and bench under the ECO's configuration
 ci-eco-front:
 	$(MAKE) --no-print-directory eco-src
-	signoff run $(CI_ECO_CONFIG) --only $(CI_FRONT) --out $(CI_OUT)/eco_front
+	signoff run -j $(CI_SIGNOFF_CORES) $(CI_ECO_CONFIG) --only $(CI_FRONT) --out $(CI_OUT)/eco_front
 
 ci-eco-layout:
 	$(MAKE) --no-print-directory eco-gds
@@ -118,7 +123,7 @@ ci-eco-layout:
 # As for 1.0, no cell of 1.0 moved or removed, and the routed netlist
 # against its synthesized netlist and the patched RTL
 ci-eco-final:
-	signoff run $(CI_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/eco_final
+	signoff run -j $(CI_SIGNOFF_CORES) $(CI_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/eco_final
 
 ci-eco-equiv:
 	$(MAKE) --no-print-directory eco-equiv
@@ -136,13 +141,13 @@ ci-grade-layout:
 
 ci-grade-early:
 	$(MAKE) --no-print-directory placed-def $(GRADE_CHECK_VARS) PLACED_DEF=$(GRADE_LAYOUT)/placed.def
-	signoff run $(CI_GRADE_CONFIG) --early $(GRADE_LAYOUT)/placed.def --out $(CI_OUT)/grade_early
+	signoff run -j $(CI_SIGNOFF_CORES) $(CI_GRADE_CONFIG) --early $(GRADE_LAYOUT)/placed.def --out $(CI_OUT)/grade_early
 
 # The frozen outline and pins are compared with 1.0's final DEF in the
 # full sign-off. Here the pin table stands in for them, so that this lane
 # waits for nothing of 1.0's.
 ci-grade-final:
-	signoff run $(CI_GRADE_CONFIG) --only placement,macros,grid,routing,slack --out $(CI_OUT)/grade_final
+	signoff run -j $(CI_SIGNOFF_CORES) $(CI_GRADE_CONFIG) --only placement,macros,grid,routing,slack --out $(CI_OUT)/grade_final
 
 ci-grade-equiv:
 	$(MAKE) --no-print-directory grade-equiv
