@@ -391,8 +391,9 @@ module framer_tb;
   logic [3:0] lnk_up_i_d;
   int         down_count [4];
 
+  // The input register of the link state resets high
   always @(posedge clk) begin
-    lnk_up_i_d <= lnk_up_i;
+    lnk_up_i_d <= rst_n ? lnk_up_i : '1;
   end
 
   // One word, driven after the rising edge
