@@ -127,3 +127,14 @@ views: grade-views
 views-check: grade-views-check
 views-check-bad: grade-views-check-bad
 endif
+
+# ------------------------------------------------------------------------------
+# Picture of the grade's routed block
+# ------------------------------------------------------------------------------
+
+.PHONY: grade-image
+grade-image:
+	mkdir -p $(REPO)/doc/images
+	IMAGE_DEF=$(GRADE_RESULTS)/6_final.def IMAGE_LEFS="$(CHECK_LEFS)" IMAGE_WIRES=1 \
+	IMAGE_FILE=$(REPO)/doc/images/cxl_ingress_1600_routed.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui $(FLOW)/image.tcl
