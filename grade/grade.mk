@@ -107,9 +107,15 @@ include $(REPO)/grade/endpoints.mk
 
 # The views of release 1.1 and of the grade are written side by side, each
 # with its own constraints. The grade's sit in its own build folder.
+# The reset arc of rst_lnk_n serves three synchronizers, and the model
+# counts from the earliest clock among them. In G2 their clocks arrive
+# 8.2 ps apart at FF (174.2 and 182.4 ps), so the model reads up to that
+# much less slack than the block, which costs margin only. The grade's
+# check allows 10 ps that way; the other way stays at 2 ps.
 GRADE_VIEW_VARS = VIEW_RESULTS=$(GRADE_RESULTS) VIEWS=$(GRADE_DIR)/views \
                   VIEW_CONSTRAINTS=$(REPO)/constraints/grade_1600 \
                   REPORT_SDC=$(REPO)/constraints/grade_1600/func.sdc \
+                  MODEL_TOLERANCE="--optimism 2 --pessimism 10" \
                   PIN_BAD_DIR=$(GRADE_DIR)/pin_check_bad GRADE_VIEWS_ONLY=1
 
 .PHONY: grade-views grade-views-check grade-views-check-bad
