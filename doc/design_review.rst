@@ -290,3 +290,88 @@ recorded in "Release 1.1, functional ECO on the 1.0 block".
      - minor
      - ``eco/rtl.patch`` adds the file to the unit bench's list.
      - The unit bench on the patched sources
+
+4 Review of the 1.6 GHz grade
+=============================
+
+The plan of the 1.6 GHz grade (specification section 7) was reviewed in
+the same way as the plan, from the requirements and the plan alone, with
+1.0's sign-off figures as input. Its findings are listed below with the
+runs that cover them, recorded in "1.6 GHz grade, starting point from
+release 1.1" and "Layout and closure of the 1.6 GHz grade".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - 1.0's worst path (steer register, two hold buffers, io register
+       file write data, +43.8 ps at 709 ps) fails by about 38 ps at
+       625 ps. The hold buffers sit on a segment that a short path to
+       the same pin shares, so SLVT there or skew on the io write clocks
+       spends the same hold margin, and the planned levers did not reach
+       this class of 122 endpoints.
+     - serious
+     - A delay on the short branch ahead of the merge, the io copy of the
+       steer register placed toward the io row, and no write-clock skew
+       on the io register files.
+     - Release 1.1 under the grade: 112 endpoints fail, -37.6 ps (est.).
+       Grade run G2: +30.4 ps (est.) with one hold buffer left after the
+       merge. The structural fix was not applied, since the class met
+       without it. Hold met at FF in both modes
+   * - GR-2
+     - The count of failing endpoints used the 81.5 ps loss of clk_lnk
+       captures for every path. Crossings into the divided clocks, paths
+       within them and the fabric and io ports lose other amounts, so
+       their failures were not counted.
+     - serious
+     - Losses stated per clock pair and port group. The full list comes
+       from timing release 1.1's routed block under the grade's
+       constraints at SS and FF.
+     - ``make grade-endpoints``: 534 failing endpoints at SS in func, all
+       captured on clk_lnk or launched on it into clk_io, none at FF or
+       in shift. 552 endpoints of 1.0 lie below 81.5 ps under 1.0's
+       constraints
+   * - GR-3
+     - The plan forbade any stage on the write path and gave the spare
+       cycle to the read side, where no endpoint fails. The CRC result
+       moves the committed pointer, so it counts toward the fabric
+       latency, and a read-side stage with a CRC stage would make 7 core
+       clocks.
+     - serious
+     - No register on the shared front end or io writer. One link-clock
+       stage may go on the CRC data terms, if the CRC failure report's
+       timing allows, and never with a read-side stage. Credit returns
+       have no latency target.
+     - No RTL change was needed. The bench's goals in the grade's
+       sign-off: write latency 7, fabric latency 5
+   * - GR-4
+     - On the kept outline the starting utilization is a result, and "not
+       by area" contradicted sizing.
+     - minor
+     - Utilization reported against 1.0's 56.5%, with the framing band's
+       60% bound kept.
+     - Floorplan check of G2: 56.6%. The framing band is over its bound
+       in 1.0 and in the grade alike (run record, section 5)
+   * - GR-5
+     - Useful skew has less room than the shortfall: about 21 ps of
+       insertion and 31 ps of skew, nothing on the CRC state and offset
+       self-loops, and 7.1 ps of shift hold.
+     - minor
+     - Bounds stated, and hold repaired in both modes after any skew.
+     - No skew was applied by hand. Clock report of G2: insertion 379.0 ps
+       (clk_lnk) at SS, skew at most 20.5 ps. Sign-off hold +9.25 ps in
+       both modes
+   * - GR-6
+     - The plan held the phase counter at zero with both gates open during
+       the master reset, which would send 625 ps pulses out on
+       ``io_clk_o``.
+     - none in the design
+     - 1.0's phase counter has no reset, as the interface states. The plan
+       was corrected.
+     - The bench's reset runs

@@ -304,3 +304,44 @@ Chain   Flops  Polarity
 14      1096   in phase
 15      291    inverting
 ======  =====  ==========
+
+9 The 1.6 GHz grade
+===================
+
+Release 1.2 adds a second grade of the block for a 1.6 GHz port PLL
+(specification section 7). It has the function of release 1.1 and keeps
+1.0's outline, pins, pin order, supply pins and macro array, so either
+grade fits each of the 16 places and the chip's floorplan and pin routing
+do not change between them. Its 16 scan chains have the lengths and
+polarities of section 8, and since they are stitched by placement, the
+order of the flops in each chain is the grade's own. Its tree, cells and
+wiring are its own too, so its views must be used with it and never mixed with those of
+1.1. The differences that the chip sees are listed below, from the grade's
+sign-off run G2 (run record "Layout and closure of the 1.6 GHz grade").
+
+=========================  ========================  ==========================
+Figure                     Release 1.1               Grade 1600
+=========================  ========================  ==========================
+clk_lnk period             709 ps                    625 ps
+clk_core, clk_io periods   1418, 2836 ps             1250, 2500 ps
+``rx_``, ``lnk_`` budget    284 ps                    250 ps
+``fab`` budget             709 ps                    625 ps
+``io_`` budget             1560 ps                   1375 ps
+Insertion, clk_lnk at SS   358.7 ps                  379.0 ps
+Worst setup, hold          +13.6 ps, +7.2 ps         +20.9 ps, +9.25 ps
+Power at SS, workload      197.8 mW                  226.5 mW
+Static drop, VDD / VSS     1.90 / 2.56%              2.36 / 2.97%
+SLVT share                 8.5%                      15.2%
+=========================  ========================  ==========================
+
+The chip must budget the grade's drop, which leaves the block 0.03 points
+of its 3% on VSS with the assumed bumps, against 0.44 points for 1.1. A
+bump map with a wider pitch than assumed would put the grade over its
+limit first. The grade's power is higher with the clock and with its lower
+thresholds, and its leakage is higher for its SLVT share.
+
+``make views`` writes the grade's views into ``build/grade_1600/views``,
+beside those of 1.1 in ``build/views``, with the same file names and the
+grade's constraints (``constraints/grade_1600``). Its Liberty models, SDC
+and reports are for the grade's periods, and its LEF and pin table equal
+1.1's. ``make views-check`` and ``make views-check-bad`` check both sets.

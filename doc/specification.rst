@@ -624,3 +624,29 @@ drop:
 
 The M5 straps over a macro stop 1.5 um short of its pin edge, so that the
 router keeps its access to the M4 pins.
+
+7 Speed grade 1600
+==================
+
+A second grade of the block runs clk_lnk at 1.6 GHz for a faster port PLL.
+It has the function of release 1.1, synthesized in, and keeps 1.0's ports,
+pins, pin order and outline, so that either grade fits each of the 16
+places. The clocks, uncertainties and port budgets of the grade are listed
+below. Hold uncertainty stays 8 ps.
+
+=========  ===========  ==================  =========================================
+Clock      Period (ps)  Setup uncertainty   Port budget, in and out
+=========  ===========  ==================  =========================================
+clk_lnk    625          18.75 ps            250 ps (``rx_``, ``lnk_``)
+clk_core   1250         37.5 ps             625 ps (``fab``)
+clk_io     2500         75 ps               1375 ps (``io_``)
+clk_scan   10000        300 ps              5000 ps on every port, shift only
+=========  ===========  ==================  =========================================
+
+The targets for skew, insertion delay, SLVT share, routing layers and drop
+are those of 1.0. The drop is taken with the register-file power scaled
+with the clock, 1.70 mW for each ``fakeregfile_128x64`` and 0.91 mW for each
+``fakeregfile_64x64``. Latency in cycles is that of 1.0, so no register may
+be added on the shared front end or the io writer, which hold the write
+latency at its limit of 7 link clocks. The grade is signed off as
+``cxl_ingress_1600``, with its own constraints and layout settings.

@@ -53,6 +53,11 @@ E11   E9, close_reachable         ECO final    +12.5       -      -       -     
 E12   E11, missing tap added      ECO final    -5.0        -      -       -          -     -            -
 E13   E12, kit OR2, margin 50     ECO final    -4.0        -      -       -          0     99,949       14,833 (cells)
 E13   as above                    sign-off     +13.6       0      +7.2    -          0     99,949       14,833 (cells)
+C2    R17, grade's report         final        +41.8       -      +9.45   -          -     -            -
+C4    E13, grade's report         final        +13.35      -      +9.45   -          -     -            -
+B1    E13 at 625 ps               timing       -67.9       -      +7.2    -          -     -            -
+G1    grade, 1.1 RTL at 625 ps    sign-off     +20.9       0      +9.25   94         3     98,364       14,908 (cells)
+G2    G1, markers rerouted        sign-off     +20.9       0      +9.25   94         0     98,364       14,908 (cells)
 ====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
 
 2 Records
@@ -69,6 +74,16 @@ partial run of placement, electrical, slack, power and routing on its final
 DEF (``build/so_r17/report.json``), whose figures are those of the release
 run. Overflow is the global router's, in tracks, and DRC the detailed
 router's markers, both from the flow's logs of the run.
+
+Runs C2 and C4 give the final report of the 1.6 GHz grade's flow on R17
+and E13 with their own constraints, worst setup at SS and hold at FF,
+recorded in "Final report correlation with sign-off". B1 is E13 timed under
+the grade's constraints with sign-off's parasitics, in "1.6 GHz grade,
+starting point from release 1.1". G1 and G2 are the grade's layouts, in
+"Layout and closure of the 1.6 GHz grade". G1's figures come from a partial
+sign-off (slack, electrical, frozen, clocks, placement, routing), and its
+DRC column counts the router's markers. G2's come from a full sign-off
+with ``--record`` at commit a5b5e31.
 
 Runs E1 to E13 are the ECO of release 1.1 on R17's final database, recorded
 in "Release 1.1, functional ECO on the 1.0 block". Their WNS is the flow's

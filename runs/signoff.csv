@@ -33,3 +33,20 @@ cxl_ingress-eco,setup_slack_ns,0.013585
 cxl_ingress-eco,synth_cells,84612
 cxl_ingress-eco,timed_endpoints,61462
 cxl_ingress-eco,wire_length_um,967024
+cxl_ingress_1600,bench_cm_rate_pct,100
+cxl_ingress_1600,bench_fabric_latency_core,5
+cxl_ingress_1600,bench_write_latency_lnk,7
+cxl_ingress_1600,cell_area_um2,14907.9
+cxl_ingress_1600,core_area_um2,31749.2
+cxl_ingress_1600,die_area_um2,32592.1
+cxl_ingress_1600,die_aspect,2
+cxl_ingress_1600,excepted_endpoints,36
+cxl_ingress_1600,exceptions,8
+cxl_ingress_1600,hold_slack_ns,0.00925
+cxl_ingress_1600,max_delays_ns,6.25
+cxl_ingress_1600,period_ns,0.625
+cxl_ingress_1600,power_mw,226.519
+cxl_ingress_1600,setup_slack_ns,0.020864
+cxl_ingress_1600,synth_cells,82854
+cxl_ingress_1600,timed_endpoints,61462
+cxl_ingress_1600,wire_length_um,982711

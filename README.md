@@ -16,6 +16,105 @@ on the chip. The datasheet is `doc/specification.rst`.
 columns 0 and 1 left free of cells, the lightly filled channels, the
 framing engines in the southern band, signal wires drawn.*
 
+## Targets against results
+
+The table below compares the specification's targets with the sign-off
+figures of each release and the project's clock, path and SLVT reports of
+the same layouts: 1.0 from its release run (layout R17, commit `67dcba3`),
+1.1 from its release run (ECO run E13, commit `499f553`), and the 1.6 GHz
+grade from its sign-off run G2 (section "Release 1.2" below). Where a
+target differs between the grades, the grade's is given in parentheses.
+
+| Target | Specification | 1.0 (R17) | 1.1 (E13) | 1.2, grade 1600 (G2) |
+|---|---|---|---|---|
+| Link clock | 709 ps (625 ps) | 709 ps | 709 ps | 625 ps |
+| Setup, both modes, SS/TT/FF | met | +43.8 ps (func SS) | +13.6 ps (func SS) | +20.9 ps (func SS) |
+| Hold, both modes, SS/TT/FF | met | +7.1 ps (shift FF) | +7.2 ps (shift FF) | +9.25 ps (func and shift FF) |
+| Skew in each domain, SS / FF | 60 ps | 29.0 / 22.5 ps | as 1.0 | 17.1 / 20.5 ps |
+| Skew on crossings, SS / FF | 60 ps | 28.0 / 16.6 ps | as 1.0 | 17.9 / 14.3 ps |
+| Insertion, clk_lnk, SS / FF | 380 ps | 358.7 / 208.6 ps | as 1.0 | 379.0 / 217.9 ps |
+| Insertion, divided clocks, SS | 450 ps | 356.1, 348.5 ps | as 1.0 | 374.1, 365.7 ps |
+| Die area | at most 32,600 um2 | 32,592 um2 | 32,592 um2 | 32,592 um2 |
+| Die aspect, height over width | 1.995 to 2.005 | 2.000 | 2.000 | 2.000 |
+| Outline, pins, pin order | (those of 1.0) | | kept | kept (frozen check) |
+| Starting utilization | 56% (reported against 56.5%) | 56.5% | as 1.0 | 56.6% |
+| Framing band | at most 60% | over, see below | as 1.0 | over, see below |
+| SLVT share | at most 25% | 8.4% | 8.5% | 15.2% |
+| Routing layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 | M2 to M7 |
+| Static IR drop, VDD / VSS | 3% per rail | 1.90 / 2.56% | 1.90 / 2.56% | 2.36 / 2.97% |
+| Cache and mem throughput | 100% | 100% | 100% | 100% |
+| Write latency | at most 7 link clocks | 7 | 7 | 7 |
+| Fabric latency | at most 6 core clocks | 5 | 5 | 5 |
+| Cells | about 80,000 instances | 84,458 synthesized | 84,612 | 82,854 synthesized |
+| Power at SS, workload | none set | 197.9 mW | 197.8 mW | 226.5 mW |
+
+The divided clocks' insertion is given for clk_core and clk_io in turn.
+The register files have only a typical view, so every figure on their
+paths, and their share of the power, is an estimate.
+
+## Release 1.2, the 1.6 GHz grade
+
+Release 1.2 adds a second grade of the block, `cxl_ingress_1600`, whose
+link clock runs at 625 ps for a faster port PLL, with clk_core at 1.25 ns
+and clk_io at 2.5 ns (specification section 7). It carries the function of
+release 1.1, synthesized in from 1.0's RTL with the ECO's patches, and
+keeps 1.0's outline, pins, pin order, macro array, grid, scan chains and
+clock structure, so either grade fits each of the 16 places. Its
+constraints are in `constraints/grade_1600`, its layout settings in
+`flow/grade_1600`, its sign-off configuration is
+`signoff/cxl_ingress_1600.toml` (a `[frozen]` table on 1.0's final DEF
+that keeps ports, pins, pin order and outline), and it builds in
+`build/grade_1600`. Releases 1.0 and 1.1 build as before.
+
+A full sign-off of the grade in the working checkout (run G2, after commit
+`a5b5e31`, whose layout inputs are those of this release) gave
+
+    SIGNOFF PASS cxl_ingress_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+and its `--record` wrote the grade's rows of `runs/signoff.csv`. The
+project's scripts passed on the grade's layout (scan shift through all 16
+chains, the four-state runs on RTL and netlist, SLVT, clock and path
+reports, the floorplan check with its bad case, and the equivalence of the
+routed netlist with the grade's RTL), and the grade's hand-off views
+passed their checks, each bad case failing. The release run from a clean
+checkout had not been made when this was written.
+
+The grade closed without an RTL change. Release 1.1's routed block fails
+setup at 534 endpoints under the grade's constraints (worst -67.9 ps, run
+B1), in the classes that the plan expected. The grade's own synthesis and
+layout (run G2) meet every one of them with at least 20.9 ps at SS, using
+more SLVT (15.2% of cells against 8.5%) and sizing. Its first layout (G1)
+left three router markers at one register-file pin, which a route hook now
+clears by routing the nets at the markers again. The run records are
+"Final report correlation with sign-off", "1.6 GHz grade, starting point
+from release 1.1" and "Layout and closure of the 1.6 GHz grade" in `runs/`.
+The flow's final report of the grade now extracts with the same engine as
+sign-off and reads within 2.2 ps of it on the released layouts.
+
+Open or not met for release 1.2:
+
+- The static drop on VSS is 2.97% against the 3% limit at the scaled
+  register-file power, with the assumed bumps. The grid was not
+  strengthened, so the margin is 0.03 points.
+- clk_lnk insertion at SS is 379.0 ps against 380 ps in the project's clock
+  report.
+- The framing band is over the plan's 60% bound in both grades: the
+  engines' registers and fan-in logic take 83.1% of the band's rows at the
+  floorplan (1.0: 82.8%), and the band is 74.4% full after placement (1.0:
+  73.5%). As the plan allows, the engines spread north along the west edge.
+- The structural fix of the io register-file write data (design review
+  GR-1) was not applied, since that class met at +30.4 ps (estimate) with
+  one hold buffer left on the shared segment.
+- The flow's own drop analysis has no workload activity and reads 5.04% and
+  7.28%, against sign-off's 2.36% and 2.97%.
+- Figures on register-file paths rest on their typical-only view.
+
+The framer's unit bench (`tests/unit/run_framer.sh`) had failed since the
+link-state input register was made to reset high ("ERROR 40 engine 0
+quarters 0 flit256 0: lnk_up_q"), because its model of that register still
+reset low. The model now resets high as the RTL does, and the bench passes
+(221,467 entries and 63,142 CRC results checked).
+
 ## Release 1.0
 
 Version 1.0 is commit `67dcba3`. `make release` (the sign-off with
@@ -169,62 +268,53 @@ needs a reason from a report, a review or a failing test.
 | Core | 1.080 1.080 126.576 254.070 um (125.496 x 252.990 um) |
 | Die area | 32,592 um2 |
 
-## Targets against results
-
-The table below compares the specification's targets with the results of
-the release run (R17, commit `67dcba3`): the sign-off command's figures and
-the project's clock, path and SLVT reports from the same run.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup, both modes, SS/TT/FF | met | +43.8 ps worst (func SS) | R17 sign-off |
-| Hold, both modes, SS/TT/FF | met | +7.1 ps worst (shift FF), +9.5 ps (func FF) | R17 sign-off |
-| Skew in each domain, SS / FF | 60 ps | 29.0 / 22.5 ps worst (clk_lnk) | R17 clock report |
-| Skew on crossings, SS / FF | 60 ps | 28.0 / 16.6 ps worst (clk_io to clk_lnk) | R17 clock report |
-| Insertion, clk_lnk, SS / FF | 380 ps | 358.7 / 208.6 ps | R17 clock report |
-| Insertion, divided clocks, SS | 450 ps | 356.1 ps (clk_core), 348.5 ps (clk_io) | R17 clock report |
-| Die area | at most 32,600 um2 | 32,592 um2 | R17 sign-off |
-| Die aspect, height over width | 1.995 to 2.005 | 2.000 (255.312 / 127.656 um) | R17 sign-off |
-| Starting utilization | 56% | 56.5% at the floorplan | R17 floorplan check |
-| SLVT share | at most 25% | 8.4% of cells | R17 netlist |
-| Routing layers | M1 to M7, M8 and M9 power | signals on M2 to M7 | R17 sign-off |
-| Static IR drop | 3% per rail | 1.90% VDD, 2.56% VSS (assumed bumps) | R17 sign-off |
-| Cache and mem throughput | 100% | 100% (x16, 2x8) | bench workload |
-| Write latency | at most 7 link clocks | 7 | bench workload |
-| Fabric latency | at most 6 core clocks | 5 | bench workload |
-| Cells | about 80,000 instances | 84,458 synthesized, 99,750 placed | R17 sign-off |
-| Power at SS, workload | none set | 197.9 mW (140.5 mW register files) | R17 sign-off |
-
 ## Use
 
 The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/cxl_ingress.toml --only
-lock,design,bench,mutants,coverage`, synthesis, the layout flow at full size
-to the final database and GDS, `signoff --early` on the placed design,
-sign-off of placement, macros, grid, routing and slack on the final DEF,
-equivalence of the routed netlist with the RTL and the floorplan check.
-For release 1.1 it then runs the same front-end checks on the patched
-sources under `signoff/cxl_ingress_eco.toml`, the ECO on the routed 1.0
-database, sign-off of placement, macros, grid, routing, slack, frozen
-items, equivalence and rtl on the ECO layout, the equivalence of the routed
-ECO netlist with the patched RTL, and last the check of the committed pin
-table against the ECO layout's pins.
-A clean checkout with an empty HOME ran it on commit `4b6d54f` in 36.4
-minutes at 8 threads ("ci: 13 passed, 0 failed"; the routed 1.0 and ECO
-netlists proved equivalent to their RTL).
-`make signoff` rebuilds 1.0 to GDS, applies the ECO, and runs the whole
-sign-off of both configurations and the project's own scripts (with their
-bad cases on 1.0, and scan shift, four-state, clock, path and SLVT reports
-and equivalence on the ECO layout). `make release` does the same with the
-sign-off's release bars. `make views` writes the hand-off views of the ECO
-layout into `build/views` (after `make eco-gds`). `make views-check` and
-`make views-check-bad` check them, `make pin-table` writes the pin table
-again from a new layout, and `VIEW_RESULTS=` points them at another layout
-folder. The ECO's own targets are `make eco-src` (patched sources in
-`build/eco/src`), `make eco-gds`, `make eco-checks` and `make eco-equiv`.
+It runs two lanes side by side. The first runs `signoff run
+signoff/cxl_ingress.toml --only lock,design,bench,mutants,coverage`,
+synthesis, the layout flow at full size to the final database and GDS,
+`signoff --early` on the placed design, sign-off of placement, macros,
+grid, routing and slack on the final DEF, equivalence of the routed netlist
+with the RTL and the floorplan check. For release 1.1 it then runs the same
+front-end checks on the patched sources under
+`signoff/cxl_ingress_eco.toml`, the ECO on the routed 1.0 database, sign-off
+of placement, macros, grid, routing, slack, frozen items, equivalence and
+rtl on the ECO layout, the equivalence of the routed ECO netlist with the
+patched RTL, and the check of the committed pin table against the ECO
+layout's pins. The second lane builds the 1.6 GHz grade: its synthesis and
+layout to GDS, `signoff --early` on its placement, sign-off of placement,
+macros, grid, routing and slack on its final DEF, the equivalence of its
+routed netlist with its RTL, the floorplan check and the pin table. The
+grade shares its sources and bench with the ECO configuration, so their
+front-end checks run once. Its frozen outline and pins are compared with
+1.0's in the full sign-off only. Each sign-off run in CI takes 7 cores.
+A clean checkout with an empty HOME ran both lanes at commit `f5fdc4a` in
+35.3 minutes: the grade lane passed all 6 steps, and the first lane 12 of
+13, its 1.0 routing check having been killed when the machine ran out of
+memory beside two other sign-off runs. Sign-off in CI was limited to 7
+cores a run after that.
+
+`make signoff` rebuilds 1.0 to GDS, applies the ECO, builds the grade, and
+runs the whole sign-off of all three configurations and the project's own
+scripts (with their bad cases on 1.0, and scan shift, four-state, clock,
+path and SLVT reports and equivalence on the ECO and grade layouts, and the
+floorplan check and its bad case on the grade). `make release` does the
+same with the sign-off's release bars. `make views` writes the hand-off
+views of the ECO layout into `build/views` and those of the grade into
+`build/grade_1600/views`. `make views-check` and `make views-check-bad`
+check both sets, `make pin-table` writes the pin table again from a new
+layout, and `VIEW_RESULTS=` points them at another layout folder. The ECO's
+own targets are `make eco-src` (patched sources in `build/eco/src`), `make
+eco-gds`, `make eco-checks` and `make eco-equiv`. The grade's are `make
+grade-synth`, `make grade-gds` (and each stage, such as `make
+grade-place`), `make grade-checks`, `make grade-equiv`, `make grade-views`,
+`make grade-image`, `make grade-endpoints` (release 1.1's failing endpoints
+under the grade's constraints) and `make grade-endpoints-grade` (the same
+report on the grade's own layout).
 The seed regression runs outside CI: `make seeds-1.0`, `make
 seeds-1.0-bench`, `make seeds-eco` and `make seeds-netlist NETLIST=...`.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
