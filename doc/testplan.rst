@@ -405,7 +405,9 @@ mutants 19, 32, 95, 99, 100 and 103 below, the first two of these drawn as
 FIFO. The 2x8 sequence of test=iofull, added after the release, catches it
 (table below), and with it the mutant check of the same configuration, run
 alone, catches 28 of 30 (93.3 %), mutant 10 by test=crc, and 16 of 20 in
-control logic (80.0 %).
+control logic (80.0 %). The full sign-off of the 1.6 GHz grade, whose RTL
+and bench are the same and whose draw was the same, gave the same counts
+(run G2), with survivors 20, 33, 95, 99, 100 and 103.
 
 The eight survivors of the earlier draw are listed below with their outcome.
 Each was applied to a copy of the RTL and every run was repeated on it. For

@@ -166,6 +166,22 @@ OpenROAD's extraction of E13's final DEF (C4, ``6_extract.log``)::
 - Repairs. The routed-wire repairs of the grade still time the router's
   own extraction, 9% heavier than sign-off's, so they over-repair setup.
   Only the final report was changed.
-- Not checked: TT, the shift mode, the residual 0.3 points of the grid
-  model (sources as points of the solver here, as pad pins in sign-off),
-  and a run of the grade's own layout.
+- Not checked: TT, the shift mode, and the residual 0.3 points of the
+  grid model (sources as points of the solver here, as pad pins in
+  sign-off).
+
+6 On the grade's layout
+=======================
+
+On the grade's own layout (run G2 of "Layout and closure of the 1.6 GHz
+grade") the report read the figures below, against the full sign-off of
+the same layout. The drop differs for the activity, as above.
+
+==========================  =========  ===========
+Figure                      G2 flow    G2 sign-off
+==========================  =========  ===========
+Setup, slow (SS)            +19.97     +20.86
+Hold, fast (FF)             +9.24      +9.25
+Drop VDD                    5.04%      2.36%
+Drop VSS                    7.28%      2.97%
+==========================  =========  ===========

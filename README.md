@@ -7,7 +7,9 @@ configured bifurcation, checks their CRC, writes CXL.cache and CXL.mem
 payload into a 16-macro flit buffer read on the divided core clock onto
 four 256-bit fabric channels, and CXL.io payload into a 4-macro io buffer
 read on the divided io clock. It is hardened once, flat, and placed 16 times
-on the chip. The datasheet is `doc/specification.rst`.
+on the chip. A second grade of the same block, release 1.2, runs the link
+clock at 1.6 GHz on the same outline and pins. The datasheet is
+`doc/specification.rst`.
 
 ![Routed design](doc/images/cxl_ingress_routed.png)
 
@@ -160,8 +162,8 @@ RTL of every unit; 12 bench runs on RTL and 24 gate-level runs, coverage
 of the routed netlist; layout to GDS with no router violation, DRC and LVS;
 timing in both modes at SS, TT and FF; the static drop; the project's scan
 shift, four-state, SLVT, clock, path and floorplan scripts; the hand-off
-views with their checks. The RTL bench figures and sign-off figures below
-all come from the release run.
+views with their checks. The 1.0 column of the table of targets above
+comes from the release run.
 
 What stays open or rests on estimates:
 
