@@ -18,9 +18,9 @@ constraints and the hooks named below. Its constraints are those of
 grade's periods, uncertainties and port budgets. Every run below used 8
 threads, and the layout takes about 6 minutes from synthesis to GDS.
 
-Synthesis gave 82,854 cells (17,774 um2), against 84,612 for the patched
-RTL at 709 ps, and its estimate missed 625 ps by 32 ps on the io writer and
-the io register files' read address. The layout's repair closed that, as
+Synthesis gave 82,854 cells (17,774 um2), against 84,458 for 1.0's RTL at
+709 ps, and its estimate missed 625 ps by 32 ps on the io writer and the io
+register files' read address. The layout's repair closed that, as
 listed below.
 
 1.1 Runs
