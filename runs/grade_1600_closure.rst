@@ -160,7 +160,10 @@ running out of memory). It gave
 
     SIGNOFF PASS cxl_ingress_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-with ``record`` writing the grade's rows of ``runs/signoff.csv``. Its
+with ``record`` writing the grade's rows of ``runs/signoff.csv``. The
+release run of commit ef1497d in a clean clone rebuilt the same layout and
+gave ``SIGNOFF PASS cxl_ingress_1600: 30 passed``, with ``record`` passing
+on all 19 figures and the project's scripts passing on it. Its
 figures are listed below.
 
 =====================================  ==============================

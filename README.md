@@ -24,7 +24,7 @@ The table below compares the specification's targets with the sign-off
 figures of each release and the project's clock, path and SLVT reports of
 the same layouts: 1.0 from its release run (layout R17, commit `67dcba3`),
 1.1 from its release run (ECO run E13, commit `499f553`), and the 1.6 GHz
-grade from its sign-off run G2 (section "Release 1.2" below). Where a
+grade from its release run (layout G2, commit `ef1497d`). Where a
 target differs between the grades, the grade's is given in parentheses.
 
 | Target | Specification | 1.0 (R17) | 1.1 (E13) | 1.2, grade 1600 (G2) |
@@ -68,18 +68,30 @@ constraints are in `constraints/grade_1600`, its layout settings in
 that keeps ports, pins, pin order and outline), and it builds in
 `build/grade_1600`. Releases 1.0 and 1.1 build as before.
 
-A full sign-off of the grade in the working checkout (run G2, after commit
-`a5b5e31`, whose layout inputs are those of this release) gave
+Release 1.2 is commit `ef1497d`. `make release` ran in a clean clone of
+that commit with an empty `build/`, an empty HOME and the locked limits
+beside the checkout. It rebuilt 1.0 to GDS, applied the ECO, built the
+grade from synthesis to GDS, ran all three configurations with the release
+bars and the project's scripts, and exited 0 after 131.7 minutes at 8
+threads:
 
-    SIGNOFF PASS cxl_ingress_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cxl_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-and its `--record` wrote the grade's rows of `runs/signoff.csv`. The
-project's scripts passed on the grade's layout (scan shift through all 16
-chains, the four-state runs on RTL and netlist, SLVT, clock and path
-reports, the floorplan check with its bad case, and the equivalence of the
-routed netlist with the grade's RTL), and the grade's hand-off views
-passed their checks, each bad case failing. The release run from a clean
-checkout had not been made when this was written.
+`record` passed on all 19 figures of each configuration against
+`runs/signoff.csv`, whose grade rows come from the full `--record` run of
+G2 in the working checkout on the same layout. On the grade's layout the
+project's scripts passed: scan shift through all 16 chains, the four-state
+runs on RTL and netlist, SLVT (15.2%), the clock and path reports at SS and
+FF, the floorplan check with its bad case, and the equivalence of the routed
+netlist with the grade's RTL. The scripts passed on 1.0 and the ECO as in
+release 1.1, and their bad cases failed. The grade's column in the table
+of targets above gives the release run's figures, which equal G2's. The
+grade's hand-off views come from `make grade-views` in the working
+checkout on the same layout, and `make grade-views-check` and `make
+grade-views-check-bad` passed on them, with the LEF's pins and size equal
+to 1.1's.
 
 The grade closed without an RTL change. Release 1.1's routed block fails
 setup at 534 endpoints under the grade's constraints (worst -67.9 ps, run
