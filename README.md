@@ -306,11 +306,12 @@ routed netlist with its RTL, the floorplan check and the pin table. The
 grade shares its sources and bench with the ECO configuration, so their
 front-end checks run once. Its frozen outline and pins are compared with
 1.0's in the full sign-off only. Each sign-off run in CI takes 7 cores.
-A clean checkout with an empty HOME ran both lanes at commit `f5fdc4a` in
-35.3 minutes: the grade lane passed all 6 steps, and the first lane 12 of
-13, its 1.0 routing check having been killed when the machine ran out of
-memory beside two other sign-off runs. Sign-off in CI was limited to 7
-cores a run after that.
+A clean checkout with an empty HOME ran it at commit `e107933` in 36.2
+minutes: the first lane passed 13 of 13 steps and the grade lane 6 of 6,
+with the routed netlists of 1.0, the ECO and the grade proved equivalent to
+their RTL. An earlier run, before sign-off in CI was limited to 7 cores a
+run, lost the 1.0 routing check to the machine running out of memory beside
+two other sign-off runs.
 
 `make signoff` rebuilds 1.0 to GDS, applies the ECO, builds the grade, and
 runs the whole sign-off of all three configurations and the project's own
