@@ -30,6 +30,8 @@ PIN_LAYERS = {"M4", "M6"}
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = {"M8", "M9"}
 EDGE_UM = 1.0
+BAND_UTILIZATION_PCT = 60.0
+ENGINE_PREFIX = "gen_engine"
 
 
 # ----------------------------------------------------------------------------
@@ -132,6 +134,10 @@ def check(name, passed, detail):
     print("%s  %-26s %s" % ("PASS" if passed else "FAIL", name, detail))
     if not passed:
         failures.append(name)
+
+
+def note(name, detail, over=False):
+    print("%s  %-26s %s" % ("OVER" if over else "NOTE", name, detail))
 
 
 def area_of(master, masters):
@@ -290,6 +296,54 @@ def main():
         if nearest > TAP_REACH_UM:
             far += 1
     check("tap reach", far == 0, "%d cells beyond %.0f um of a tap in their row" % (far, TAP_REACH_UM))
+
+    # ------------------------------------------------------------------------
+    # Framing band
+    # ------------------------------------------------------------------------
+
+    # The band is every placed row from the south edge of the core up to the
+    # south edge of the macro array, across the whole core width. The top two
+    # rows are cut by the macro halo and count only where they remain. The
+    # figures are reported and never fail the check, because above the bound
+    # the engines are allowed to grow north along the west edge.
+    band_rows = [r for r in placed["rows"] if r[1] + 0.27 <= band_top + 1e-3]
+    band_area = sum(r[2] * 0.27 for r in band_rows)
+    if not band_area:
+        check("framing band", False, "no rows below the macro array")
+        band_area = float("inf")
+
+    def bound(percent):
+        return "%s the %.0f %% bound" % ("over" if percent > BAND_UTILIZATION_PCT else "within",
+                                         BAND_UTILIZATION_PCT)
+
+    # Synthesis flattens the block and keeps the hierarchical name on
+    # registers only, so the prefix finds the engines' registers and not the
+    # CRC trees and boundary logic between them.
+    synthesized = [c[0] for n, c in floorplan["components"].items() if n.startswith(ENGINE_PREFIX)]
+    synthesized_area = sum(area_of(m, masters) for m in synthesized)
+    share = 100.0 * synthesized_area / band_area
+    note("band engines at floorplan", "%.1f %% of %.0f um2 in %d rows below y = %.3f um, %s (%d cells, %.0f um2)"
+         % (share, band_area, len(band_rows), band_top, bound(share), len(synthesized), synthesized_area),
+         share > BAND_UTILIZATION_PCT)
+
+    inside_area = outside_area = 0.0
+    outside = []
+    for name, (master, x, y, orient) in cells.items():
+        if not name.startswith(ENGINE_PREFIX):
+            continue
+        area = area_of(master, masters)
+        if y + masters[master]["size"][1] <= band_top + 1e-3:
+            inside_area += area
+        else:
+            outside_area += area
+            outside.append(y)
+    share = 100.0 * inside_area / band_area
+    note("band engines placed", "%.1f %% of the band rows, %s (%.0f um2 placed in the band)"
+         % (share, bound(share), inside_area), share > BAND_UTILIZATION_PCT)
+    engine_area = inside_area + outside_area
+    note("engines north of band", "%.1f %% of %.0f um2 of engine cells (%d cells%s)"
+         % (100.0 * outside_area / engine_area if engine_area else 0.0, engine_area, len(outside),
+            ", up to y = %.1f um" % max(outside) if outside else ""))
 
     # ------------------------------------------------------------------------
     # Pins
