@@ -1,0 +1,164 @@
+# ============================================================================
+# bench2.patch  Directed staging FIFO room sequences, after bench.patch
+# ============================================================================
+diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
+--- a/tb/cxl_ingress_tb.sv
++++ b/tb/cxl_ingress_tb.sv
+@@ -2541,6 +2541,138 @@
+     if (refusals_seen - seen < 4) fail("bench: fewer than four refusals of the 2x8 replays");
+   endtask
+ 
++  // --------------------------------------------------------------------------
++  // ioroom
++  // --------------------------------------------------------------------------
++
++  // Model state after each link clock of a directed sequence
++  typedef struct {
++    int count [2];
++    int held  [2][4];
++  } room_state_t;
++
++  localparam int ROOM_PHASE = 0;
++
++  room_state_t room_hist [longint];
++  longint      room_io_edge;
++
++  always @(posedge io_clk) room_io_edge = edge_of_ps(now_ps());
++
++  // Ticks for the given clocks, keeping the model state, and returns the
++  // first transmission of each watched flit
++  task automatic room_watch(input int clocks, input flit_c watched [$], output stage_send_c sends [$]);
++    sends = {};
++    foreach (watched[i]) sends.push_back(null);
++    repeat (clocks) begin
++      room_state_t state;
++      tick(1);
++      state.count    = fifo_count;
++      state.held     = fifo_held;
++      room_hist[cyc] = state;
++      foreach (watched[i]) if (sends[i] == null && watched[i].send != null) sends[i] = watched[i].send;
++    end
++  endtask
++
++  function automatic bit room_state(input longint clock, input int count);
++    if (!room_hist.exists(clock)) return 0;
++    for (int b = 0; b < 2; b++) begin
++      if (room_hist[clock].count[b] != count) return 0;
++    end
++    return 1;
++  endfunction
++
++  function automatic bit room_held(input longint clock, input int s);
++    return room_hist.exists(clock) && (room_hist[clock].held[LOW][s] != 0 || room_hist[clock].held[HIGH][s] != 0);
++  endfunction
++
++  // 2x8 with 68-byte flits and io allotments of 8, both partitions empty and
++  // the io channel's turn at subport 0. The burst starts in a fixed phase of
++  // the io clock, because the one credit that subport 0 gets back within it
++  // must come in time for its ninth flit.
++  task automatic room_start();
++    setting_t next;
++    next = full_setting(BIF_2X8, 4'b0000);
++    next.part     = '{4, 0, 4, 0};
++    next.io_allot = '{8, 0, 8, 0};
++    apply_setting(next, 0);
++    push(2, KIND_IO, 1);
++    quiesce(2000);
++    room_hist.delete();
++    while ((cyc - room_io_edge) % 4 != ROOM_PHASE) tick(1);
++  endtask
++
++  // Case 1. Both subports send at line rate, which fills the FIFO to 16 in
++  // clock c-1. In that clock subport 2's engine completes the entries of a
++  // NULL flit and subport 0's those of its ninth io flit, offered at c with
++  // 15 places taken and nothing held.
++  task automatic room_other();
++    flit_c       watched [$];
++    stage_send_c sends [$];
++    flit_c       other;
++    longint      c;
++    room_start();
++    push(0, KIND_IO, 9);
++    push(2, KIND_IO, 8);
++    other = new_flit(2, KIND_NULL);
++    to_send[2].push_back(other);
++    watched = {to_send[0][8], other};
++    room_watch(40, watched, sends);
++    if (sends[0] == null || sends[1] == null || !sends[0].done || !sends[1].done) begin
++      fail("bench: ioroom case 1, the ninth io flit of subport 0 or the NULL flit of subport 2 was never sent");
++    end else begin
++      c = sends[0].last_edge + 2;
++      if (sends[1].last_edge != sends[0].last_edge || !room_state(c - 2, 16) || !room_state(c - 1, 15) ||
++          room_held(c - 1, 0) || room_held(c - 1, 2) || sends[0].refused || sends[0].maybe)
++        fail($sformatf("bench: ioroom case 1 not reached, subport 0's ninth io flit offered at %0d, the NULL flit of subport 2 at %0d",
++                       c, sends[1].last_edge + 2));
++      else
++        $display("bench: ioroom case 1 at link clock %0d, 16 places taken after clock %0d", c, c - 2);
++    end
++    quiesce(6000);
++  endtask
++
++  // CR-2. Subport 2's eighth io flit F fails, and F+1 is a mem flit sent
++  // with the io ID, which the steer stage drops in the discard window at
++  // k+5. Subport 0's ninth io flit is offered in that clock with 15 places
++  // taken. F+1 takes a cm credit, so subport 2 needs no credit back.
++  task automatic room_window();
++    flit_c       watched [$];
++    stage_send_c sends [$];
++    flit_c       failed;
++    flit_c       dropped;
++    longint      c;
++    room_start();
++    push(0, KIND_IO, 9);
++    push(2, KIND_IO, 7);
++    failed = corrupt_flit(2, KIND_IO, 40, 1);
++    to_send[2].push_back(failed);
++    dropped = new_flit(2, KIND_MEM);
++    dropped.pid_swap     = PID_IO;
++    dropped.corrupt_left = 1;
++    to_send[2].push_back(dropped);
++    watched = {to_send[0][8], failed, dropped};
++    room_watch(40, watched, sends);
++    if (sends[0] == null || sends[1] == null || sends[2] == null || !sends[0].done || !sends[2].done) begin
++      fail("bench: ioroom CR-2, a flit of the sequence was never sent");
++    end else begin
++      c = sends[0].last_edge + 2;
++      if (sends[1].last_edge + 5 != c || sends[2].last_edge + 2 != c || !sends[2].io || sends[2].span.drop_at(1) > c ||
++          !room_state(c - 1, 15) || room_held(c - 1, 0) || room_held(c - 1, 2) || sends[0].refused || sends[0].maybe)
++        fail($sformatf("bench: ioroom CR-2 not reached, subport 0's ninth io flit offered at %0d, F ended at %0d and F+1 at %0d",
++                       c, sends[1].last_edge, sends[2].last_edge));
++      else
++        $display("bench: ioroom CR-2 at link clock %0d, F ended at %0d", c, sends[1].last_edge);
++    end
++    quiesce(6000);
++  endtask
++
++  task automatic test_ioroom();
++    ready_pct    = '{100, 100, 100, 100};
++    io_ready_pct = 100;
++    room_other();
++    room_window();
++  endtask
++
+   // ==========================================================================
+   // Command agent
+   // ==========================================================================
+@@ -3021,7 +3153,9 @@
+       "replay":     test_replay();
+       "linkdown":   test_linkdown();
+       "config":     test_config();
+-      "backpressure": test_backpressure();
++      // The staging FIFO room sequences follow the backpressure run, as the
++      // bench may have twelve runs; +test=ioroom runs them alone.
++      "backpressure": begin test_backpressure(); test_ioroom(); end
+       "pidswap":    test_pidswap();
+       "resets":     test_resets();
+       "resetmin":   test_resetmin();
+@@ -3030,6 +3164,7 @@
+       "masterup":   begin test_masterup(); test_staging(); end
+       "staging":    test_staging();
+       "iofull":     test_iofull();
++      "ioroom":     test_ioroom();
+       "mixed":      test_mixed();
+       "drain":      test_drain();
+       default:      fail($sformatf("unknown test %s", test_name));
