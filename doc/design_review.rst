@@ -375,3 +375,101 @@ release 1.1" and "Layout and closure of the 1.6 GHz grade".
      - 1.0's phase counter has no reset, as the interface states. The plan
        was corrected.
      - The bench's reset runs
+
+5 Review of the io refusal fix
+==============================
+
+Release 1.1 refused clean io flits of a partner that keeps to its credits,
+beside another subport's CXL.cache, CXL.mem or NULL entries (backpressure
+seed 20095, "Release 1.3, exact staging FIFO room"). The plan of the fix
+was reviewed twice. The first review, from the requirements and the plan,
+gave CR-1 to CR-4. The second, by a reviewer who had no part in the change,
+took the room rule as written in specification section 2.4 and interface
+section 2.5, the RTL plan with its timing budget and the ECO plan, before
+the RTL was written, and worked cases against the bench's staging FIFO
+model. It gave CR-5 to CR-8. The findings are listed below with the tests
+and runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - At 2x8 with rewound entries holding places, the FIFO holds 16 after
+       clock c-1, subport 0's flit is refused at c and subport 2 offers two
+       entries at c+1. The model finds 17 lanes and 18 waiting, a rule that
+       takes c's entries as accepted counts 19 and refuses.
+     - serious
+     - Entries refused in the clock, later entries of a refused flit and
+       entries and a held entry killed by a rewind or a link down leave
+       the count.
+     - Seed regression (2,000 seeds of every run). The directed sequence
+       of this case is listed under CR-1 in section 6 of the run record
+   * - CR-2
+     - A class taken from the protocol ID alone counts another subport's
+       discard window: subport 2's flit fails at k+4, its next flit's
+       entries are dropped at k+5, while subport 0 offers two io entries
+       at k+5 with the FIFO at 15.
+     - serious
+     - Another subport's entries count only if its flit is io, outside a
+       discard window, not refused, and its subport reports no CRC failure
+       or refusal result in the clock.
+     - Directed sequence CR-2 of ``+test=ioroom``: fails on 1.1, passes on
+       1.3
+   * - CR-3
+     - The room cone is 1.1's worst path, and class, refusal and failure
+       terms added to its adders missed by 57 ps in 1.1's first trial.
+     - serious
+     - The count is decoded against thresholds and the small sums select
+       among them. The class and failure of the other subport select
+       among flags computed for each outcome. No register is added.
+     - Room cone in the sign-off of cxl_ingress-eco2 and
+       cxl_ingress_1600-eco. No chain changes
+   * - CR-4
+     - An ECO cannot strengthen the grid, since M8 and M9 are the supply
+       pins and M5 to M7 are routed, while the grade's VSS drop stands at
+       2.97% against 3%.
+     - minor
+     - The grade's drop is run again, and a miss is listed.
+     - Static drop of cxl_ingress_1600-eco
+   * - CR-5
+     - The budget did not close on its own figures: gating the entering
+       entries by refusal and kill adds two levels to the io entry and
+       held entry paths (+50 and +30 ps at 625 ps), and free_low_q and the
+       io read pointer were missing as start points.
+     - serious
+     - Count decoded against thresholds, late terms only in small sums
+       and selects, the io reset left out of the room (the reset empties
+       the FIFO), each tap isolated by a buffer at its driver, and trial
+       synthesis of the cone alone against budgets at 709 and 625 ps.
+     - Trial syntheses and ECO runs N1 to N3 and K1 to K5 in the run
+       record. Sign-off of both ECO configurations
+   * - CR-6
+     - "Exact for every credit-keeping flit other than configuration
+       messages" was false: a link fall or an io reset on another subport
+       leaves its held entry counted, so a clean flit can be refused at 18
+       lanes where the exact count has room.
+     - minor
+     - Specification section 2.4 states "exact except in the cases
+       below" and lists them.
+     - Documentation. The model counts the case as a possible refusal
+   * - CR-7
+     - The text named the entry's own flit in the CRC term, which never
+       reports its result in the clock of its entries, so a checker from
+       the text would count entries that the RTL drops.
+     - minor
+     - The term now reads "its subport reports no CRC failure and no
+       refusal result in the clock".
+     - Directed sequence CR-2
+   * - CR-8
+     - Removing only 1.1's 148 room cells would leave 11 repair cells that
+       drove them alone, placed without a load.
+     - minor
+     - Cells left without a load are removed by query, repeated until none
+       is left: 159 cells on release 1.1.
+     - The ECO log and the cells_removed goal of cxl_ingress-eco2

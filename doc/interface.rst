@@ -232,11 +232,20 @@ A write is refused when the subport's sequence in the flit buffer, or its
 io partition, has no free place, and when the io staging FIFO is full. The
 rest of the flit is then not written, and the flit is treated as failed
 whatever its CRC. Its pulse comes when its CRC result would. Entries
-committed earlier are not disturbed. A partner that keeps to its credits
-sees a clean flit refused only after a CRC failure, while entries of the
-rewound flits still hold places in the io staging FIFO (the specification,
-section 2.4). Otherwise only a flit whose corrupted protocol ID steers it
-to the wrong buffer is refused, and that flit fails in any case.
+committed earlier are not disturbed.
+
+A partner that keeps to its credits sees a clean flit refused only after a
+CRC failure, while entries of the rewound flits still hold places in the io
+staging FIFO, and then only where the entries that will take a place fill
+it (the specification, section 2.4). Entries of another subport count there
+only if they belong to an io flit outside a discard window that has not
+been refused, and only if that subport reports no CRC failure or refusal
+result in the same clock. Entries of a configuration message, of a flit
+that an io reset drops, and of a subport whose link falls, count although
+they take no place, so a flit beside them can be refused where an exact
+count would find room. Otherwise only a flit whose corrupted protocol
+ID steers it to the wrong buffer is refused, and that flit fails in any
+case.
 
 While the window is open, every flit of the subport is dropped, clean or
 not, without a pulse and without changing the credit count. A replay mark

@@ -219,18 +219,39 @@ when at most 17 entries then wait, held ones included. Otherwise every flit
 that offers io entries in that clock is refused, as for a full partition
 (Section 2.2), and none of its later entries is written.
 
-The decision is taken a clock ahead from registered state, so that it adds
-no logic to the refusal itself. The FIFO count and the held entries are
-taken as if every entry offered in the clock before had been accepted, and
-the entries that the other subports' engines complete in the clock count
-whatever their class and even where their flit is refused or dropped,
-since the steer stage has not yet classed them. A
-flit can therefore be refused in the clock after a refusal or a rewind, or
-beside another subport's CXL.cache or CXL.mem entries, where an exact count
-would have found room. No flit is refused while the FIFO holds 11 or fewer
-entries in the clock before. Release 1.0 lacks
-this refusal: there an entry that found no place was lost while its flit
-was committed.
+The decision is taken a clock ahead, so that it adds no logic to the refusal
+itself, and it counts the entries that will take a place. The FIFO count and
+the held entries of the next clock leave out the entries refused in the
+clock, the later entries of a flit refused before, and the entries and the
+held entry that a rewind or a link down kills in the clock. An entry that
+another subport's engine completes in the clock counts only if it will enter
+the FIFO as io in the next clock: its flit carries the io protocol ID and
+lies outside a discard window, its subport reports no CRC failure and no
+refusal result in the clock (such a result drops the entries offered in that
+clock and kills the subport's held entry), and it is not a later entry of a
+flit refused in the clock or before. Entries of another subport's flit that
+the same decision refuses in the next clock count, as the rule above
+requires.
+
+The count is exact except in the cases below, where it stays conservative
+and counts an entry of another subport that will not take a place:
+
+- an entry of a configuration message, which the steer stage tells from an
+  io flit only by its payload (Section 3.3);
+- an entry of a flit that an io reset drops (Section 4.2), and every entry
+  and held entry while the io reset is asserted, since the reset empties the
+  FIFO in any case;
+- an entry of a subport whose link falls in the next clock, and that
+  subport's held entry.
+
+A clean io flit that keeps to its credits is therefore refused only where
+the FIFO is full by this count, or in one of these cases, and either happens
+only after a CRC failure has left entries of rewound flits in the FIFO.
+Release 1.0 lacks this refusal: there an entry that found no place was lost
+while its flit was committed. Release 1.1 counted every entry of the clock
+before as accepted and every entry of another subport whatever its class, so
+it refused clean flits beside another subport's CXL.cache or CXL.mem
+entries, a discard window or a refusal, where this count finds room.
 
 The io channel sends one entry an io clock, with ``sof``, ``eof`` and the
 subport number, and takes whole flits from the partitions in turn (round
