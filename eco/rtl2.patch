@@ -1,0 +1,392 @@
+# ============================================================================
+# rtl2.patch  Exact staging FIFO room for io entries, release 1.3
+# ============================================================================
+diff -ruN a/out_fix/build.log b/out_fix/build.log
+--- a/out_fix/build.log	1970-01-01 00:00:00.000000000 +0000
++++ b/out_fix/build.log	2026-12-25 07:11:43.109537046 +0000
+@@ -0,0 +1,12 @@
++%Error: Cannot find file containing module: '/igr_pkg.sv'
++        ... See the manual at https://verilator.org/verilator_doc.html?v=5.046 for more assistance.
++        ... This may be because there's no search path specified with -I<dir>.
++        ... Looked in:
++             /igr_pkg.sv
++             /igr_pkg.sv.v
++             /igr_pkg.sv.sv
++             /var/cache/cxl_ingress/eco2dev/b/out_fix/obj//igr_pkg.sv
++             /var/cache/cxl_ingress/eco2dev/b/out_fix/obj//igr_pkg.sv.v
++             /var/cache/cxl_ingress/eco2dev/b/out_fix/obj//igr_pkg.sv.sv
++%Error: Cannot find file containing module: '/*.sv'
++%Error: Exiting due to 2 error(s)
+diff -ruN a/out_fix/inputs.new b/out_fix/inputs.new
+--- a/out_fix/inputs.new	1970-01-01 00:00:00.000000000 +0000
++++ b/out_fix/inputs.new	2026-12-25 07:11:43.024401442 +0000
+@@ -0,0 +1,6 @@
++dc7f0e24e3624a545a27bcd93ddd646be3a0af1adc0faa2ef99021aa6114122b  /var/cache/cxl_ingress/eco2dev/b/out_fix/kit_cells.sv
++bef74c7b9c14a0029abeb33c4d872eb0129474ee9f135306f7c055b54d9e5ef1  /work/main/build/eco/src/tb/macros/igr_mem_log.sv
++2e3be9c7ad9f3c125c4b7883b2c57abf3a21808dd5a10848394e2bb775418952  /work/main/build/eco/src/tb/macros/fakeregfile_128x64.sv
++0a71de74cb01c9e8d16e739395453430a327cb37f6402c08b9f3b5fbfcbf81cb  /work/main/build/eco/src/tb/macros/fakeregfile_64x64.sv
++e6712b07d68ae88a82ec87658c42d98e65da295d6218da10cde3490c370e37d4  /work/main/build/eco/src/tb/igr_tb_pkg.sv
++fee9d0c2aa0bd5eb78cd279d973c943794fa1108768d6af14dc1f3b41f699941  /work/main/build/eco/src/tb/cxl_ingress_tb.sv
+diff -ruN a/out_fix/kit_cells.sv b/out_fix/kit_cells.sv
+--- a/out_fix/kit_cells.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/out_fix/kit_cells.sv	2026-12-25 07:11:43.013537043 +0000
+@@ -0,0 +1,11 @@
++module INVx1_ASAP7_75t_L (input logic A, output logic Y);
++  assign Y = ~A;
++endmodule
++module AO22x2_ASAP7_75t_L (input logic A1, A2, B1, B2, output logic Y);
++  assign Y = (A1 & A2) | (B1 & B2);
++endmodule
++module ICGx2_ASAP7_75t_L (input logic ENA, SE, CLK, output logic GCLK);
++  logic enable;
++  always_latch if (!CLK) enable = ENA | SE;
++  assign GCLK = CLK & enable;
++endmodule
+diff -ruN a/rtl/cxl_ingress.sv b/rtl/cxl_ingress.sv
+--- a/rtl/cxl_ingress.sv	2026-12-25 06:56:14.836610169 +0000
++++ b/rtl/cxl_ingress.sv	2026-12-25 06:56:50.141248344 +0000
+@@ -323,6 +323,9 @@
+   logic [3:0]      drop_io;
+   logic [3:0]      cm_refused;
+   logic [3:0]      io_refused;
++  logic [3:0]      offer_io;
++  logic [3:0]      offer_first;
++  logic [3:0]      offer_fail;
+ 
+   igr_steer #(
+     .CFG_VENDOR (CFG_VENDOR),
+@@ -355,6 +358,9 @@
+     .io_valid      (io_valid),
+     .io_first      (io_first),
+     .ent_data      (ent_data),
++    .offer_io      (offer_io),
++    .offer_first   (offer_first),
++    .offer_fail    (offer_fail),
+     .commit_cm_now (commit_cm_now),
+     .commit_cm     (commit_cm),
+     .commit_io     (commit_io),
+@@ -704,6 +710,9 @@
+     .io_size      (io_size),
+     .io_valid     (io_valid),
+     .offered      (fr_valid),
++    .offer_io     (offer_io),
++    .offer_first  (offer_first),
++    .offer_fail   (offer_fail),
+     .io_first     (io_first),
+     .ent_data     (ent_data),
+     .sp_up        (sub_up),
+diff -ruN a/rtl/igr_iobuf_room.sv b/rtl/igr_iobuf_room.sv
+--- a/rtl/igr_iobuf_room.sv	2026-12-25 06:56:14.836766402 +0000
++++ b/rtl/igr_iobuf_room.sv	2026-12-25 07:11:42.920575445 +0000
+@@ -7,80 +7,169 @@
+ ) (
+   input  logic            dual,
+   input  logic [4:0]      count,
++
++  // Entries that move in this clock, refused and killed ones left out
+   input  logic [3:0]      carry,
+   input  logic [3:0][2:0] entering,
++
++  // Entries that the engines complete this clock, and their fate
+   input  logic [3:0][2:0] offered,
++  input  logic [3:0]      offered_io,
++  input  logic [3:0]      offered_fail,
++
+   output logic [3:0][2:0] room_low
+ );
+ 
+-  // Entries of subport s that take a lane, the rest being held for the next
+-  // clock. A held entry takes the subport's first lane, and subport 0 has
+-  // two lanes at x16.
+-  function automatic logic [2:0] lane_entries(input int s, input logic [2:0] number, input logic held);
+-    logic [2:0] lanes;
+-    lanes = ((s == 0) && dual) ? 3'd2 : 3'd1;
+-    lanes = lanes - {2'd0, held};
+-    return (number < lanes) ? number : lanes;
++  // A held entry takes the subport's first lane, and subport 0 has two
++  // lanes at x16
++  function automatic logic [2:0] lanes(input int s);
++    return ((s == 0) && dual) ? 3'd2 : 3'd1;
+   endfunction
+ 
+   function automatic logic [2:0] entries(input logic [2:0] valid);
+     return {2'd0, valid[0]} + {2'd0, valid[1]} + {2'd0, valid[2]};
+   endfunction
+ 
+-  // FIFO count and held entries of the next clock, taking every entry of
+-  // this clock as accepted. Refused or dropped entries only make the count
+-  // smaller, so the bound is safe and exact in their absence.
+-  logic [5:0]      count_next;
+-  logic [3:0][2:0] held_next;
++  function automatic logic [2:0] smaller(input logic [2:0] a, input logic [2:0] b);
++    return (a < b) ? a : b;
++  endfunction
++
++  // ==========================================================================
++  // This clock
++  // ==========================================================================
++
++  // Entries of each subport that take a lane now, and those held for the
++  // next clock. The FIFO pops one entry unless it is empty, and an entry
++  // that finds it empty goes past it.
++  logic [3:0][2:0] moving;
++  logic [3:0][2:0] held;
++  logic            empty;
+ 
+   always_comb begin
+-    logic [5:0] lanes_now;
+-
+-    lanes_now = '0;
+     for (int s = 0; s < 4; s++) begin
+-      logic [2:0] number;
+-      logic [2:0] taken;
++      logic [2:0] waiting;
+ 
+-      number = entries(entering[s]);
+-      taken  = lane_entries(s, number, carry[s]);
+-      held_next[s] = '0;
++      waiting   = {2'd0, carry[s]} + entries(entering[s]);
++      moving[s] = '0;
++      held[s]   = '0;
+       if (SP_BUILT[s]) begin
+-        lanes_now    = lanes_now + {5'd0, carry[s]} + {3'd0, taken};
+-        held_next[s] = number - taken;
++        moving[s] = smaller(waiting, lanes(s));
++        held[s]   = waiting - moving[s];
+       end
+     end
+-    count_next = {1'b0, count} + lanes_now - {5'd0, (count != 5'd0) || (lanes_now != 6'd0)};
++    empty = (count == 5'd0);
+   end
+ 
+-  // The entries of the next clock fit when every lane finds a place in the
+-  // FIFO, which pops one entry in that clock, and when the entries then
+-  // waiting, held ones included, can still go through the lanes in the
+-  // clock after. Otherwise every subport that brings io entries is refused.
+-  // The other subports' entries count whatever their class. A subport's io
+-  // entries are contiguous from slot 0, so flag k stands for k+1 of them.
++  // ==========================================================================
++  // Next clock
++  // ==========================================================================
++
++  // The FIFO then holds count - 1 + moving entries. The flags compare the
++  // count against thresholds lowered by small sums of entries, so that the
++  // late terms of this clock (refusals, kills, class and CRC results) enter
++  // the sums and the selects, and the count only a decode. An empty FIFO
++  // leaves room for any one clock's entries, so it sets no flag.
++  //
++  // An offered entry of another subport counts only if it will enter as io.
++  // Each flag is computed for every combination of the other subports'
++  // fates (0 CRC failure, which also kills the held entry, 1 not io, 2 io),
++  // and the actual one is selected last.
++  localparam int FATES = 27;
++
++  // count_above[t] is set while the FIFO holds more than t entries. The
++  // test count - 1 + sum > limit then reads count_above[limit + 1 - sum].
++  logic [31:0] count_above;
++
+   always_comb begin
+-    for (int s = 0; s < 4; s++) begin
+-      logic [6:0] lanes_other;
+-      logic [6:0] waiting_other;
++    for (int t = 0; t < 32; t++) begin
++      count_above[t] = ({1'b0, count} > 6'(t));
++    end
++  end
+ 
+-      lanes_other   = {1'b0, count_next};
+-      waiting_other = {1'b0, count_next};
+-      for (int other = 0; other < 4; other++) begin
+-        if (SP_BUILT[other] && (other != s)) begin
+-          lanes_other   = lanes_other + {4'd0, held_next[other]} +
+-                          {4'd0, lane_entries(other, entries(offered[other]), held_next[other] != 3'd0)};
+-          waiting_other = waiting_other + {4'd0, held_next[other]} + {4'd0, entries(offered[other])};
+-        end
++  function automatic logic above(input int limit, input logic [5:0] sum);
++    if (sum > 6'(limit + 1)) begin
++      return 1'b1;
++    end
++    return count_above[5'(6'(limit + 1) - sum)];
++  endfunction
++
++  function automatic logic full(input logic [5:0] lanes_sum, input logic [5:0] waiting_sum);
++    return above(17, lanes_sum) || above(18, waiting_sum);
++  endfunction
++
++  // Fate digit of subport other among the subports other than s
++  function automatic int fate_of(input int combination, input int s, input int other);
++    int place;
++    place = (other < s) ? other : other - 1;
++    return (combination / (3 ** place)) % 3;
++  endfunction
++
++  logic [3:0][1:0] fate;
++
++  always_comb begin
++    for (int other = 0; other < 4; other++) begin
++      if (!SP_BUILT[other] || offered_fail[other]) begin
++        fate[other] = 2'd0;
++      end else if (!offered_io[other]) begin
++        fate[other] = 2'd1;
++      end else begin
++        fate[other] = 2'd2;
+       end
++    end
++  end
+ 
++  always_comb begin
++    logic [5:0] moving_all;
++
++    moving_all = '0;
++    for (int s = 0; s < 4; s++) begin
++      moving_all = moving_all + {3'd0, moving[s]};
++    end
++
++    for (int s = 0; s < 4; s++) begin
+       for (int k = 0; k < 3; k++) begin
+-        logic [6:0] lanes_all;
+-        logic [6:0] waiting_all;
++        logic [5:0]       own_lanes;
++        logic [5:0]       own_waiting;
++        logic [FATES-1:0] fate_full;
++        int               actual;
++
++        own_lanes   = moving_all + {3'd0, smaller(held[s] + 3'(k + 1), lanes(s))};
++        own_waiting = moving_all + {3'd0, held[s]} + 6'(k + 1);
++
++        for (int combination = 0; combination < FATES; combination++) begin
++          logic [5:0] lanes_sum;
++          logic [5:0] waiting_sum;
++          logic       reachable;
++
++          lanes_sum   = own_lanes;
++          waiting_sum = own_waiting;
++          reachable   = 1'b1;
++          for (int other = 0; other < 4; other++) begin
++            if (other != s) begin
++              int         digit;
++              logic [2:0] kept;
++              logic [2:0] number;
++
++              digit  = fate_of(combination, s, other);
++              kept   = (digit == 0) ? 3'd0 : held[other];
++              number = (digit == 2) ? entries(offered[other]) : 3'd0;
++              if (!SP_BUILT[other] && (digit != 0)) begin
++                reachable = 1'b0;
++              end
++              lanes_sum   = lanes_sum + {3'd0, smaller(kept + number, lanes(other))};
++              waiting_sum = waiting_sum + {3'd0, kept} + {3'd0, number};
++            end
++          end
++          fate_full[combination] = reachable && full(lanes_sum, waiting_sum);
++        end
+ 
+-        lanes_all   = lanes_other + {4'd0, held_next[s]} +
+-                      {4'd0, lane_entries(s, 3'(k + 1), held_next[s] != 3'd0)};
+-        waiting_all = waiting_other + {4'd0, held_next[s]} + 7'(k + 1);
+-        room_low[s][k] = SP_BUILT[s] && ((lanes_all > 7'd17) || (waiting_all > 7'd18));
++        actual = 0;
++        for (int other = 0; other < 4; other++) begin
++          if (other != s) begin
++            actual = actual + int'(fate[other]) * (3 ** ((other < s) ? other : other - 1));
++          end
++        end
++        room_low[s][k] = SP_BUILT[s] && !empty && fate_full[actual];
+       end
+     end
+   end
+diff -ruN a/rtl/igr_iobuf_write.sv b/rtl/igr_iobuf_write.sv
+--- a/rtl/igr_iobuf_write.sv	2026-12-25 06:56:14.838716238 +0000
++++ b/rtl/igr_iobuf_write.sv	2026-12-25 07:09:36.899434522 +0000
+@@ -19,6 +19,9 @@
+   // Entries
+   input  logic [3:0][2:0]        io_valid,
+   input  logic [3:0][2:0]        offered,
++  input  logic [3:0]             offer_io,
++  input  logic [3:0]             offer_first,
++  input  logic [3:0]             offer_fail,
+   input  logic [3:0]             io_first,
+   input  logic [3:0][2:0][255:0] ent_data,
+ 
+@@ -476,19 +479,41 @@
+   // An entry that finds no place in the staging FIFO is refused with its
+   // flit, through the same flags as a full partition. Entries of rewound
+   // flits keep their places until popped, so the credit caps alone do not
+-  // bound the FIFO after a CRC failure. The flags are set a clock ahead from
+-  // registered state alone, so that they add nothing to the refusal path.
++  // bound the FIFO after a CRC failure. The flags are set a clock ahead, so
++  // that they add nothing to the refusal path.
+   logic [3:0][2:0] room_low;
++  logic [3:0][2:0] room_live;
++  logic [3:0]      carry_live;
++  logic [3:0]      offer_room;
++
++  // Entries refused now, or killed by a rewind or a link down, take no
++  // place, and the later entries of a flit refused now or before are
++  // dropped in the next clock. An io reset empties the FIFO, so the room
++  // leaves it out and stays clear of its slow net.
++  always_comb begin
++    for (int s = 0; s < 4; s++) begin
++      logic room_kill;
++
++      room_kill     = rewind[s] | link_down[s];
++      carry_live[s] = carry_valid_q[s] & ~room_kill;
++      for (int k = 0; k < 3; k++) begin
++        room_live[s][k] = io_valid[s][k] & ~io_refused[s] & ~(refused_q[s] & ~io_first[s]) & ~room_kill;
++      end
++      offer_room[s] = offer_io[s] & ~(~offer_first[s] & ((refused_q[s] & ~io_first[s]) | io_refused[s]));
++    end
++  end
+ 
+   igr_iobuf_room #(
+     .SP_BUILT (SP_BUILT)
+   ) u_room (
+-    .dual     (sp_width[0][2]),
+-    .count    (count_q),
+-    .carry    (carry_valid_q),
+-    .entering (io_valid),
+-    .offered  (offered),
+-    .room_low (room_low)
++    .dual         (sp_width[0][2]),
++    .count        (count_q),
++    .carry        (carry_live),
++    .entering     (room_live),
++    .offered      (offered),
++    .offered_io   (offer_room),
++    .offered_fail (offer_fail),
++    .room_low     (room_low)
+   );
+ 
+   for (genvar s = 0; s < 4; s++) begin : g_subport
+diff -ruN a/rtl/igr_steer.sv b/rtl/igr_steer.sv
+--- a/rtl/igr_steer.sv	2026-12-25 06:56:14.838497448 +0000
++++ b/rtl/igr_steer.sv	2026-12-25 06:56:42.724778542 +0000
+@@ -44,6 +44,11 @@
+   output logic [3:0]             io_first,
+   output logic [3:0][2:0][255:0] ent_data,
+ 
++  // Class of the entries that the engines offer now, for the io room
++  output logic [3:0]             offer_io,
++  output logic [3:0]             offer_first,
++  output logic [3:0]             offer_fail,
++
+   // Flit results, with the cm commit also unregistered for the flit buffer
+   output logic [3:0]             commit_cm_now,
+   output logic [3:0]             commit_cm,
+@@ -184,6 +189,16 @@
+       io_first_d[s] = sof & keep_new & (cls_new == CLS_IO);
+       capture_en[s] = sof & keep_new & (cls_new == CLS_CFG);
+ 
++      // The io room reads the class from registers alone. A configuration
++      // message, a domain reset and a falling link still count as io there.
++      if (fr_sof[s]) begin
++        offer_io[s] = (fr_pid[s] == PID_IO) & ~(window_q[s] & ~fr_replay[s]);
++      end else begin
++        offer_io[s] = cur_keep_q[s] & (cur_cls_q[s] == CLS_IO);
++      end
++      offer_first[s] = fr_sof[s];
++      offer_fail[s]  = fail[s];
++
+       // Current flit
+       cur_keep_d[s] = sp_up[s] & keep;
+       cur_cls_d[s]  = cls;
