@@ -17,6 +17,7 @@ NUM_CORES ?= 8
 -include $(REPO)/flow/reports.mk
 -include $(REPO)/eco/eco.mk
 -include $(REPO)/grade/grade.mk
+-include $(REPO)/eco/eco2.mk
 -include $(REPO)/tests/seeds.mk
 OPENROAD_EXE ?= $(shell command -v openroad)
 NETLIST   ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/cxl_ingress.v)

@@ -1,0 +1,193 @@
+# ==============================================================================
+# eco2.mk  Release 1.3 as ECOs on the routed 1.1 and 1.2 databases
+# ==============================================================================
+
+ECO2_DIR     := $(BUILD)/eco2
+ECO2_SRC     := $(ECO2_DIR)/src
+ECO2_JSON    := $(ECO2_DIR)/design.json
+ECO2_PATCHES := $(REPO)/eco/rtl.patch $(REPO)/eco/bench.patch $(REPO)/eco/rtl2.patch \
+                $(wildcard $(REPO)/eco/bench2.patch)
+GRADE_ECO_DIR := $(BUILD)/grade_1600_eco
+
+.PHONY: eco2-src
+
+# ------------------------------------------------------------------------------
+# Sources of release 1.3
+# ------------------------------------------------------------------------------
+
+# 1.0's sources with both pairs of patches, in a copy of their own, so that
+# 1.0, 1.1 and 1.2 still build as released. The grade's design description
+# takes the same copy under the grade's period and constraints.
+$(ECO2_DIR)/src.inputs: FORCE
+	@mkdir -p $(ECO2_DIR)
+	@{ cd $(REPO) && sha256sum design.json rtl/* tb/*.sv tb/macros/* tests/run_bench.sh tests/unit/* \
+	   $(ECO2_PATCHES) eco/design_json.py grade/design_json.py; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco2-src: inputs changed"; fi
+
+eco2-src: $(ECO2_DIR)/src.done
+
+$(ECO2_DIR)/src.done: $(ECO2_DIR)/src.inputs
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)/tests
+	cd $(REPO) && cp -r design.json rtl tb $(ECO2_SRC)/ && cp -r tests/run_bench.sh tests/unit $(ECO2_SRC)/tests/
+	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 $(REPO)/eco/design_json.py $(ECO2_SRC)/design.json build/eco2/src > $(ECO2_JSON)
+	mkdir -p $(GRADE_ECO_DIR)
+	python3 $(REPO)/grade/design_json.py $(ECO2_JSON) $(GRADE_PERIOD) \
+	  flow/grade_1600/config.mk constraints/grade_1600/func.sdc > $(GRADE_ECO_DIR)/design.json
+	touch $@
+
+# ------------------------------------------------------------------------------
+# One ECO stage on a routed database
+# ------------------------------------------------------------------------------
+
+# The caller names the build folder (E2_DIR), the start's results
+# (E2_START), the reference netlist that sign-off's equivalence check
+# starts from (E2_NETLIST_START), the spliced logic (E2_TOP, E2_FILES,
+# E2_TAPS, E2_PREFIX), the clock period of its budget (E2_PERIOD) and the
+# setup margin of its repair (E2_MARGIN). The layout settings are those of
+# the calling Makefile run.
+E2_LAYOUT  = $(E2_DIR)/layout
+E2_RESULTS = $(E2_LAYOUT)/results/asap7/cxl_ingress/base
+E2_LOGIC   = $(E2_DIR)/logic
+ORFS_E2    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             $(subst WORK_HOME=$(LAYOUT),WORK_HOME=$(E2_LAYOUT),$(ORFS_VARS))
+E2_INPUTS  = $(E2_START)/6_final.odb $(E2_START)/6_final.spef $(E2_START)/6_final.sdc \
+             $(E2_FILES) $(E2_TAPS) $(E2_NETLIST_START) \
+             $(FLOW)/eco2_budget.tcl $(FLOW)/eco2_taps.tcl $(FLOW)/eco2_splice.py $(FLOW)/eco2.tcl \
+             $(FLOW)/eco_netlist.tcl \
+             $(LAYOUT_SETTINGS) $(TOOLS_DIR)/room_synth.tcl
+
+.PHONY: e2-final e2-netlist e2-gds
+
+# The whole stage reruns when the content of its start or of any input
+# changes, never on a date
+$(E2_DIR)/layout.inputs: FORCE
+	@mkdir -p $(E2_DIR)
+	@{ sha256sum $(E2_INPUTS); echo '$(E2_PERIOD) $(E2_MARGIN) $(E2_TOP) $(E2_PREFIX) $(ORFS_VARS) $(STAGE_OVERRIDES)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco stage $(E2_DIR): inputs changed"; fi
+
+e2-final: $(E2_DIR)/final.done
+
+$(E2_DIR)/final.done: $(E2_DIR)/layout.inputs
+	rm -rf $(E2_RESULTS) $(E2_LOGIC) && mkdir -p $(E2_RESULTS) $(E2_LOGIC)
+	cp $(E2_START)/6_final.sdc $(E2_RESULTS)/6_0_start.sdc
+	cp $(E2_START)/6_final.spef $(E2_RESULTS)/6_0_start.spef
+	cp $(E2_START)/6_final.odb $(E2_RESULTS)/6_0_start.odb
+	$(ORFS_E2) run RUN_SCRIPT=$(FLOW)/eco2_budget.tcl RUN_LOG_NAME_STEM=6_0_budget \
+	  ECO_TAPS=$(E2_TAPS) ECO_ROOM_SDC=$(E2_LOGIC)/budget.sdc ECO_PERIOD=$(E2_PERIOD) \
+	  > $(E2_LOGIC)/budget.log 2>&1 || { tail -n 30 $(E2_LOGIC)/budget.log; exit 1; }
+	grep '^eco_budget:' $(E2_LOGIC)/budget.log | tail -n 3
+	$(MAKE) --no-print-directory room-synth ROOM_DIR=$(E2_LOGIC) ROOM_TOP=$(E2_TOP) \
+	  ROOM_SDC=$(E2_LOGIC)/budget.sdc ROOM_FILES="$(E2_FILES)"
+	python3 $(FLOW)/eco2_splice.py --netlist $(E2_LOGIC)/room.v --taps $(E2_TAPS) \
+	  --prefix $(E2_PREFIX) --library $(FLOW)/eco2_taps.tcl --tcl $(E2_LOGIC)/splice.tcl
+	$(ORFS_E2) run RUN_SCRIPT=$(FLOW)/eco2.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SPLICE=$(E2_LOGIC)/splice.tcl \
+	  ECO_SETUP_MARGIN=$(E2_MARGIN) \
+	  > $(E2_DIR)/eco.log 2>&1 || { tail -n 40 $(E2_DIR)/eco.log; exit 1; }
+	grep '^eco:' $(E2_DIR)/eco.log
+	cp $(E2_RESULTS)/6_1_fill.sdc $(E2_RESULTS)/6_final.sdc
+	$(ORFS_E2) do-6_report
+	test -s $(E2_RESULTS)/6_final.def
+	touch $@
+
+# The reference netlist of the start with the same splice. The cells that
+# the layout removes stay in it without a load.
+E2_NETLIST = $(E2_DIR)/netlist/$(TOP).v
+
+e2-netlist: $(E2_NETLIST)
+
+$(E2_NETLIST): $(E2_DIR)/final.done
+	mkdir -p $(dir $@)
+	$(ORFS_E2) run RUN_SCRIPT=$(FLOW)/eco_netlist.tcl RUN_LOG_NAME_STEM=6_0_netlist \
+	  ECO_NETLIST_START=$(abspath $(E2_NETLIST_START)) ECO_SPLICE=$(E2_LOGIC)/splice.tcl \
+	  ECO_NETLIST=$(abspath $@).new > $(E2_DIR)/netlist.log 2>&1 || { tail -n 30 $(E2_DIR)/netlist.log; exit 1; }
+	grep '^eco_netlist:' $(E2_DIR)/netlist.log
+	mv $@.new $@
+
+e2-gds: $(E2_DIR)/gds.done $(E2_NETLIST)
+
+$(E2_DIR)/gds.done: $(E2_DIR)/final.done
+	$(ORFS_E2) do-gds
+	test -s $(E2_RESULTS)/6_final.gds
+	touch $@
+
+# ------------------------------------------------------------------------------
+# The two ECOs
+# ------------------------------------------------------------------------------
+
+# cxl_ingress-eco2 on release 1.1's final database: the new room logic
+# takes over the room inputs of 1.1's last OR gates.
+ECO2_VARS = E2_DIR=$(ECO2_DIR) E2_START=$(ECO_RESULTS) E2_NETLIST_START=$(ECO_NETLIST) \
+            E2_TOP=igr_iobuf_room_eco2 E2_TAPS=$(REPO)/eco/room2_taps.csv E2_PERIOD=709 E2_MARGIN=50 \
+            E2_PREFIX=u_iobuf_write/u_room2 \
+            E2_FILES="$(ECO2_SRC)/rtl/igr_pkg.sv $(ECO2_SRC)/rtl/igr_iobuf_room.sv $(REPO)/eco/room2_eco.sv"
+
+# cxl_ingress_1600-eco on release 1.2's final database: the rebuilt flag
+# logic takes over the flags' D pins.
+GRADE_ECO_VARS = E2_DIR=$(GRADE_ECO_DIR) E2_START=$(GRADE_RESULTS) E2_NETLIST_START=$(GRADE_NETLIST) \
+                 E2_TOP=igr_iobuf_flags_eco2 E2_TAPS=$(REPO)/eco/flags2_taps.csv E2_PERIOD=625 E2_MARGIN=50 \
+                 E2_PREFIX=u_iobuf_write/u_flags2 \
+                 E2_FILES="$(ECO2_SRC)/rtl/igr_pkg.sv $(ECO2_SRC)/rtl/igr_iobuf_room.sv \
+                           $(REPO)/eco/room2_eco.sv $(REPO)/eco/flags2_eco.sv"
+
+.PHONY: eco2-final eco2-gds grade-eco-final grade-eco-gds
+eco2-final eco2-gds: eco2-src eco-final
+	$(MAKE) --no-print-directory $(patsubst eco2-%,e2-%,$@) $(ECO2_VARS)
+
+grade-eco-final grade-eco-gds: eco2-src grade-final
+	$(GRADE_MAKE) $(patsubst grade-eco-%,e2-%,$@) $(GRADE_ECO_VARS)
+
+# ------------------------------------------------------------------------------
+# Synthesis of release 1.3's RTL, whose stages guide the equivalence runs
+# ------------------------------------------------------------------------------
+
+.PHONY: eco2-synth grade-eco-synth
+eco2-synth: eco2-src
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO2_JSON) SYNTH_DIR=$(ECO2_DIR)/synth \
+	  SYNTH_NETLIST=$(ECO2_DIR)/synth/$(TOP).v
+
+grade-eco-synth: eco2-src
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(GRADE_ECO_DIR)/design.json SYNTH_DIR=$(GRADE_ECO_DIR)/synth \
+	  SYNTH_NETLIST=$(GRADE_ECO_DIR)/synth/$(TOP).v SYNTH_SDC=$(GRADE_SDC)
+
+# ------------------------------------------------------------------------------
+# Own checks on the two layouts
+# ------------------------------------------------------------------------------
+
+# The bad cases of these checks run on 1.0, whose files they edit by name.
+# The ECOs add no flop, so the chains are those that the start's placement
+# stitched.
+ECO2_CHECK_VARS = LAYOUT_DIR=$(ECO2_DIR)/layout REPORT_RESULTS=$(ECO2_DIR)/layout/results/asap7/cxl_ingress/base \
+                  REPORTS_DIR=$(ECO2_DIR)/reports DESIGN_JSON=$(ECO2_JSON) SYNTH_DIR=$(ECO2_DIR)/synth \
+                  SYNTH_NETLIST=$(ECO2_DIR)/synth/$(TOP).v SCAN_STITCH_LOG=$(ECO_STITCH_LOG)
+GRADE_ECO_CHECK_VARS = LAYOUT_DIR=$(GRADE_ECO_DIR)/layout \
+                       REPORT_RESULTS=$(GRADE_ECO_DIR)/layout/results/asap7/cxl_ingress/base \
+                       REPORTS_DIR=$(GRADE_ECO_DIR)/reports DESIGN_JSON=$(GRADE_ECO_DIR)/design.json \
+                       SYNTH_DIR=$(GRADE_ECO_DIR)/synth SYNTH_NETLIST=$(GRADE_ECO_DIR)/synth/$(TOP).v \
+                       REPORT_SDC=constraints/grade_1600/func.sdc \
+                       SCAN_STITCH_LOG=$(GRADE_LAYOUT)/logs/asap7/$(TOP)/base/3_3_place_gp.log
+
+.PHONY: eco2-checks eco2-equiv grade-eco-checks grade-eco-equiv
+eco2-checks: eco2-gds
+	@status=0; \
+	$(MAKE) --no-print-directory -k scan-sim xstate xstate-netlist reports $(ECO2_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory eco2-equiv || status=1; \
+	exit $$status
+
+eco2-equiv: eco2-gds eco2-synth
+	$(MAKE) --no-print-directory report-views $(ECO2_CHECK_VARS)
+	$(MAKE) --no-print-directory equiv $(ECO2_CHECK_VARS) EQUIV_NETLIST=$(ECO2_DIR)/reports/6_final.v \
+	  EQUIV_NAME=eco2 EQUIV_HOLD=scan_en EQUIV_REMOVE=scan_out
+
+grade-eco-checks: grade-eco-gds
+	@status=0; \
+	$(MAKE) --no-print-directory -k scan-sim xstate xstate-netlist reports $(GRADE_ECO_CHECK_VARS) || status=1; \
+	$(GRADE_MAKE) check CHECK_ARGS= RESULTS=$(GRADE_ECO_DIR)/layout/results/asap7/cxl_ingress/base || status=1; \
+	$(MAKE) --no-print-directory grade-eco-equiv || status=1; \
+	exit $$status
+
+grade-eco-equiv: grade-eco-gds grade-eco-synth
+	$(MAKE) --no-print-directory report-views $(GRADE_ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory equiv $(GRADE_ECO_CHECK_VARS) \
+	  EQUIV_NETLIST=$(GRADE_ECO_DIR)/reports/6_final.v \
+	  EQUIV_NAME=grade_eco EQUIV_HOLD=scan_en EQUIV_REMOVE=scan_out
