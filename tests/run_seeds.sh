@@ -19,6 +19,7 @@ crc_seeds=${SEEDS_CRC:-1000}
 other_seeds=${SEEDS_OTHER:-200}
 first_seed=${SEEDS_FIRST:-1}
 seed_list=${SEEDS_LIST:-}
+seed_extra=${SEEDS_EXTRA:-}
 netlist=${NETLIST:-}
 period=${PERIOD_NS:-0.709}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
@@ -99,7 +100,7 @@ for run in "${runs[@]}"; do
   else
     count=$other_seeds
     [ "$run" = crc ] && count=$crc_seeds
-    seeds=$(seq "$first_seed" $((first_seed + count - 1)))
+    seeds="$(seq "$first_seed" $((first_seed + count - 1))) $seed_extra"
   fi
   for seed in $seeds; do echo "$run $seed" >> "$out/jobs"; done
 done
