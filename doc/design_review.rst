@@ -356,8 +356,9 @@ release 1.1" and "Layout and closure of the 1.6 GHz grade".
      - minor
      - Utilization reported against 1.0's 56.5%, with the framing band's
        60% bound kept.
-     - Floorplan check of G2: 56.6%. The framing band is over its bound
-       in 1.0 and in the grade alike (run record, section 5)
+     - Floorplan check of G2: 56.6%. The engines' registers fill 13.8%
+       of the band's rows placed (1.0: 12.8%); their logic is not
+       measured (run record, section 5)
    * - GR-5
      - Useful skew has less room than the shortfall: about 21 ps of
        insertion and 31 ps of skew, nothing on the CRC state and offset

@@ -187,7 +187,8 @@ through all 16 chains, the four-state runs on RTL and routed netlist, SLVT
 share 15.2%, the clock report at SS and FF (insertion and skew in the
 table of the README, every crossing within 17.9 ps), the path report with
 no unconstrained endpoint, the floorplan check and its bad case, and
-eqcheck of the routed netlist against the grade's RTL (EQUIVALENT). The
+the equivalence checker on the routed netlist against the grade's RTL
+(EQUIVALENT). The
 four-state run on the netlist first failed, because the repair had sized
 the core phase flop to LVT and the script looked for the unreset flops by
 one cell name; it now finds them by name.
@@ -205,23 +206,28 @@ allows 10 ps of pessimism, and 2 ps of optimism as before.
 
 The floorplan check of G2 reads 56.6% at the floorplan (cells and macros
 before taps and scan, against 1.0's 56.5%), so the grade takes the outline
-with no change in starting utilization. The framing band (the 251 rows
-below bank 0, 8,279 um2) was measured in two ways by a short script run on
-the floorplan and placement DEFs (not committed):
+with no change in starting utilization. The check also measures the
+framing band, the 251 rows below bank 0 (8,279 um2), for the cells that
+keep the engines' names after synthesis, which are the engines'
+registers. Its lines on 1.0's layout and on G2 are:
 
-=================================================  ======  ======
-Figure                                             1.0     G2
-=================================================  ======  ======
-Engine registers and their fan-in logic, at floor  82.8%   83.1%
-Cells placed in the band, after placement          73.5%   74.4%
-=================================================  ======  ======
+::
 
-The first figure counts every cell in the fan-in cone of the engines'
-registers (6,880 um2 in G2), so it is an upper bound on the engines'
-share. Both exceed the plan's 60% bound for the band, in 1.0 as in the
-grade, and as the plan allows, the engines spread north along the west
-edge beside banks 0 and 1. The grade adds 0.3 and 0.9 points to 1.0's
-figures. The bound is listed as open.
+    1.0  NOTE  band engines at floorplan  14.9 % of 8279 um2 in 251 rows below y = 67.248 um, within the 60 % bound (4225 cells, 1233 um2)
+    1.0  NOTE  band engines placed        12.8 % of the band rows, within the 60 % bound (1057 um2 placed in the band)
+    1.0  NOTE  engines north of band      31.5 % of 1544 um2 of engine cells (1331 cells, up to y = 185.2 um)
+    G2   NOTE  band engines at floorplan  14.9 % of 8279 um2 in 251 rows below y = 67.248 um, within the 60 % bound (4225 cells, 1235 um2)
+    G2   NOTE  band engines placed        13.8 % of the band rows, within the 60 % bound (1140 um2 placed in the band)
+    G2   NOTE  engines north of band      26.3 % of 1547 um2 of engine cells (1115 cells, up to y = 165.8 um)
+
+The engines' logic is flattened by synthesis and keeps no name, so its
+share of the band is not measured. A release 1.2 version of this record
+quoted 82.8% and 83.1% (every cell in the fan-in cone of the engines'
+registers, an upper bound that includes shared logic) and 73.5% and 74.4%
+(every cell placed in the band) from a script that was not committed.
+Those figures are withdrawn. About a third of the engines' register area
+lies north of the band, most of it in the west strip beside banks 0 and 1,
+as the plan allows.
 
 6 Not run or left open
 ======================
@@ -231,5 +237,6 @@ figures. The bound is listed as open.
   margin left at the grade's register-file power. It was not strengthened.
 - Insertion delay of clk_lnk at SS is 379.0 ps against 380 ps, at the io
   register files' write clock, in the project's clock report.
-- The framing band exceeds its 60% bound (section 5).
+- The share of the engines' logic in the framing band is not measured
+  (section 5).
 - Figures at register-file pins rest on the typical view and are estimates.
