@@ -44,7 +44,8 @@ all: place
 # A stamp is rewritten only when the content of its inputs or settings
 # changes, so a stage reruns on new content and never on a newer date.
 # Settings given on the command line count too, but for those of the checks.
-STAGE_OVERRIDES = $(filter-out CHECK_ARGS=% SIGNOFF_ARGS=% SIGNOFF_OUT=% SIGNOFF_ECO_OUT=% SIGNOFF_GRADE_OUT=%,$(MAKEOVERRIDES))
+STAGE_OVERRIDES = $(filter-out CHECK_ARGS=% SIGNOFF_ARGS=% SIGNOFF_OUT=% SIGNOFF_ECO_OUT=% SIGNOFF_GRADE_OUT=% \
+                              SIGNOFF_ECO2_OUT=% SIGNOFF_GRADE_ECO_OUT=%,$(MAKEOVERRIDES))
 # $(1) stage, $(2) input files, $(3) settings as text
 define stamp
 $(LAYOUT)/$(1).inputs: FORCE
@@ -234,16 +235,19 @@ include $(FLOW)/views.mk
 # 1.0 is rebuilt and signed off first, then the ECO of release 1.1 is
 # applied to its routed database and signed off with its own configuration,
 # then the 1.6 GHz grade is built from the sources of release 1.1 and signed
-# off with its own. Every part always runs, and the target fails when any
-# fails. The release adds the command's release bars, under which nothing
-# may be open.
-SIGNOFF_OUT       ?= build/signoff/cxl_ingress
-SIGNOFF_ECO_OUT   ?= build/signoff/cxl_ingress-eco
-SIGNOFF_GRADE_OUT ?= build/signoff/cxl_ingress_1600
-SIGNOFF_ARGS      ?=
-OWN_CHECKS        := scan-sim scan-sim-bad xstate xstate-bad xstate-netlist reports reports-bad
+# off with its own. Release 1.3's ECOs follow on the final databases of 1.1
+# and of the grade, each with its own configuration. Every part always
+# runs, and the target fails when any fails. The release adds the command's
+# release bars, under which nothing may be open.
+SIGNOFF_OUT           ?= build/signoff/cxl_ingress
+SIGNOFF_ECO_OUT       ?= build/signoff/cxl_ingress-eco
+SIGNOFF_GRADE_OUT     ?= build/signoff/cxl_ingress_1600
+SIGNOFF_ECO2_OUT      ?= build/signoff/cxl_ingress-eco2
+SIGNOFF_GRADE_ECO_OUT ?= build/signoff/cxl_ingress_1600-eco
+SIGNOFF_ARGS          ?=
+OWN_CHECKS            := scan-sim scan-sim-bad xstate xstate-bad xstate-netlist reports reports-bad
 
-signoff: gds eco-gds grade-gds
+signoff: gds eco-gds grade-gds eco2-gds grade-eco-gds
 	@status=0; \
 	signoff run signoff/cxl_ingress.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
@@ -251,6 +255,10 @@ signoff: gds eco-gds grade-gds
 	$(MAKE) --no-print-directory -k eco-checks || status=1; \
 	signoff run signoff/cxl_ingress_1600.toml --out $(SIGNOFF_GRADE_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k grade-checks || status=1; \
+	signoff run signoff/cxl_ingress_eco2.toml --out $(SIGNOFF_ECO2_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco2-checks || status=1; \
+	signoff run signoff/cxl_ingress_1600_eco.toml --out $(SIGNOFF_GRADE_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k grade-eco-checks || status=1; \
 	exit $$status
 
 .PHONY: release

@@ -77,8 +77,8 @@ diff -ruN a/rtl/cxl_ingress.sv b/rtl/cxl_ingress.sv
      .sp_up        (sub_up),
 diff -ruN a/rtl/igr_iobuf_room.sv b/rtl/igr_iobuf_room.sv
 --- a/rtl/igr_iobuf_room.sv	2026-12-25 06:56:14.836766402 +0000
-+++ b/rtl/igr_iobuf_room.sv	2026-12-25 07:11:42.920575445 +0000
-@@ -7,80 +7,169 @@
++++ b/rtl/igr_iobuf_room.sv	2026-12-25 08:23:42.311786320 +0000
+@@ -7,80 +7,133 @@
  ) (
    input  logic            dual,
    input  logic [4:0]      count,
@@ -121,7 +121,9 @@ diff -ruN a/rtl/igr_iobuf_room.sv b/rtl/igr_iobuf_room.sv
 +  function automatic logic [2:0] smaller(input logic [2:0] a, input logic [2:0] b);
 +    return (a < b) ? a : b;
 +  endfunction
-+
+ 
+-  always_comb begin
+-    logic [5:0] lanes_now;
 +  // ==========================================================================
 +  // This clock
 +  // ==========================================================================
@@ -133,10 +135,8 @@ diff -ruN a/rtl/igr_iobuf_room.sv b/rtl/igr_iobuf_room.sv
 +  logic [3:0][2:0] held;
 +  logic            empty;
  
-   always_comb begin
--    logic [5:0] lanes_now;
--
 -    lanes_now = '0;
++  always_comb begin
      for (int s = 0; s < 4; s++) begin
 -      logic [2:0] number;
 -      logic [2:0] taken;
@@ -169,129 +169,91 @@ diff -ruN a/rtl/igr_iobuf_room.sv b/rtl/igr_iobuf_room.sv
 +  // Next clock
 +  // ==========================================================================
 +
-+  // The FIFO then holds count - 1 + moving entries. The flags compare the
-+  // count against thresholds lowered by small sums of entries, so that the
-+  // late terms of this clock (refusals, kills, class and CRC results) enter
-+  // the sums and the selects, and the count only a decode. An empty FIFO
-+  // leaves room for any one clock's entries, so it sets no flag.
++  // The FIFO then holds count - 1 + moving entries, and the flit is refused
++  // when count - 1 plus the lanes taken exceeds 17 or count - 1 plus the
++  // entries waiting exceeds 18. Both tests read the count through
++  // thresholds: count_above[t + OFFSET] is set while the FIFO holds more
++  // than t entries. Each subport's own entries shift those thresholds, and
++  // the other subports' entries then select one of them, so that no adder
++  // stands between the count and the flag.
 +  //
 +  // An offered entry of another subport counts only if it will enter as io.
-+  // Each flag is computed for every combination of the other subports'
-+  // fates (0 CRC failure, which also kills the held entry, 1 not io, 2 io),
-+  // and the actual one is selected last.
-+  localparam int FATES = 27;
++  // A CRC failure or refusal result of that subport also kills its held
++  // entry, which then takes only its lane of this clock.
++  localparam int OFFSET = 16;
++  localparam int SPAN   = 40;
 +
-+  // count_above[t] is set while the FIFO holds more than t entries. The
-+  // test count - 1 + sum > limit then reads count_above[limit + 1 - sum].
-+  logic [31:0] count_above;
++  logic [SPAN-1:0] count_above;
 +
    always_comb begin
 -    for (int s = 0; s < 4; s++) begin
 -      logic [6:0] lanes_other;
 -      logic [6:0] waiting_other;
-+    for (int t = 0; t < 32; t++) begin
-+      count_above[t] = ({1'b0, count} > 6'(t));
++    for (int t = 0; t < SPAN; t++) begin
++      count_above[t] = (t < OFFSET) || (int'(count) > t - OFFSET);
 +    end
 +  end
++
++  // Thresholds shifted by a subport's own entries
++  function automatic logic [SPAN-1:0] shifted(input logic [SPAN-1:0] above, input logic [3:0] own);
++    logic [SPAN-1:0] result;
++    for (int t = 0; t < SPAN; t++) begin
++      result[t] = (t >= int'(own)) ? above[t - int'(own)] : 1'b1;
++    end
++    return result;
++  endfunction
++
++  // Contributions of the other subports to the entries waiting and to the
++  // lanes taken in the next clock
++  logic [3:0][3:0] other_waiting;
++  logic [3:0][3:0] other_lanes;
  
 -      lanes_other   = {1'b0, count_next};
 -      waiting_other = {1'b0, count_next};
--      for (int other = 0; other < 4; other++) begin
--        if (SP_BUILT[other] && (other != s)) begin
++  always_comb begin
++    for (int s = 0; s < 4; s++) begin
++      other_waiting[s] = '0;
++      other_lanes[s]   = '0;
+       for (int other = 0; other < 4; other++) begin
+         if (SP_BUILT[other] && (other != s)) begin
 -          lanes_other   = lanes_other + {4'd0, held_next[other]} +
 -                          {4'd0, lane_entries(other, entries(offered[other]), held_next[other] != 3'd0)};
 -          waiting_other = waiting_other + {4'd0, held_next[other]} + {4'd0, entries(offered[other])};
--        end
-+  function automatic logic above(input int limit, input logic [5:0] sum);
-+    if (sum > 6'(limit + 1)) begin
-+      return 1'b1;
-+    end
-+    return count_above[5'(6'(limit + 1) - sum)];
-+  endfunction
++          logic [2:0] kept;
++          logic [2:0] number;
 +
-+  function automatic logic full(input logic [5:0] lanes_sum, input logic [5:0] waiting_sum);
-+    return above(17, lanes_sum) || above(18, waiting_sum);
-+  endfunction
-+
-+  // Fate digit of subport other among the subports other than s
-+  function automatic int fate_of(input int combination, input int s, input int other);
-+    int place;
-+    place = (other < s) ? other : other - 1;
-+    return (combination / (3 ** place)) % 3;
-+  endfunction
-+
-+  logic [3:0][1:0] fate;
-+
-+  always_comb begin
-+    for (int other = 0; other < 4; other++) begin
-+      if (!SP_BUILT[other] || offered_fail[other]) begin
-+        fate[other] = 2'd0;
-+      end else if (!offered_io[other]) begin
-+        fate[other] = 2'd1;
-+      end else begin
-+        fate[other] = 2'd2;
++          kept   = offered_fail[other] ? 3'd0 : held[other];
++          number = (offered_io[other] && !offered_fail[other]) ? entries(offered[other]) : 3'd0;
++          other_waiting[s] = other_waiting[s] + {1'b0, moving[other]} + {1'b0, kept} + {1'b0, number};
++          other_lanes[s]   = other_lanes[s] + {1'b0, moving[other]} + {1'b0, smaller(kept + number, lanes(other))};
+         end
        end
 +    end
 +  end
  
-+  always_comb begin
-+    logic [5:0] moving_all;
-+
-+    moving_all = '0;
-+    for (int s = 0; s < 4; s++) begin
-+      moving_all = moving_all + {3'd0, moving[s]};
-+    end
-+
-+    for (int s = 0; s < 4; s++) begin
-       for (int k = 0; k < 3; k++) begin
+-      for (int k = 0; k < 3; k++) begin
 -        logic [6:0] lanes_all;
 -        logic [6:0] waiting_all;
-+        logic [5:0]       own_lanes;
-+        logic [5:0]       own_waiting;
-+        logic [FATES-1:0] fate_full;
-+        int               actual;
-+
-+        own_lanes   = moving_all + {3'd0, smaller(held[s] + 3'(k + 1), lanes(s))};
-+        own_waiting = moving_all + {3'd0, held[s]} + 6'(k + 1);
-+
-+        for (int combination = 0; combination < FATES; combination++) begin
-+          logic [5:0] lanes_sum;
-+          logic [5:0] waiting_sum;
-+          logic       reachable;
-+
-+          lanes_sum   = own_lanes;
-+          waiting_sum = own_waiting;
-+          reachable   = 1'b1;
-+          for (int other = 0; other < 4; other++) begin
-+            if (other != s) begin
-+              int         digit;
-+              logic [2:0] kept;
-+              logic [2:0] number;
-+
-+              digit  = fate_of(combination, s, other);
-+              kept   = (digit == 0) ? 3'd0 : held[other];
-+              number = (digit == 2) ? entries(offered[other]) : 3'd0;
-+              if (!SP_BUILT[other] && (digit != 0)) begin
-+                reachable = 1'b0;
-+              end
-+              lanes_sum   = lanes_sum + {3'd0, smaller(kept + number, lanes(other))};
-+              waiting_sum = waiting_sum + {3'd0, kept} + {3'd0, number};
-+            end
-+          end
-+          fate_full[combination] = reachable && full(lanes_sum, waiting_sum);
-+        end
++  always_comb begin
++    for (int s = 0; s < 4; s++) begin
++      logic [SPAN-1:0] waiting_above;
  
 -        lanes_all   = lanes_other + {4'd0, held_next[s]} +
 -                      {4'd0, lane_entries(s, 3'(k + 1), held_next[s] != 3'd0)};
 -        waiting_all = waiting_other + {4'd0, held_next[s]} + 7'(k + 1);
 -        room_low[s][k] = SP_BUILT[s] && ((lanes_all > 7'd17) || (waiting_all > 7'd18));
-+        actual = 0;
-+        for (int other = 0; other < 4; other++) begin
-+          if (other != s) begin
-+            actual = actual + int'(fate[other]) * (3 ** ((other < s) ? other : other - 1));
-+          end
-+        end
-+        room_low[s][k] = SP_BUILT[s] && !empty && fate_full[actual];
++      // count - 1 + own + k + 1 + other > 18: count > 18 - k - own - other
++      waiting_above = shifted(count_above, {1'b0, moving[s]} + {1'b0, held[s]});
++      for (int k = 0; k < 3; k++) begin
++        logic [SPAN-1:0] lanes_above;
++        logic            over_waiting;
++        logic            over_lanes;
++
++        // count - 1 + own lanes + other > 17: count > 18 - own - other
++        lanes_above  = shifted(count_above, {1'b0, moving[s]} + {1'b0, smaller(held[s] + 3'(k + 1), lanes(s))});
++        over_waiting = waiting_above[OFFSET + 18 - k - int'(other_waiting[s])];
++        over_lanes   = lanes_above[OFFSET + 18 - int'(other_lanes[s])];
++        room_low[s][k] = SP_BUILT[s] && !empty && (over_waiting || over_lanes);
        end
      end
    end
