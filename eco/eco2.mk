@@ -167,12 +167,25 @@ GRADE_ECO_CHECK_VARS = LAYOUT_DIR=$(GRADE_ECO_DIR)/layout \
                        REPORT_SDC=constraints/grade_1600/func.sdc \
                        SCAN_STITCH_LOG=$(GRADE_LAYOUT)/logs/asap7/$(TOP)/base/3_3_place_gp.log
 
-.PHONY: eco2-checks eco2-equiv grade-eco-checks grade-eco-equiv
+# The floorplan check reads the final DEF, whose placement is the start's
+# with the new cells, against the start's floorplan and settings
+ECO2_FLOORPLAN = python3 $(FLOW)/check_floorplan.py $(addprefix --lef ,$(CHECK_LEFS))
+
+.PHONY: eco2-checks eco2-equiv eco2-floorplan grade-eco-checks grade-eco-equiv grade-eco-floorplan
 eco2-checks: eco2-gds
 	@status=0; \
 	$(MAKE) --no-print-directory -k scan-sim xstate xstate-netlist reports $(ECO2_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory eco2-floorplan || status=1; \
 	$(MAKE) --no-print-directory eco2-equiv || status=1; \
 	exit $$status
+
+eco2-floorplan: eco2-gds
+	$(ECO2_FLOORPLAN) --placed $(ECO2_DIR)/layout/results/asap7/cxl_ingress/base/6_final.def \
+	  --floorplan $(RESULTS)/2_1_floorplan.def --settings $(FLOW)/config.mk
+
+grade-eco-floorplan: grade-eco-gds
+	$(ECO2_FLOORPLAN) --placed $(GRADE_ECO_DIR)/layout/results/asap7/cxl_ingress/base/6_final.def \
+	  --floorplan $(GRADE_RESULTS)/2_1_floorplan.def --settings $(FLOW)/config.mk --settings $(GRADE_CONFIG)
 
 eco2-equiv: eco2-gds eco2-synth
 	$(MAKE) --no-print-directory report-views $(ECO2_CHECK_VARS)
@@ -182,7 +195,7 @@ eco2-equiv: eco2-gds eco2-synth
 grade-eco-checks: grade-eco-gds
 	@status=0; \
 	$(MAKE) --no-print-directory -k scan-sim xstate xstate-netlist reports $(GRADE_ECO_CHECK_VARS) || status=1; \
-	$(GRADE_MAKE) check CHECK_ARGS= RESULTS=$(GRADE_ECO_DIR)/layout/results/asap7/cxl_ingress/base || status=1; \
+	$(MAKE) --no-print-directory grade-eco-floorplan || status=1; \
 	$(MAKE) --no-print-directory grade-eco-equiv || status=1; \
 	exit $$status
 
@@ -191,3 +204,44 @@ grade-eco-equiv: grade-eco-gds grade-eco-synth
 	$(MAKE) --no-print-directory equiv $(GRADE_ECO_CHECK_VARS) \
 	  EQUIV_NETLIST=$(GRADE_ECO_DIR)/reports/6_final.v \
 	  EQUIV_NAME=grade_eco EQUIV_HOLD=scan_en EQUIV_REMOVE=scan_out
+
+# ------------------------------------------------------------------------------
+# Hand-off views of release 1.3
+# ------------------------------------------------------------------------------
+
+# Each layout's views are written in its own build folder, with the
+# constraints of its grade. The 1.6 GHz views allow the grade's 10 ps of
+# model pessimism on the reset arc (grade/grade.mk).
+ECO2_VIEW_VARS = VIEW_RESULTS=$(ECO2_DIR)/layout/results/asap7/cxl_ingress/base VIEWS=$(ECO2_DIR)/views \
+                 PIN_BAD_DIR=$(ECO2_DIR)/pin_check_bad GRADE_VIEWS_ONLY=1
+GRADE_ECO_VIEW_VARS = VIEW_RESULTS=$(GRADE_ECO_DIR)/layout/results/asap7/cxl_ingress/base \
+                      VIEWS=$(GRADE_ECO_DIR)/views VIEW_CONSTRAINTS=$(REPO)/constraints/grade_1600 \
+                      REPORT_SDC=$(REPO)/constraints/grade_1600/func.sdc \
+                      MODEL_TOLERANCE="--optimism 2 --pessimism 10" \
+                      PIN_BAD_DIR=$(GRADE_ECO_DIR)/pin_check_bad GRADE_VIEWS_ONLY=1
+
+.PHONY: eco2-views eco2-views-check eco2-views-check-bad grade-eco-views grade-eco-views-check \
+        grade-eco-views-check-bad
+eco2-views: eco2-gds
+	$(MAKE) --no-print-directory views $(ECO2_VIEW_VARS)
+
+eco2-views-check: eco2-views
+	$(MAKE) --no-print-directory views-check $(ECO2_VIEW_VARS)
+
+eco2-views-check-bad: eco2-views
+	$(MAKE) --no-print-directory views-check-bad $(ECO2_VIEW_VARS)
+
+grade-eco-views: grade-eco-gds
+	$(MAKE) --no-print-directory views $(GRADE_ECO_VIEW_VARS)
+
+grade-eco-views-check: grade-eco-views
+	$(MAKE) --no-print-directory views-check $(GRADE_ECO_VIEW_VARS)
+
+grade-eco-views-check-bad: grade-eco-views
+	$(MAKE) --no-print-directory views-check-bad $(GRADE_ECO_VIEW_VARS)
+
+ifeq ($(GRADE_VIEWS_ONLY),)
+views: eco2-views grade-eco-views
+views-check: eco2-views-check grade-eco-views-check
+views-check-bad: eco2-views-check-bad grade-eco-views-check-bad
+endif

@@ -115,8 +115,11 @@ def read_def(path):
     for entry in section("NETS").split(";"):
         match = re.match(r"\s*-\s+(\S+)", entry)
         if match:
+            # Connections come before the first '+'; the routing points after
+            # it have the same form and are not pins
+            connections = entry.split("+")[0]
             terms = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in
-                     re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+                     re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
             nets[match.group(1)] = terms
     special_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d)", section("SPECIALNETS")))
     return {"die": die, "rows": rows, "components": components, "pins": pins,
