@@ -6,15 +6,19 @@ SIGNOFF_CONFIG ?= signoff/cxl_ingress.toml
 CI_OUT         ?= build/ci
 CI_FRONT       ?= lock,design,bench,mutants,coverage
 CI_STEPS       ?= tools front synth layout early final equiv floorplan \
-                  eco-front eco-layout eco-final eco-equiv pins
+                  eco-front eco-layout eco-final eco-equiv pins \
+                  eco2-layout eco2-final eco2-equiv eco2-floorplan
 CI_ECO_CONFIG  ?= signoff/cxl_ingress_eco.toml
 FLOORPLAN_CHECK = $(firstword $(wildcard flow/check_floorplan.*))
 
 # The grade's steps need nothing of 1.0's or the ECO's, so they run in a
 # second lane beside them, with its output kept in its own log until the
 # end. The grade shares its sources and bench with the ECO, whose front
-# steps check them once for both.
-CI_GRADE_STEPS ?= grade-layout grade-early grade-final grade-equiv grade-floorplan grade-pins
+# steps check them once for both. Release 1.3's ECOs follow their starts
+# in each lane, and the front steps of release 1.3's sources go in the
+# grade's lane, which is the shorter.
+CI_GRADE_STEPS ?= grade-layout grade-early grade-final grade-equiv grade-floorplan grade-pins \
+                  eco2-front grade-eco-layout grade-eco-final grade-eco-equiv grade-eco-floorplan
 CI_GRADE_LOG    = $(CI_OUT)/grade_lane.log
 
 # Two sign-off runs can meet, one from each lane, so each takes about half
@@ -157,3 +161,43 @@ ci-grade-floorplan:
 
 ci-grade-pins:
 	$(MAKE) --no-print-directory pin-check pin-check-bad $(GRADE_VIEW_VARS)
+
+# ------------------------------------------------------------------------------
+# Release 1.3: the ECOs on the 1.1 and 1.2 databases
+# ------------------------------------------------------------------------------
+
+CI_ECO2_CONFIG      ?= signoff/cxl_ingress_eco2.toml
+CI_GRADE_ECO_CONFIG ?= signoff/cxl_ingress_1600_eco.toml
+
+# Release 1.3's RTL and both bench patches
+ci-eco2-front:
+	$(MAKE) --no-print-directory eco2-src
+	signoff run -j $(CI_SIGNOFF_CORES) $(CI_ECO2_CONFIG) --only $(CI_FRONT) --out $(CI_OUT)/eco2_front
+
+ci-eco2-layout:
+	$(MAKE) --no-print-directory eco2-gds
+	test -s $(ECO2_DIR)/layout/results/asap7/cxl_ingress/base/6_final.def
+
+# No cell of the start moved, the removed cells within their goal, and the
+# routed netlist against its reference and release 1.3's RTL
+ci-eco2-final:
+	signoff run -j $(CI_SIGNOFF_CORES) $(CI_ECO2_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/eco2_final
+
+ci-eco2-equiv:
+	$(MAKE) --no-print-directory eco2-equiv
+
+ci-eco2-floorplan:
+	$(MAKE) --no-print-directory eco2-floorplan
+
+ci-grade-eco-layout:
+	$(MAKE) --no-print-directory grade-eco-gds
+	test -s $(GRADE_ECO_DIR)/layout/results/asap7/cxl_ingress/base/6_final.def
+
+ci-grade-eco-final:
+	signoff run -j $(CI_SIGNOFF_CORES) $(CI_GRADE_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/grade_eco_final
+
+ci-grade-eco-equiv:
+	$(MAKE) --no-print-directory grade-eco-equiv
+
+ci-grade-eco-floorplan:
+	$(MAKE) --no-print-directory grade-eco-floorplan
