@@ -1,47 +1,6 @@
 # ============================================================================
 # rtl2.patch  Exact staging FIFO room for io entries, release 1.3
 # ============================================================================
-diff -ruN a/out_fix/build.log b/out_fix/build.log
---- a/out_fix/build.log	1970-01-01 00:00:00.000000000 +0000
-+++ b/out_fix/build.log	2026-12-25 07:11:43.109537046 +0000
-@@ -0,0 +1,12 @@
-+%Error: Cannot find file containing module: '/igr_pkg.sv'
-+        ... See the manual at https://verilator.org/verilator_doc.html?v=5.046 for more assistance.
-+        ... This may be because there's no search path specified with -I<dir>.
-+        ... Looked in:
-+             /igr_pkg.sv
-+             /igr_pkg.sv.v
-+             /igr_pkg.sv.sv
-+             /var/cache/cxl_ingress/eco2dev/b/out_fix/obj//igr_pkg.sv
-+             /var/cache/cxl_ingress/eco2dev/b/out_fix/obj//igr_pkg.sv.v
-+             /var/cache/cxl_ingress/eco2dev/b/out_fix/obj//igr_pkg.sv.sv
-+%Error: Cannot find file containing module: '/*.sv'
-+%Error: Exiting due to 2 error(s)
-diff -ruN a/out_fix/inputs.new b/out_fix/inputs.new
---- a/out_fix/inputs.new	1970-01-01 00:00:00.000000000 +0000
-+++ b/out_fix/inputs.new	2026-12-25 07:11:43.024401442 +0000
-@@ -0,0 +1,6 @@
-+dc7f0e24e3624a545a27bcd93ddd646be3a0af1adc0faa2ef99021aa6114122b  /var/cache/cxl_ingress/eco2dev/b/out_fix/kit_cells.sv
-+bef74c7b9c14a0029abeb33c4d872eb0129474ee9f135306f7c055b54d9e5ef1  /work/main/build/eco/src/tb/macros/igr_mem_log.sv
-+2e3be9c7ad9f3c125c4b7883b2c57abf3a21808dd5a10848394e2bb775418952  /work/main/build/eco/src/tb/macros/fakeregfile_128x64.sv
-+0a71de74cb01c9e8d16e739395453430a327cb37f6402c08b9f3b5fbfcbf81cb  /work/main/build/eco/src/tb/macros/fakeregfile_64x64.sv
-+e6712b07d68ae88a82ec87658c42d98e65da295d6218da10cde3490c370e37d4  /work/main/build/eco/src/tb/igr_tb_pkg.sv
-+fee9d0c2aa0bd5eb78cd279d973c943794fa1108768d6af14dc1f3b41f699941  /work/main/build/eco/src/tb/cxl_ingress_tb.sv
-diff -ruN a/out_fix/kit_cells.sv b/out_fix/kit_cells.sv
---- a/out_fix/kit_cells.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/out_fix/kit_cells.sv	2026-12-25 07:11:43.013537043 +0000
-@@ -0,0 +1,11 @@
-+module INVx1_ASAP7_75t_L (input logic A, output logic Y);
-+  assign Y = ~A;
-+endmodule
-+module AO22x2_ASAP7_75t_L (input logic A1, A2, B1, B2, output logic Y);
-+  assign Y = (A1 & A2) | (B1 & B2);
-+endmodule
-+module ICGx2_ASAP7_75t_L (input logic ENA, SE, CLK, output logic GCLK);
-+  logic enable;
-+  always_latch if (!CLK) enable = ENA | SE;
-+  assign GCLK = CLK & enable;
-+endmodule
 diff -ruN a/rtl/cxl_ingress.sv b/rtl/cxl_ingress.sv
 --- a/rtl/cxl_ingress.sv	2026-12-25 06:56:14.836610169 +0000
 +++ b/rtl/cxl_ingress.sv	2026-12-25 06:56:50.141248344 +0000
