@@ -4,7 +4,7 @@
 diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
 --- a/tb/cxl_ingress_tb.sv
 +++ b/tb/cxl_ingress_tb.sv
-@@ -2541,6 +2541,138 @@
+@@ -2541,6 +2541,219 @@
      if (refusals_seen - seen < 4) fail("bench: fewer than four refusals of the 2x8 replays");
    endtask
  
@@ -133,17 +133,98 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
 +    quiesce(6000);
 +  endtask
 +
++  // CR-1. Subport 0 takes 256-byte flits and an io allotment of one flit,
++  // subport 2 68-byte flits and an allotment of twelve. Subport 0's one io
++  // flit fails twice, so the entries of each rewound transmission keep their
++  // places while subport 2 streams, and the replays need no credit. Subport
++  // 2's NULL flits and the later start of subport 0 place the FIFO at 16
++  // after clock c-1, with one entry of subport 2 held, when the third
++  // transmission offers entries 6 and 7 at c. That clean transmission is
++  // surely refused, and subport 2's next flit offers its two entries at
++  // c+1, where the model finds 17 lanes and 18 waiting entries.
++  task automatic room_refusal();
++    setting_t    next;
++    flit_c       watched [$];
++    stage_send_c sends [$];
++    stage_send_c first [$];
++    stage_send_c tries [$];
++    flit_c       failed;
++    stage_send_c refused;
++    longint      c;
++    bit          held;
++    bit          offered;
++
++    // Setting, both partitions empty, the burst starting one link clock
++    // after an io edge
++    next = full_setting(BIF_2X8, 4'b0001);
++    next.part     = '{1, 0, 3, 0};
++    next.io_allot = '{1, 0, 12, 0};
++    apply_setting(next, 0);
++    push(2, KIND_IO, 2);
++    quiesce(2000);
++    room_hist.delete();
++    while ((cyc - room_io_edge) % 4 != 1) tick(1);
++
++    // Traffic
++    failed = corrupt_flit(0, KIND_IO, 40, 2);
++    to_send[0].push_back(failed);
++    to_send[2].push_back(new_flit(2, KIND_NULL));
++    push(2, KIND_IO, 4);
++    to_send[2].push_back(new_flit(2, KIND_NULL));
++    push(2, KIND_IO, 7);
++    to_send[2].push_back(new_flit(2, KIND_NULL));
++    push(2, KIND_IO, 5);
++    watched = {failed};
++    foreach (to_send[2][i]) if (to_send[2][i].kind == KIND_IO) watched.push_back(to_send[2][i]);
++    foreach (watched[i]) first.push_back(null);
++    hold[0] = 1;
++    room_watch(4, watched, sends);
++    hold[0] = 0;
++
++    // Every transmission of subport 0's flit, the first of subport 2's
++    repeat (56) begin
++      room_watch(1, watched, sends);
++      if (sends[0] != null && (tries.size() == 0 || tries[$] != sends[0])) tries.push_back(sends[0]);
++      foreach (sends[i]) if (first[i] == null) first[i] = sends[i];
++    end
++
++    // The case
++    refused = null;
++    foreach (tries[i]) if (refused == null && (tries[i].refused || tries[i].maybe)) refused = tries[i];
++    if (refused == null) begin
++      fail("bench: ioroom CR-1 not reached, no transmission of subport 0's io flit was refused");
++    end else begin
++      c       = refused.clock;
++      held    = room_hist.exists(c - 1) && room_hist[c - 1].held[LOW][2] == 1 && room_hist[c - 1].held[HIGH][2] == 1;
++      offered = 0;
++      for (int i = 1; i < first.size(); i++) begin
++        if (first[i] != null && first[i].done && first[i].last_edge + 2 == c + 1 && first[i].sure &&
++            !first[i].refused && !first[i].maybe)
++          offered = 1;
++      end
++      if (!refused.refused)
++        fail($sformatf("bench: ioroom CR-1 not reached, subport 0 possibly refused at %0d", c));
++      else if (!refused.done || refused.last_edge + 2 != c || !room_state(c - 1, 16) || !held ||
++               room_held(c - 1, 0) || !room_state(c, 16) || !offered)
++        fail($sformatf("bench: ioroom CR-1 not reached, subport 0 refused at %0d", c));
++      else
++        $display("bench: ioroom CR-1 at link clock %0d", c);
++    end
++    quiesce(6000);
++  endtask
++
 +  task automatic test_ioroom();
 +    ready_pct    = '{100, 100, 100, 100};
 +    io_ready_pct = 100;
 +    room_other();
 +    room_window();
++    room_refusal();
 +  endtask
 +
    // ==========================================================================
    // Command agent
    // ==========================================================================
-@@ -3021,7 +3153,9 @@
+@@ -3021,7 +3234,9 @@
        "replay":     test_replay();
        "linkdown":   test_linkdown();
        "config":     test_config();
@@ -154,7 +235,7 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
        "pidswap":    test_pidswap();
        "resets":     test_resets();
        "resetmin":   test_resetmin();
-@@ -3030,6 +3164,7 @@
+@@ -3030,6 +3245,7 @@
        "masterup":   begin test_masterup(); test_staging(); end
        "staging":    test_staging();
        "iofull":     test_iofull();
