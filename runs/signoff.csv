@@ -50,3 +50,20 @@ cxl_ingress_1600,setup_slack_ns,0.020864
 cxl_ingress_1600,synth_cells,82854
 cxl_ingress_1600,timed_endpoints,61462
 cxl_ingress_1600,wire_length_um,982711
+cxl_ingress_1600-eco,bench_cm_rate_pct,100
+cxl_ingress_1600-eco,bench_fabric_latency_core,5
+cxl_ingress_1600-eco,bench_write_latency_lnk,7
+cxl_ingress_1600-eco,cell_area_um2,14945.6
+cxl_ingress_1600-eco,core_area_um2,31749.2
+cxl_ingress_1600-eco,die_area_um2,32592.1
+cxl_ingress_1600-eco,die_aspect,2
+cxl_ingress_1600-eco,excepted_endpoints,36
+cxl_ingress_1600-eco,exceptions,8
+cxl_ingress_1600-eco,hold_slack_ns,0.008687
+cxl_ingress_1600-eco,max_delays_ns,6.25
+cxl_ingress_1600-eco,period_ns,0.625
+cxl_ingress_1600-eco,power_mw,226.753
+cxl_ingress_1600-eco,setup_slack_ns,0.018547
+cxl_ingress_1600-eco,synth_cells,83274
+cxl_ingress_1600-eco,timed_endpoints,61462
+cxl_ingress_1600-eco,wire_length_um,994968

@@ -113,7 +113,7 @@ max    = 0
 # so every cell of that cone that nothing else reads is removed
 [[goal]]
 figure = "cells_removed"
-max    = 400
+max    = 253
 
 # ------------------------------------------------------------------------------
 # Scan
