@@ -4,7 +4,7 @@
 diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
 --- a/tb/cxl_ingress_tb.sv
 +++ b/tb/cxl_ingress_tb.sv
-@@ -2541,6 +2541,219 @@
+@@ -2541,6 +2541,223 @@
      if (refusals_seen - seen < 4) fail("bench: fewer than four refusals of the 2x8 replays");
    endtask
  
@@ -56,13 +56,13 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
 +  // the io channel's turn at subport 0. The burst starts in a fixed phase of
 +  // the io clock, because the one credit that subport 0 gets back within it
 +  // must come in time for its ninth flit.
-+  task automatic room_start();
++  task automatic room_start(input int first = 2);
 +    setting_t next;
 +    next = full_setting(BIF_2X8, 4'b0000);
 +    next.part     = '{4, 0, 4, 0};
 +    next.io_allot = '{8, 0, 8, 0};
 +    apply_setting(next, 0);
-+    push(2, KIND_IO, 1);
++    push(first, KIND_IO, 1);
 +    quiesce(2000);
 +    room_hist.delete();
 +    while ((cyc - room_io_edge) % 4 != ROOM_PHASE) tick(1);
@@ -98,37 +98,40 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
 +    quiesce(6000);
 +  endtask
 +
-+  // CR-2. Subport 2's eighth io flit F fails, and F+1 is a mem flit sent
-+  // with the io ID, which the steer stage drops in the discard window at
-+  // k+5. Subport 0's ninth io flit is offered in that clock with 15 places
-+  // taken. F+1 takes a cm credit, so subport 2 needs no credit back.
-+  task automatic room_window();
++  // CR-2. The eighth io flit F of one subport fails, and F+1 is a mem flit
++  // sent with the io ID, which the steer stage drops in the discard window
++  // at k+5. The other subport's ninth io flit is offered in that clock with
++  // 15 places taken. F+1 takes a cm credit, so the failing subport needs no
++  // credit back. The case runs with either subport failing.
++  task automatic room_window(input int victim);
 +    flit_c       watched [$];
 +    stage_send_c sends [$];
 +    flit_c       failed;
 +    flit_c       dropped;
 +    longint      c;
-+    room_start();
-+    push(0, KIND_IO, 9);
-+    push(2, KIND_IO, 7);
-+    failed = corrupt_flit(2, KIND_IO, 40, 1);
-+    to_send[2].push_back(failed);
-+    dropped = new_flit(2, KIND_MEM);
++    int          culprit;
++    culprit = 2 - victim;
++    room_start(culprit);
++    push(victim, KIND_IO, 9);
++    push(culprit, KIND_IO, 7);
++    failed = corrupt_flit(culprit, KIND_IO, 40, 1);
++    to_send[culprit].push_back(failed);
++    dropped = new_flit(culprit, KIND_MEM);
 +    dropped.pid_swap     = PID_IO;
 +    dropped.corrupt_left = 1;
-+    to_send[2].push_back(dropped);
-+    watched = {to_send[0][8], failed, dropped};
++    to_send[culprit].push_back(dropped);
++    watched = {to_send[victim][8], failed, dropped};
 +    room_watch(40, watched, sends);
 +    if (sends[0] == null || sends[1] == null || sends[2] == null || !sends[0].done || !sends[2].done) begin
-+      fail("bench: ioroom CR-2, a flit of the sequence was never sent");
++      fail($sformatf("bench: ioroom CR-2 on subport %0d, a flit of the sequence was never sent", culprit));
 +    end else begin
 +      c = sends[0].last_edge + 2;
 +      if (sends[1].last_edge + 5 != c || sends[2].last_edge + 2 != c || !sends[2].io || sends[2].span.drop_at(1) > c ||
 +          !room_state(c - 1, 15) || room_held(c - 1, 0) || room_held(c - 1, 2) || sends[0].refused || sends[0].maybe)
-+        fail($sformatf("bench: ioroom CR-2 not reached, subport 0's ninth io flit offered at %0d, F ended at %0d and F+1 at %0d",
-+                       c, sends[1].last_edge, sends[2].last_edge));
++        fail($sformatf("bench: ioroom CR-2 on subport %0d not reached, subport %0d's ninth io flit offered at %0d, F ended at %0d and F+1 at %0d",
++                       culprit, victim, c, sends[1].last_edge, sends[2].last_edge));
 +      else
-+        $display("bench: ioroom CR-2 at link clock %0d, F ended at %0d", c, sends[1].last_edge);
++        $display("bench: ioroom CR-2 on subport %0d at link clock %0d, F ended at %0d", culprit, c, sends[1].last_edge);
 +    end
 +    quiesce(6000);
 +  endtask
@@ -217,14 +220,15 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
 +    ready_pct    = '{100, 100, 100, 100};
 +    io_ready_pct = 100;
 +    room_other();
-+    room_window();
++    room_window(0);
++    room_window(2);
 +    room_refusal();
 +  endtask
 +
    // ==========================================================================
    // Command agent
    // ==========================================================================
-@@ -3021,7 +3234,9 @@
+@@ -3021,7 +3238,9 @@
        "replay":     test_replay();
        "linkdown":   test_linkdown();
        "config":     test_config();
@@ -235,7 +239,7 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
        "pidswap":    test_pidswap();
        "resets":     test_resets();
        "resetmin":   test_resetmin();
-@@ -3030,6 +3245,7 @@
+@@ -3030,6 +3249,7 @@
        "masterup":   begin test_masterup(); test_staging(); end
        "staging":    test_staging();
        "iofull":     test_iofull();
