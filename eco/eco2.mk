@@ -44,8 +44,9 @@ $(ECO2_DIR)/src.done: $(ECO2_DIR)/src.inputs
 # (E2_START), the reference netlist that sign-off's equivalence check
 # starts from (E2_NETLIST_START), the spliced logic (E2_TOP, E2_FILES,
 # E2_TAPS, E2_PREFIX), the clock period of its budget (E2_PERIOD) and the
-# setup margin of its repair (E2_MARGIN). The layout settings are those of
-# the calling Makefile run.
+# setup margin of its repair (E2_MARGIN), and may set the insertion target
+# above which clock branches are made faster (E2_INSERTION_PS). The layout
+# settings are those of the calling Makefile run.
 E2_LAYOUT  = $(E2_DIR)/layout
 E2_RESULTS = $(E2_LAYOUT)/results/asap7/cxl_ingress/base
 E2_LOGIC   = $(E2_DIR)/logic
@@ -63,7 +64,7 @@ E2_INPUTS  = $(E2_START)/6_final.odb $(E2_START)/6_final.spef $(E2_START)/6_fina
 # changes, never on a date
 $(E2_DIR)/layout.inputs: FORCE
 	@mkdir -p $(E2_DIR)
-	@{ sha256sum $(E2_INPUTS); echo '$(E2_PERIOD) $(E2_MARGIN) $(E2_TOP) $(E2_PREFIX) $(ORFS_VARS) $(STAGE_OVERRIDES)'; } > $@.new
+	@{ sha256sum $(E2_INPUTS); echo '$(E2_PERIOD) $(E2_MARGIN) $(E2_INSERTION_PS) $(E2_TOP) $(E2_PREFIX) $(ORFS_VARS) $(STAGE_OVERRIDES)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco stage $(E2_DIR): inputs changed"; fi
 
 e2-final: $(E2_DIR)/final.done
@@ -82,7 +83,7 @@ $(E2_DIR)/final.done: $(E2_DIR)/layout.inputs
 	python3 $(FLOW)/eco2_splice.py --netlist $(E2_LOGIC)/room.v --taps $(E2_TAPS) \
 	  --prefix $(E2_PREFIX) --library $(FLOW)/eco2_taps.tcl --tcl $(E2_LOGIC)/splice.tcl
 	$(ORFS_E2) run RUN_SCRIPT=$(FLOW)/eco2.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SPLICE=$(E2_LOGIC)/splice.tcl \
-	  ECO_SETUP_MARGIN=$(E2_MARGIN) \
+	  ECO_SETUP_MARGIN=$(E2_MARGIN) ECO_INSERTION_PS=$(E2_INSERTION_PS) \
 	  > $(E2_DIR)/eco.log 2>&1 || { tail -n 40 $(E2_DIR)/eco.log; exit 1; }
 	grep '^eco:' $(E2_DIR)/eco.log
 	cp $(E2_RESULTS)/6_1_fill.sdc $(E2_RESULTS)/6_final.sdc
@@ -123,10 +124,14 @@ ECO2_VARS = E2_DIR=$(ECO2_DIR) E2_START=$(ECO_RESULTS) E2_NETLIST_START=$(ECO_NE
             E2_FILES="$(ECO2_SRC)/rtl/igr_pkg.sv $(ECO2_SRC)/rtl/igr_iobuf_room.sv $(REPO)/eco/room2_eco.sv"
 
 # cxl_ingress_1600-eco on release 1.2's final database: the rebuilt flag
-# logic takes over the flags' D pins.
+# logic takes over the flags' D pins. Its new wires slowed clock branches
+# in the io region by up to 2.6 ps, past the 380 ps of insertion that the
+# grade met by 1 ps, so those branches are made faster. The stage's own
+# extraction reads those sinks 2.4 to 3.3 ps earlier than the clock report,
+# so its threshold is 376 ps.
 GRADE_ECO_VARS = E2_DIR=$(GRADE_ECO_DIR) E2_START=$(GRADE_RESULTS) E2_NETLIST_START=$(GRADE_NETLIST) \
                  E2_TOP=igr_iobuf_flags_eco2 E2_TAPS=$(REPO)/eco/flags2_taps.csv E2_PERIOD=625 E2_MARGIN=50 \
-                 E2_PREFIX=u_iobuf_write/u_flags2 \
+                 E2_PREFIX=u_iobuf_write/u_flags2 E2_INSERTION_PS=376 \
                  E2_FILES="$(ECO2_SRC)/rtl/igr_pkg.sv $(ECO2_SRC)/rtl/igr_iobuf_room.sv \
                            $(REPO)/eco/room2_eco.sv $(REPO)/eco/flags2_eco.sv"
 

@@ -370,6 +370,48 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock insertion
+# ----------------------------------------------------------------------------
+
+# New wires beside a clock branch can slow it past the insertion target,
+# which the start met by a picosecond or two. The branch buffer two levels
+# above each clk_lnk sink that arrives later than ECO_INSERTION_PS then
+# takes the low-threshold master of the same size, which has the same
+# outline and pins, so no wire changes. A whole branch moves, so the skew
+# among its sinks stays as it was.
+if {[env_var_exists_and_non_empty ECO_INSERTION_PS]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeregfile*"] -filter "direction == input"]
+  set branches [dict create]
+  set late 0
+  set latest 0.0
+  foreach pin [concat [all_registers -clock_pins] $macro_pins] {
+    if {"clk_lnk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    if {[get_property $pin arrival_max_rise] <= $::env(ECO_INSERTION_PS)} continue
+    incr late
+    set driver $pin
+    for {set level 0} {$level < 2} {incr level} {
+      set clock_net [get_nets -of_objects $driver]
+      set driver [get_pins -of_objects $clock_net -filter "direction == output"]
+      set cell [get_cells -of_objects $driver]
+      set driver [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    dict set branches [get_full_name $cell] 1
+  }
+  foreach name [dict keys $branches] {
+    set branch [$block findInst $name]
+    set master [[$branch getMaster] getName]
+    if {[regsub {_R$} $master {_L} faster]} {
+      $branch swapMaster [$db findMaster $faster]
+      puts "eco: clock branch $name from $master to $faster"
+    }
+  }
+  puts [format "eco: latest clk_lnk sink at %.1f ps, %d later than %s ps, %d branches" $latest $late \
+          $::env(ECO_INSERTION_PS) [dict size $branches]]
+}
+
+# ----------------------------------------------------------------------------
 # Fill and write
 # ----------------------------------------------------------------------------
 

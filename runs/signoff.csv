@@ -33,6 +33,23 @@ cxl_ingress-eco,setup_slack_ns,0.013585
 cxl_ingress-eco,synth_cells,84612
 cxl_ingress-eco,timed_endpoints,61462
 cxl_ingress-eco,wire_length_um,967024
+cxl_ingress-eco2,bench_cm_rate_pct,100
+cxl_ingress-eco2,bench_fabric_latency_core,5
+cxl_ingress-eco2,bench_write_latency_lnk,7
+cxl_ingress-eco2,cell_area_um2,14854.6
+cxl_ingress-eco2,core_area_um2,31749.2
+cxl_ingress-eco2,die_area_um2,32592.1
+cxl_ingress-eco2,die_aspect,2
+cxl_ingress-eco2,excepted_endpoints,36
+cxl_ingress-eco2,exceptions,8
+cxl_ingress-eco2,hold_slack_ns,0.00633
+cxl_ingress-eco2,max_delays_ns,6.418
+cxl_ingress-eco2,period_ns,0.709
+cxl_ingress-eco2,power_mw,197.961
+cxl_ingress-eco2,setup_slack_ns,0.028534
+cxl_ingress-eco2,synth_cells,84866
+cxl_ingress-eco2,timed_endpoints,61462
+cxl_ingress-eco2,wire_length_um,974918
 cxl_ingress_1600,bench_cm_rate_pct,100
 cxl_ingress_1600,bench_fabric_latency_core,5
 cxl_ingress_1600,bench_write_latency_lnk,7
