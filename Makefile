@@ -232,33 +232,50 @@ include $(FLOW)/views.mk
 # Sign-off: the command on the routed block, then the project's own scripts
 # ----------------------------------------------------------------------------
 
-# 1.0 is rebuilt and signed off first, then the ECO of release 1.1 is
-# applied to its routed database and signed off with its own configuration,
-# then the 1.6 GHz grade is built from the sources of release 1.1 and signed
-# off with its own. Release 1.3's ECOs follow on the final databases of 1.1
-# and of the grade, each with its own configuration. Every part always
-# runs, and the target fails when any fails. The release adds the command's
-# release bars, under which nothing may be open.
+# 1.0 is rebuilt and signed off, the ECO of release 1.1 is applied to its
+# routed database and signed off with its own configuration, the 1.6 GHz
+# grade is built from the sources of release 1.1 and signed off with its
+# own, and release 1.3's ECOs follow on the final databases of 1.1 and of
+# the grade, each with its own configuration. Each configuration's part is
+# the command's run on its layout and then the project's scripts on it. Every
+# part always runs and writes its exit status; the target fails when any
+# part fails or left no status. The parts share no build folder, so
+# `make -j2 release` runs two configurations side by side. SIGNOFF_CORES
+# pins the command's cores a run. The release adds the command's release
+# bars, under which nothing may be open.
 SIGNOFF_OUT           ?= build/signoff/cxl_ingress
 SIGNOFF_ECO_OUT       ?= build/signoff/cxl_ingress-eco
 SIGNOFF_GRADE_OUT     ?= build/signoff/cxl_ingress_1600
 SIGNOFF_ECO2_OUT      ?= build/signoff/cxl_ingress-eco2
 SIGNOFF_GRADE_ECO_OUT ?= build/signoff/cxl_ingress_1600-eco
+SIGNOFF_STATUS        ?= build/signoff/status
+SIGNOFF_CORES         ?= 7
 SIGNOFF_ARGS          ?=
+SIGNOFF_PARTS         := main eco grade eco2 grade-eco
 OWN_CHECKS            := scan-sim scan-sim-bad xstate xstate-bad xstate-netlist reports reports-bad
 
-signoff: gds eco-gds grade-gds eco2-gds grade-eco-gds
+# $(1) part, $(2) layout target, $(3) configuration, $(4) output folder,
+# $(5) the project's scripts on that layout
+define signoff_part
+.PHONY: signoff-$(1)
+signoff-$(1): $(2)
+	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1); status=0; \
+	signoff run -j $(SIGNOFF_CORES) $(3) --out $(4) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k $(5) || status=1; \
+	echo $$$$status > $(SIGNOFF_STATUS)/$(1)
+endef
+$(eval $(call signoff_part,main,gds,signoff/cxl_ingress.toml,$(SIGNOFF_OUT),$(OWN_CHECKS)))
+$(eval $(call signoff_part,eco,eco-gds,signoff/cxl_ingress_eco.toml,$(SIGNOFF_ECO_OUT),eco-checks))
+$(eval $(call signoff_part,grade,grade-gds,signoff/cxl_ingress_1600.toml,$(SIGNOFF_GRADE_OUT),grade-checks))
+$(eval $(call signoff_part,eco2,eco2-gds,signoff/cxl_ingress_eco2.toml,$(SIGNOFF_ECO2_OUT),eco2-checks))
+$(eval $(call signoff_part,grade-eco,grade-eco-gds,signoff/cxl_ingress_1600_eco.toml,$(SIGNOFF_GRADE_ECO_OUT),grade-eco-checks))
+
+signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
 	@status=0; \
-	signoff run signoff/cxl_ingress.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	signoff run signoff/cxl_ingress_eco.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k eco-checks || status=1; \
-	signoff run signoff/cxl_ingress_1600.toml --out $(SIGNOFF_GRADE_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k grade-checks || status=1; \
-	signoff run signoff/cxl_ingress_eco2.toml --out $(SIGNOFF_ECO2_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k eco2-checks || status=1; \
-	signoff run signoff/cxl_ingress_1600_eco.toml --out $(SIGNOFF_GRADE_ECO_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k grade-eco-checks || status=1; \
+	for part in $(SIGNOFF_PARTS); do \
+	  s=$$(cat $(SIGNOFF_STATUS)/$$part 2>/dev/null || echo none); \
+	  case $$s in 0) echo "part $$part: passed";; none) echo "part $$part: no status"; status=1;; *) echo "part $$part: failed"; status=1;; esac; \
+	done; \
 	exit $$status
 
 .PHONY: release
