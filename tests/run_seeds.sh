@@ -15,6 +15,8 @@ shift 3
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 jobs=${SEEDS_JOBS:-8}
+# compile jobs of the build: a netlist bench takes several GB a job
+build_jobs=${SEEDS_BUILD_JOBS:-4}
 crc_seeds=${SEEDS_CRC:-1000}
 other_seeds=${SEEDS_OTHER:-200}
 first_seed=${SEEDS_FIRST:-1}
@@ -78,7 +80,7 @@ else
   rm -f "$out/inputs"
   echo "building $out"
   verilator --binary --timing -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-ZERODLY -Wno-SPECIFYIGN \
-    --timescale 1ns/1ps -j 4 -Mdir "$out/obj" --top-module cxl_ingress_tb \
+    --timescale 1ns/1ps -j "$build_jobs" -Mdir "$out/obj" --top-module cxl_ingress_tb \
     "${design[@]}" "${bench[@]}" > "$out/build.log" 2>&1 || {
     tail -40 "$out/build.log"
     echo "build failed"
