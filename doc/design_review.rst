@@ -409,8 +409,8 @@ and runs that cover them.
      - Entries refused in the clock, later entries of a refused flit and
        entries and a held entry killed by a rewind or a link down leave
        the count.
-     - Seed regression (2,000 seeds of every run). The directed sequence
-       of this case is listed under CR-1 in section 6 of the run record
+     - Directed sequence CR-1 of ``+test=ioroom``: fails on 1.1, passes
+       on 1.3. Seed regression, 2,005 seeds of every run
    * - CR-2
      - A class taken from the protocol ID alone counts another subport's
        discard window: subport 2's flit fails at k+4, its next flit's
@@ -420,8 +420,8 @@ and runs that cover them.
      - Another subport's entries count only if its flit is io, outside a
        discard window, not refused, and its subport reports no CRC failure
        or refusal result in the clock.
-     - Directed sequence CR-2 of ``+test=ioroom``: fails on 1.1, passes on
-       1.3
+     - Directed sequences CR-2 of ``+test=ioroom``, with either subport
+       failing: fail on 1.1, pass on 1.3
    * - CR-3
      - The room cone is 1.1's worst path, and class, refusal and failure
        terms added to its adders missed by 57 ps in 1.1's first trial.
@@ -429,8 +429,8 @@ and runs that cover them.
      - The count is decoded against thresholds and the small sums select
        among them. The class and failure of the other subport select
        among flags computed for each outcome. No register is added.
-     - Room cone in the sign-off of cxl_ingress-eco2 and
-       cxl_ingress_1600-eco. No chain changes
+     - Sign-off of cxl_ingress-eco2 (+28.5 ps, worst path outside the new
+       logic) and cxl_ingress_1600-eco. No flop added, so no chain changed
    * - CR-4
      - An ECO cannot strengthen the grid, since M8 and M9 are the supply
        pins and M5 to M7 are routed, while the grade's VSS drop stands at
@@ -448,7 +448,7 @@ and runs that cover them.
        and selects, the io reset left out of the room (the reset empties
        the FIFO), each tap isolated by a buffer at its driver, and trial
        synthesis of the cone alone against budgets at 709 and 625 ps.
-     - Trial syntheses and ECO runs N1 to N3 and K1 to K5 in the run
+     - Trial syntheses and ECO runs N1 to N4 and K1 to K6 in the run
        record. Sign-off of both ECO configurations
    * - CR-6
      - "Exact for every credit-keeping flit other than configuration
@@ -466,7 +466,7 @@ and runs that cover them.
      - minor
      - The term now reads "its subport reports no CRC failure and no
        refusal result in the clock".
-     - Directed sequence CR-2
+     - Directed sequences CR-2
    * - CR-8
      - Removing only 1.1's 148 room cells would leave 11 repair cells that
        drove them alone, placed without a load.

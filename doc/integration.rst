@@ -345,3 +345,37 @@ beside those of 1.1 in ``build/views``, with the same file names and the
 grade's constraints (``constraints/grade_1600``). Its Liberty models, SDC
 and reports are for the grade's periods, and its LEF and pin table equal
 1.1's. ``make views-check`` and ``make views-check-bad`` check both sets.
+
+10 Release 1.3
+==============
+
+Release 1.3 changes the io staging FIFO's room decision in both grades, by
+ECOs on the routed blocks of releases 1.1 and 1.2 (specification section
+2.4). A partner that keeps to its credits no longer sees a clean io flit
+refused beside another subport's CXL.cache, CXL.mem or NULL entries, a
+discard window or a refusal. Ports, pins, pin order, outline, macro array,
+grid, clock tree and scan chains are those of the start, and no cell of
+the start moved, so each release 1.3 layout replaces its start in the same
+place. The figures that the chip sees are listed below, from the sign-off
+runs of section 6 of the run record "Release 1.3, exact staging FIFO room".
+
+=========================  ========================  ==========================
+Figure                     Release 1.3 (1.41 GHz)    Release 1.3 (1.6 GHz)
+=========================  ========================  ==========================
+Start                      release 1.1 (E13)         release 1.2 (G2)
+Worst setup, hold          +28.5 ps, +6.33 ps        +9.0 ps, +7.89 ps
+Insertion, clk_lnk at SS   359.8 ps                  377.1 ps
+Power at SS, workload      197.96 mW                 226.76 mW
+Static drop, VDD / VSS     1.91 / 2.56%              2.36 / 2.97%
+SLVT share                 8.6%                      15.4%
+=========================  ========================  ==========================
+
+In the 1.6 GHz layout four clock branches of the io region take the
+low-threshold master of the same size, since the ECO's wires had slowed
+them past the insertion target. The scan chains are unchanged in both.
+
+``make views`` writes release 1.3's views into ``build/eco2/views`` and
+``build/grade_1600_eco/views``, beside those of releases 1.1 and 1.2, with
+the same file names and the constraints of each grade. Their LEF and pin
+table equal those of the start. ``make views-check`` and ``make
+views-check-bad`` check all four sets.

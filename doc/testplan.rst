@@ -32,6 +32,7 @@ tests/run_bench.sh         build and run of every run
 tests/run_seeds.sh         seed regression of a source set or a netlist
 tests/seeds.mk             targets of the seed regression
 eco/bench.patch            bench of release 1.1, applied to a copy
+eco/bench2.patch           bench of release 1.3, applied after it
 =========================  ===================================================
 
 1.1 Stimulus
@@ -282,6 +283,19 @@ test=crc, iofull        x16 with 256-byte flits, the  no entry lost, a refusal  
                         subport, the first failing
                         on both subports in the
                         same clock
+test=ioroom,             2x8 with 68-byte flits,       no clean io flit refused    2.4, 3.1,
+backpressure            partitions of 32 entries and  where the FIFO model has    3.4
+                        io allotments of 8 flits on   room; each sequence checks
+                        subports 0 and 2, bursts      that it reached its case
+                        aligned to the io clock: a
+                        NULL flit of subport 2
+                        beside subport 0's io
+                        entries with the FIFO at 16,
+                        and a CRC failure of
+                        subport 2 whose next flit's
+                        entries are dropped while
+                        subport 0 offers io entries
+                        with the FIFO at 15
 test=masterup, staging  2x8 io bursts with subport 2  partitions served in turn   2.4, 3.4
                         ahead of subport 0 after      while the staging FIFO is
                         each retrain of subport 0,    backed up, staged entries
@@ -328,10 +342,15 @@ matched.
 The seed regression runs outside continuous integration. ``tests/run_seeds.sh``
 builds the bench once for a set of RTL and bench sources, or for a
 gate-level netlist with the kit's cell models and the register-file models,
-and runs 1,000 seeds of test=crc and 200 of every other design run, 8 at a
-time (``SEEDS_JOBS``). It prints a pass and fail count for each run with its
-failing seeds, the first failure of each kind, and fails when any run fails.
-A run of 3,200 seeds takes about 80 s after a build of about 2.5 minutes. In
+and runs 2,000 seeds of every run from seed 30001, with the five seeds below
+30001 at which release 1.1 refused a clean io flit added to each (20095,
+20133, 20145, 20218 and 20260), 8 at a time (``SEEDS_JOBS``). It prints a
+pass and fail count for each run with its failing seeds, the first failure
+of each kind, and fails when any run fails. The 28,070 runs of release
+1.3's sources take about 24 minutes at 4 jobs after a build of about 4
+minutes. Until release 1.3 the runs took 1,000 seeds of test=crc and 200 of
+every other run from seed 1, and the tables of the earlier releases below
+give those counts. In
 the netlist the kit's flop models switch their outputs in the time step of
 the clock edge, so the script delays them by 2 ps, so that a flop behind a
 deeper clock buffer still takes the old value.
@@ -344,9 +363,14 @@ Target              Sources
 seeds-1.0           RTL and bench of release 1.0 as they are
 seeds-1.0-bench     RTL of release 1.0 with the bench of release 1.1
 seeds-eco           patched copy of ``make eco-src`` (release 1.1)
+seeds-eco-bench2    RTL of release 1.1 with the bench of release 1.3
+seeds-eco2          patched copy of ``make eco2-src`` (release 1.3)
 seeds-netlist       ``NETLIST=``, a gate-level netlist with the bench of
                     release 1.1, test=crc at the nine seeds that lost an io
                     entry in release 1.0 and test=iofull at the same seeds
+seeds-netlist-eco2  ``NETLIST=``, a routed netlist of release 1.3 with its
+                    bench, test=backpressure, iofull and ioroom at the 22
+                    seeds that release 1.1 refused
 ==================  ==========================================================
 
 The results at seeds 1 to 1,000 (crc) and 1 to 200 are listed below. Every
@@ -376,6 +400,30 @@ the RTL clock for clock (test=iofull fails 3 link clocks earlier there). test=io
 row of release 1.1 was repeated after the 2x8 sequence was added to
 test=iofull, with the same result, and test=iofull alone passed at seeds 1
 to 200.
+
+The results of release 1.3's defaults (2,005 seeds a run, from 30001 with
+the five refused seeds below it) are listed below.
+
+=================================  ======================  ==========================================
+Sources                            Runs                    Result
+=================================  ======================  ==========================================
+release 1.1                        13 runs                 backpressure fails at 26 seeds (the 22
+                                                           of the fault and 31566, 31738, 31767,
+                                                           31846), every other run passes
+release 1.3, bench before the      14 runs                 28,070 of 28,070 pass
+second CR-2 sequence
+release 1.3, final bench           backpressure, ioroom    4,010 of 4,010 pass
+RTL 1.1, final bench of 1.3        backpressure, ioroom    0 of 4,010 pass, each failing on a
+                                                           refusal that the model leaves room for
+=================================  ======================  ==========================================
+
+``+test=mixed`` at seed 40509, outside these ranges, fails under the benches
+of releases 1.1 and 1.3 with ``io channel starts a second flit of subport 2
+while subport 0 waits with a committed flit``. The RTL and the check's
+48-clock bound hold: the check keeps a served count that the bench never
+clears after a link down discards the flit it was kept for. The check is
+in the locked bench, so the seed stays a listed miss (run record "io
+channel turn check, mixed seed 40509").
 
 6 Mutants
 =========
@@ -514,3 +562,47 @@ was applied to a copy of the patched RTL, and the runs were repeated on it.
        in the next clock. Without the mutant both runs pass at the same
        seeds. With the bench of the release the mutant passes every design
        run at seed 1.
+
+6.1 Release 1.3
+---------------
+
+The full sign-off runs of both release 1.3 configurations caught 28 of 30
+mutants (93.3 %) and 16 of 20 in control logic (80.0 %). Their default
+draw put two mutants into the new room logic, and the mutant check proved
+both equivalent. To reach the new logic more often, the check of
+``cxl_ingress-eco2`` was run alone with six more seeds (``--seed 2`` to
+``--seed 7``), before the mirrored CR-2 sequence was added. Twelve of their
+mutants fell in the new logic: eight were proved equivalent, two were
+caught (by test=crc and test=masterup), and two survived. The survivors are
+listed below. Over those six draws the check of all logic met its bar of 26
+in two draws and missed it in four (23 to 25 of 30), on survivors outside
+the new logic, and the control bar was met in all six. The default draw,
+which sign-off uses, meets both bars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Place and change
+     - Outcome
+   * - seed 5, 25 (all)
+     - ``igr_iobuf_room.sv`` line 113, ``offered_fail[0]`` stuck at 0 in
+       the number of subport 0's offered entries
+     - Caught by the CR-2 sequence with subport 0 failing, added to
+       test=ioroom for it: subport 0's flit F fails, the entries of F+1
+       are dropped at k+5, and subport 2's ninth io flit is offered there
+       with 15 places taken. With the mutant, test=ioroom fails at seeds 1
+       and 2 (``lnk_crc_err_o[2] refuses clean KIND_IO flit 51``); without
+       it, it passes. The first CR-2 sequence fails subport 2 only, which
+       exercises ``offered_fail[2]``.
+   * - seed 5, 22 (all)
+     - ``igr_iobuf_write.sv`` line 500, ``~(refused_q & ~io_first)`` stuck
+       at 1 in ``room_live``, so the later entries of a refused 256-byte
+       flit count as entering
+     - Not caught. The later entries of a refused flit enter the count for
+       one clock per entry, and a clean flit of the other subport must then
+       be refused by that count alone. The bench's model counts those
+       entries in its upper bound, so it could not call such a refusal
+       wrong, and no sequence was found that reaches the case with a
+       refusal that the model calls sure. Open.

@@ -58,6 +58,17 @@ C4    E13, grade's report         final        +13.35      -      +9.45   -     
 B1    E13 at 625 ps               timing       -67.9       -      +7.2    -          -     -            -
 G1    grade, 1.1 RTL at 625 ps    sign-off     +20.9       0      +9.25   94         3     98,364       14,908 (cells)
 G2    G1, markers rerouted        sign-off     +20.9       0      +9.25   94         0     98,364       14,908 (cells)
+N1    1.3 on E13, count decoded   ECO final    -33.2       -      -       -          -     -            -
+N2    N1, tap buffers, repair     ECO final    +8.3        -      -       -          0     -            -
+N3    N2, second repair round     ECO final    +11.1       -      -       -          0     -            -
+N4    N3, shifted thresholds      ECO final    +14.4       -      +9.5    -          0     -            -
+N4    as above                    sign-off     +28.5       0      +6.33   -          0     100,208      14,855 (cells)
+K1    1.3 on G2, flags rebuilt    ECO final    -51.4       -      +9.2    -          -     -            -
+K2    K1, tap buffers             ECO final    -53.8       -      +9.2    -          -     -            -
+K3    K2, repair on routed wires  ECO final    -24.3       -      +9.24   -          -     -            -
+K4    K3, second round            ECO final    -21.5       -      +9.24   -          -     -            -
+K5    K4, shifted thresholds      ECO final    +18.3       -      +9.24   -          0     -            -
+K6    K5, late clock branches     ECO final    +8.7        -      +9.24   -          0     -            -
 ====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
 
 2 Records
@@ -90,3 +101,12 @@ in "Release 1.1, functional ECO on the 1.0 block". Their WNS is the flow's
 own final figure, and only that was kept for E1 to E12. The second E13 row
 gives the full sign-off run of the ECO configuration at commit ff63e90. The
 incremental global route's overflow was not recorded for the ECO runs.
+
+Runs N1 to N4 and K1 to K6 are the ECOs of release 1.3 on the final
+databases of E13 and G2, recorded in "Release 1.3, exact staging FIFO
+room". Their WNS is the flow's own final figure at SS (router extraction
+for N, OpenROAD extraction for K) and their hold the final report's at FF.
+The sign-off rows give full runs with ``--record`` in the working
+checkout. The placed cell count of N4 is 1.1's less the 159 removed cells
+plus the 418 added.
+

@@ -76,11 +76,11 @@ cxl_ingress_1600-eco,die_area_um2,32592.1
 cxl_ingress_1600-eco,die_aspect,2
 cxl_ingress_1600-eco,excepted_endpoints,36
 cxl_ingress_1600-eco,exceptions,8
-cxl_ingress_1600-eco,hold_slack_ns,0.008687
+cxl_ingress_1600-eco,hold_slack_ns,0.007894
 cxl_ingress_1600-eco,max_delays_ns,6.25
 cxl_ingress_1600-eco,period_ns,0.625
-cxl_ingress_1600-eco,power_mw,226.753
-cxl_ingress_1600-eco,setup_slack_ns,0.018547
+cxl_ingress_1600-eco,power_mw,226.764
+cxl_ingress_1600-eco,setup_slack_ns,0.008957
 cxl_ingress_1600-eco,synth_cells,83274
 cxl_ingress_1600-eco,timed_endpoints,61462
 cxl_ingress_1600-eco,wire_length_um,994968

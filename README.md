@@ -8,8 +8,9 @@ payload into a 16-macro flit buffer read on the divided core clock onto
 four 256-bit fabric channels, and CXL.io payload into a 4-macro io buffer
 read on the divided io clock. It is hardened once, flat, and placed 16 times
 on the chip. A second grade of the same block, release 1.2, runs the link
-clock at 1.6 GHz on the same outline and pins. The datasheet is
-`doc/specification.rst`.
+clock at 1.6 GHz on the same outline and pins, and release 1.3 corrects
+the io staging FIFO's room decision in both grades by ECOs. The datasheet
+is `doc/specification.rst`.
 
 ![Routed design](doc/images/cxl_ingress_routed.png)
 
@@ -50,9 +51,86 @@ target differs between the grades, the grade's is given in parentheses.
 | Cells | about 80,000 instances | 84,458 synthesized | 84,612 | 82,854 synthesized |
 | Power at SS, workload | none set | 197.9 mW | 197.8 mW | 226.5 mW |
 
-The divided clocks' insertion is given for clk_core and clk_io in turn.
+The figures of release 1.3's two layouts are in its section below. The
+divided clocks' insertion is given for clk_core and clk_io in turn.
 The register files have only a typical view, so every figure on their
 paths, and their share of the power, is an estimate.
+
+## Release 1.3, exact staging FIFO room (signed off in the working checkout)
+
+Releases 1.1 and 1.2 refused clean io flits of a partner that keeps to its
+credits, beside another subport's CXL.cache, CXL.mem or NULL entries, a
+discard window or a refusal (the fault below). Release 1.3 counts in the
+staging FIFO's room only the entries that will take a place
+(specification section 2.4, interface section 2.5), by ECOs on the routed
+databases of both grades. 1.0's RTL and the first patches are unchanged,
+so 1.0, 1.1 and 1.2 still build as released. The RTL change is
+`eco/rtl2.patch` and the bench change `eco/bench2.patch`, applied after
+the first pair by `make eco2-src`. `make eco2-gds` runs the ECO on release
+1.1's final database (configuration `cxl_ingress-eco2`,
+`signoff/cxl_ingress_eco2.toml`) and `make grade-eco-gds` on release 1.2's
+(`cxl_ingress_1600-eco`, `signoff/cxl_ingress_1600_eco.toml`). Each has
+a `[frozen]` table on its start DEF that keeps ports, pins, pin order and
+outline, and goals of no cell moved and the removed cells counted. The run
+record is "Release 1.3, exact staging FIFO room" in `runs/`.
+
+Both configurations passed a full sign-off with `--record` in the working
+checkout, with the lock compared:
+
+    SIGNOFF PASS cxl_ingress-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cxl_ingress_1600-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The clean-checkout `make release` of all five configurations has not been
+run yet, so release 1.3 has no release commit. The figures of both layouts
+are listed below against their starts.
+
+| Item | 1.1 (E13) | 1.3 (N4) | 1.2 (G2) | 1.3 grade (K6) |
+|---|---|---|---|---|
+| Setup, worst (func SS) | +13.6 ps | +28.5 ps | +20.9 ps | +9.0 ps |
+| Hold, worst (FF) | +7.2 ps (shift) | +6.33 ps (shift) | +9.25 ps | +7.89 ps (shift) |
+| Cells added, removed, moved, resized | | 418, 159, 0, 0 | | 663, 253, 0, 4 |
+| Nets rerouted | | 1,023 | | 1,968 |
+| Static drop, VDD / VSS | 1.90 / 2.56% | 1.91 / 2.56% | 2.36 / 2.97% | 2.36 / 2.97% |
+| Power at SS, workload | 197.80 mW | 197.96 mW | 226.5 mW | 226.76 mW |
+| Insertion, clk_lnk at SS | 358.7 ps | 359.8 ps | 379.0 ps | 377.1 ps |
+| Skew in domains, SS / FF | 29.0 / 22.5 ps | 30.1 / 23.1 ps | 17.1 / 20.5 ps | 21.0 / 20.1 ps |
+| Skew on crossings, SS / FF | 28.0 / 16.6 ps | 28.9 / 17.1 ps | 17.9 / 14.3 ps | 21.4 / 16.8 ps |
+| SLVT share | 8.5% | 8.6% | 15.2% | 15.4% |
+| Mutants, all and control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
+
+On both layouts the project's scripts passed: scan shift through all 16
+chains (no chain changed, since no flop was added), the four-state runs on
+RTL and netlist, SLVT, the clock and path reports at SS and FF, the
+floorplan check, and the equivalence checker on the routed netlist against
+release 1.3's RTL (EQUIVALENT). The views of both layouts (`make views`)
+passed `make views-check` and failed each bad case, with the LEF's pins
+and size equal to the start's.
+
+The seed regression passes every run of release 1.3's sources at 2,005
+seeds (28,070 runs, `make seeds-eco2`), where release 1.1's sources fail
+`+test=backpressure` at 26 of them (`make seeds-eco`). The directed run
+`+test=ioroom`, which also follows `+test=backpressure`, holds the case of
+seed 20095, CR-1 and CR-2 with either subport failing. Each fails on
+release 1.1's RTL and passes on release 1.3's.
+
+Open or not met for release 1.3:
+
+- The clean-checkout `make release` of the five configurations has not
+  been run.
+- The grade's release 1.3 layout makes four clock branches of the io
+  region faster (low-threshold masters of the same size), because the
+  ECO's wires slowed them past the 380 ps insertion target (381.6 ps
+  before, 377.1 ps after). Paths captured there lost about 10 ps of setup.
+- The failing seeds were not run on the routed netlists of release 1.3; a
+  first build of the netlist bench ran out of memory beside other jobs.
+- One mutant of the new logic found in extra draws of the mutant check
+  (the later entries of a refused 256-byte flit counted for one clock)
+  survives, because the bench's model counts those entries in its upper
+  bound (testplan section 6.1).
+- `+test=mixed` at seed 40509 fails on a served count of the locked bench,
+  not on the RTL, and stays a listed miss.
+- The items of releases 1.1 and 1.2 that rest on estimates hold for
+  release 1.3 as well.
 
 ## Release 1.2, the 1.6 GHz grade
 
@@ -196,6 +274,26 @@ What stays open or rests on estimates:
 - Hold has 7.1 ps of margin (shift, FF, from `io_ready_i`) and 9.5 ps in
   func; a flat top with its own parasitics may read a few ps less.
 
+## Fault found after releases 1.1 and 1.2
+
+Releases 1.1 and 1.2 refuse clean io flits of a partner that keeps to its
+credits. The staging FIFO's room decision counted the entries of the clock
+before as accepted and another subport's completed entries whatever their
+class, so at 2x8 with the FIFO at 16 a NULL, CXL.cache or CXL.mem flit of
+one subport, a discard window or a refusal made it refuse the other
+subport's clean io flit, which the link layer then sees as a CRC failure.
+The bench's FIFO model shows it in `+test=backpressure` at 22 of 1,800
+seeds (20001 to 20300 and 30001 to 31500) and at 26 of 2,005 in `make
+seeds-eco`. Release 1.0's RTL passes these seeds. Release 1.3 corrects it.
+
+One more failure was found in the same sweep, `+test=mixed` at seed 40509
+("io channel starts a second flit of subport 2 while subport 0 waits with a
+committed flit"), on 1.0's RTL too. The RTL and the check's 48-clock bound
+are correct: the check keeps a served count that the bench never clears
+after a link down discards the flit it was kept for. The check is in the
+locked bench, so the seed stays a listed miss of `+test=mixed` (run record
+"io channel turn check, mixed seed 40509", testplan section 5).
+
 ## Fault found after release 1.0
 
 Release 1.0 can lose an io buffer entry and still commit its flit. When
@@ -305,17 +403,30 @@ macros, grid, routing and slack on its final DEF, the equivalence of its
 routed netlist with its RTL, the floorplan check and the pin table. The
 grade shares its sources and bench with the ECO configuration, so their
 front-end checks run once. Its frozen outline and pins are compared with
-1.0's in the full sign-off only. Each sign-off run in CI takes 7 cores.
+1.0's in the full sign-off only. Release 1.3's ECOs follow their starts:
+the first lane runs the ECO on the 1.1 layout, sign-off of placement,
+macros, grid, routing, slack, frozen items, equivalence and rtl on it, the
+equivalence of its routed netlist with release 1.3's RTL and the floorplan
+check; the grade lane runs the front-end checks of release 1.3's sources
+and the same steps for the ECO on the grade. Each sign-off run in CI takes
+7 cores.
 A clean checkout with an empty HOME ran it at commit `e107933` in 36.2
-minutes: the first lane passed 13 of 13 steps and the grade lane 6 of 6,
-with the routed netlists of 1.0, the ECO and the grade proved equivalent to
-their RTL. An earlier run, before sign-off in CI was limited to 7 cores a
-run, lost the 1.0 routing check to the machine running out of memory beside
-two other sign-off runs.
+minutes, before release 1.3's steps: the first lane passed 13 of 13 steps
+and the grade lane 6 of 6. A dry run of commit `a279ac1`, with release
+1.3's steps, ran while sign-off and seed runs of the working checkout
+loaded the same machine, and took 104 minutes. The grade lane passed 11 of
+11 steps, among them release 1.3's front-end checks and the grade's ECO
+with its sign-off steps, equivalence and floorplan check. The first lane
+passed 14 of 17. Its three failures came from that load and not from the
+design: the routing check of `ci-final` ran past its 30-minute time-out
+(about 8 minutes in the runs before), and the machine ran out of memory
+during `ci-eco-final` and during the slack check of `ci-eco2-final`, whose
+other checks passed. A dry run on an unloaded machine has not been
+repeated since.
 
-`make signoff` rebuilds 1.0 to GDS, applies the ECO, builds the grade, and
-runs the whole sign-off of all three configurations and the project's own
-scripts (with their bad cases on 1.0, and scan shift, four-state, clock,
+`make signoff` rebuilds 1.0 to GDS, applies the ECO, builds the grade,
+applies release 1.3's ECOs to both, and runs the whole sign-off of all five
+configurations and the project's own scripts (with their bad cases on 1.0, and scan shift, four-state, clock,
 path and SLVT reports and equivalence on the ECO and grade layouts, and the
 floorplan check and its bad case on the grade). `make release` does the
 same with the sign-off's release bars. `make views` writes the hand-off
@@ -329,9 +440,15 @@ grade-synth`, `make grade-gds` (and each stage, such as `make
 grade-place`), `make grade-checks`, `make grade-equiv`, `make grade-views`,
 `make grade-image`, `make grade-endpoints` (release 1.1's failing endpoints
 under the grade's constraints) and `make grade-endpoints-grade` (the same
-report on the grade's own layout).
+report on the grade's own layout). Release 1.3's are `make eco2-src`,
+`make eco2-gds`, `make eco2-checks`, `make eco2-views`, `make
+grade-eco-gds`, `make grade-eco-checks` and `make grade-eco-views`, and
+`make views` writes their views into `build/eco2/views` and
+`build/grade_1600_eco/views`.
 The seed regression runs outside CI: `make seeds-1.0`, `make
-seeds-1.0-bench`, `make seeds-eco` and `make seeds-netlist NETLIST=...`.
+seeds-1.0-bench`, `make seeds-eco`, `make seeds-eco-bench2`, `make
+seeds-eco2`, `make seeds-netlist NETLIST=...` and `make seeds-netlist-eco2
+NETLIST=...`.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make final`, `make gds`, `make check`, `make
 image`, `make -C model` (protocol models, outside CI), `tests/run_bench.sh`
