@@ -4,7 +4,24 @@
 diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
 --- a/tb/cxl_ingress_tb.sv
 +++ b/tb/cxl_ingress_tb.sv
-@@ -2541,6 +2541,223 @@
+@@ -213,6 +213,7 @@
+   int          refusals_seen;
+   int          refusals_sure;
+   int          refusals_maybe;
++  string       room_accept    [int];
+ 
+   // Credit accounting
+   flit_c open_list [4][2][$];
+@@ -1022,6 +1023,8 @@
+     flit_c f;
+     flit_c replay [$];
+     f = commit_wait[s][0];
++    // A flit that a directed sequence's own count expects to be accepted
++    if (room_accept.exists(f.seq)) fail(room_accept[f.seq]);
+     if (f.send.refused || f.send.maybe) begin
+       refusals_seen++;
+       fifo_cut(f.send, 1);
+@@ -2541,6 +2544,310 @@
      if (refusals_seen - seen < 4) fail("bench: fewer than four refusals of the 2x8 replays");
    endtask
  
@@ -216,6 +233,92 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
 +    quiesce(6000);
 +  endtask
 +
++  // Later entries of a refused flit. The setting and subport 0's flit are
++  // those of CR-1, with the burst in io phase 0, subport 0 two clocks late
++  // and two NULL flits after subport 2's fourth io flit. The clean third
++  // transmission is surely refused at entry 5 in clock c, with 16 places
++  // taken after c-1 and one entry of subport 2 held. Entries 6 and 7 follow
++  // at c+1 and take no place, so 15 places are taken after c+1 with nothing
++  // held, and subport 2's next flit, offered alone at c+2, must be accepted
++  // at 16 lanes and 17 waiting. A count that took entries 6 and 7 as
++  // entering would find 16 places taken with entry 7 held, 18 lanes and 19
++  // waiting, and refuse it.
++  task automatic room_later();
++    setting_t    next;
++    flit_c       watched [$];
++    stage_send_c sends [$];
++    stage_send_c first [$];
++    stage_send_c tries [$];
++    flit_c       failed;
++    stage_send_c refused;
++    longint      c;
++    int          target;
++    int          count;
++    bit          reached;
++
++    // Setting of CR-1, both partitions empty
++    next = full_setting(BIF_2X8, 4'b0001);
++    next.part     = '{1, 0, 3, 0};
++    next.io_allot = '{1, 0, 12, 0};
++    apply_setting(next, 0);
++    push(2, KIND_IO, 2);
++    quiesce(2000);
++    room_hist.delete();
++    while ((cyc - room_io_edge) % 4 != ROOM_PHASE) tick(1);
++
++    // Traffic
++    failed = corrupt_flit(0, KIND_IO, 40, 2);
++    to_send[0].push_back(failed);
++    push(2, KIND_IO, 4);
++    repeat (2) to_send[2].push_back(new_flit(2, KIND_NULL));
++    push(2, KIND_IO, 11);
++    watched = {failed};
++    foreach (to_send[2][i]) if (to_send[2][i].kind == KIND_IO) watched.push_back(to_send[2][i]);
++    foreach (watched[i]) first.push_back(null);
++    hold[0] = 1;
++    room_watch(2, watched, sends);
++    hold[0] = 0;
++
++    // The case is known at c+2, three clocks before a refusal would pulse
++    refused = null;
++    reached = 0;
++    repeat (60) begin
++      room_watch(1, watched, sends);
++      if (sends[0] != null && (tries.size() == 0 || tries[$] != sends[0])) tries.push_back(sends[0]);
++      foreach (sends[i]) if (first[i] == null) first[i] = sends[i];
++      if (refused == null) foreach (tries[i]) if (refused == null && (tries[i].refused || tries[i].maybe)) refused = tries[i];
++      if (refused == null || cyc != refused.clock + 2) continue;
++
++      c      = refused.clock;
++      target = -1;
++      for (int i = 1; i < first.size(); i++) begin
++        if (first[i] != null && first[i].done && first[i].last_edge + 2 == c + 2) target = i;
++      end
++      if (!refused.refused || tries.size() != 3 || refused != tries[2] || !refused.done ||
++          refused.last_edge + 2 != c + 1 || !room_state(c - 1, 16) || room_hist[c - 1].held[LOW][2] != 1 ||
++          room_hist[c - 1].held[HIGH][2] != 1 || room_held(c - 1, 0) || !room_state(c, 16) ||
++          !room_state(c + 1, 15) || room_held(c + 1, 0) || room_held(c + 1, 2) || target < 0 ||
++          !first[target].sure || first[target].maybe) begin
++        fail($sformatf("bench: ioroom later entries not reached, subport 0 refused at %0d in transmission %0d",
++                       c, tries.size()));
++        continue;
++      end
++
++      // Room at c+2 by the rule, nothing held: one lane, two entries waiting
++      reached = 1;
++      count   = room_hist[c + 1].count[LOW];
++      if (count + 1 <= 17 && count + 2 <= 18)
++        room_accept[watched[target].seq] = $sformatf(
++          "bench: ioroom later entries, lnk_crc_err_o[2] refuses clean io flit %0d offered alone at link clock %0d with %0d places taken and nothing held, though entries 6 and 7 of subport 0's flit refused at %0d take no place",
++          watched[target].seq, c + 2, count, c);
++      $display("bench: ioroom later entries at link clock %0d, subport 0 refused at %0d", c + 2, c);
++    end
++    if (refused == null) fail("bench: ioroom later entries not reached, no transmission of subport 0's io flit was refused");
++    else if (!reached && cyc < refused.clock + 2) fail("bench: ioroom later entries not reached before the end of the watch");
++    quiesce(6000);
++    room_accept.delete();
++  endtask
++
 +  task automatic test_ioroom();
 +    ready_pct    = '{100, 100, 100, 100};
 +    io_ready_pct = 100;
@@ -223,12 +326,13 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
 +    room_window(0);
 +    room_window(2);
 +    room_refusal();
++    room_later();
 +  endtask
 +
    // ==========================================================================
    // Command agent
    // ==========================================================================
-@@ -3021,7 +3238,9 @@
+@@ -3021,7 +3328,9 @@
        "replay":     test_replay();
        "linkdown":   test_linkdown();
        "config":     test_config();
@@ -239,7 +343,7 @@ diff -ruN a/tb/cxl_ingress_tb.sv b/tb/cxl_ingress_tb.sv
        "pidswap":    test_pidswap();
        "resets":     test_resets();
        "resetmin":   test_resetmin();
-@@ -3030,6 +3249,7 @@
+@@ -3030,6 +3339,7 @@
        "masterup":   begin test_masterup(); test_staging(); end
        "staging":    test_staging();
        "iofull":     test_iofull();
