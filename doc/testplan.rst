@@ -283,19 +283,29 @@ test=crc, iofull        x16 with 256-byte flits, the  no entry lost, a refusal  
                         subport, the first failing
                         on both subports in the
                         same clock
-test=ioroom,             2x8 with 68-byte flits,       no clean io flit refused    2.4, 3.1,
+test=ioroom,            2x8 with 68-byte flits,       no clean io flit refused    2.4, 3.1,
 backpressure            partitions of 32 entries and  where the FIFO model has    3.4
                         io allotments of 8 flits on   room; each sequence checks
-                        subports 0 and 2, bursts      that it reached its case
-                        aligned to the io clock: a
-                        NULL flit of subport 2
-                        beside subport 0's io
+                        subports 0 and 2, bursts      that it reached its case,
+                        aligned to the io clock: a    and the last one checks
+                        NULL flit of subport 2        subport 2's flit against
+                        beside subport 0's io         its own count
                         entries with the FIFO at 16,
                         and a CRC failure of
                         subport 2 whose next flit's
                         entries are dropped while
                         subport 0 offers io entries
-                        with the FIFO at 15
+                        with the FIFO at 15; then
+                        256-byte flits on subport 0
+                        with one io credit, its flit
+                        failing twice beside subport
+                        2's burst and the clean
+                        third transmission refused
+                        at entries 6 and 7 (CR-1),
+                        or at entry 5 with subport
+                        2's next flit offered alone
+                        two clocks later and 15
+                        places taken
 test=masterup, staging  2x8 io bursts with subport 2  partitions served in turn   2.4, 3.4
                         ahead of subport 0 after      while the staging FIFO is
                         each retrain of subport 0,    backed up, staged entries
@@ -573,7 +583,8 @@ both equivalent. To reach the new logic more often, the check of
 ``cxl_ingress-eco2`` was run alone with six more seeds (``--seed 2`` to
 ``--seed 7``), before the mirrored CR-2 sequence was added. Twelve of their
 mutants fell in the new logic: eight were proved equivalent, two were
-caught (by test=crc and test=masterup), and two survived. The survivors are
+caught (by test=crc and test=masterup), and two survived the bench of that
+time. Both are now caught by sequences added to test=ioroom for them, as
 listed below. Over those six draws the check of all logic met its bar of 26
 in two draws and missed it in four (23 to 25 of 30), on survivors outside
 the new logic, and the control bar was met in all six. The default draw,
@@ -600,9 +611,21 @@ which sign-off uses, meets both bars.
      - ``igr_iobuf_write.sv`` line 500, ``~(refused_q & ~io_first)`` stuck
        at 1 in ``room_live``, so the later entries of a refused 256-byte
        flit count as entering
-     - Not caught. The later entries of a refused flit enter the count for
-       one clock per entry, and a clean flit of the other subport must then
-       be refused by that count alone. The bench's model counts those
-       entries in its upper bound, so it could not call such a refusal
-       wrong, and no sequence was found that reaches the case with a
-       refusal that the model calls sure. Open.
+     - Caught by the later-entries sequence, added to test=ioroom for it.
+       Subport 0's clean 256-byte flit is surely refused at entry 5 in
+       clock c with 16 places taken, entries 6 and 7 follow at c+1, and
+       subport 2's next flit is offered alone at c+2 with 15 places taken
+       and nothing held. The sequence's own count accepts it at 16 lanes
+       and 17 waiting. The mutant takes entries 6 and 7 as entering, with
+       entry 7 held, and refuses it at 18 lanes. With the term removed in a
+       copy of the RTL, test=ioroom and test=backpressure fail at each of
+       seeds 1 to 20, and test=ioroom at each of its 2,005 default seeds
+       (``lnk_crc_err_o[2] refuses clean io flit 104 offered alone at link
+       clock 2139 with 15 places taken``). Without it, test=backpressure
+       and test=ioroom pass at their 2,005 default seeds and test=iofull at
+       seeds 30001 to 30200. The sequence run alone also fails on release
+       1.1. The model's check calls this refusal wrong too, because its
+       upper bound takes the later entries only in the clock that offers
+       them and keeps none of them held. Where a later entry is offered in
+       the same clock as the other subport's flit, the upper bound still
+       leaves the refusal open.
