@@ -43,8 +43,8 @@ synth: $(SYNTH_NETLIST)
 # Synthesis reruns when the content of its inputs changes, never on a date
 $(SYNTH_DIR)/synth.inputs: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@sha256sum $(RTL_FILES) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(DESIGN_JSON) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
+	@sha256sum $(RTL_FILES) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(DESIGN_JSON) > $@.new$(STAMP_TMP)
+	@if cmp -s $@.new$(STAMP_TMP) $@; then rm -f $@.new$(STAMP_TMP); else mv $@.new$(STAMP_TMP) $@; echo "synthesis: inputs changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
