@@ -46,12 +46,16 @@ all: place
 # Settings given on the command line count too, but for those of the checks.
 STAGE_OVERRIDES = $(filter-out CHECK_ARGS=% SIGNOFF_ARGS=% SIGNOFF_OUT=% SIGNOFF_ECO_OUT=% SIGNOFF_GRADE_OUT=% \
                               SIGNOFF_ECO2_OUT=% SIGNOFF_GRADE_ECO_OUT=%,$(MAKEOVERRIDES))
+# Each make writes its new stamps under its own process number, since two
+# parts of `make -j2 release` may weigh the same inputs at once.
+STAMP_TMP := .$(shell echo $$PPID)
+
 # $(1) stage, $(2) input files, $(3) settings as text
 define stamp
 $(LAYOUT)/$(1).inputs: FORCE
 	@mkdir -p $(LAYOUT)
-	@{ sha256sum $(2); echo '$(3) $(STAGE_OVERRIDES)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@{ sha256sum $(2); echo '$(3) $(STAGE_OVERRIDES)'; } > $$@.new$(STAMP_TMP)
+	@if cmp -s $$@.new$(STAMP_TMP) $$@; then rm -f $$@.new$(STAMP_TMP); else mv $$@.new$(STAMP_TMP) $$@; echo "$(1): inputs changed"; fi
 endef
 
 # $(1) odb stems to write as DEF

@@ -17,8 +17,8 @@ ECO_PATCHES := $(wildcard $(REPO)/eco/rtl.patch $(REPO)/eco/bench.patch)
 # files from the repository root, as the sign-off configuration reads it.
 $(ECO_DIR)/src.inputs: FORCE
 	@mkdir -p $(ECO_DIR)
-	@{ cd $(REPO) && sha256sum design.json rtl/* tb/*.sv tb/macros/* tests/run_bench.sh tests/unit/* $(ECO_PATCHES); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco-src: inputs changed"; fi
+	@{ cd $(REPO) && sha256sum design.json rtl/* tb/*.sv tb/macros/* tests/run_bench.sh tests/unit/* $(ECO_PATCHES); } > $@.new$(STAMP_TMP)
+	@if cmp -s $@.new$(STAMP_TMP) $@; then rm -f $@.new$(STAMP_TMP); else mv $@.new$(STAMP_TMP) $@; echo "eco-src: inputs changed"; fi
 
 eco-src: $(ECO_DIR)/src.done
 
@@ -62,8 +62,8 @@ ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.s
 .PHONY: eco-start eco-budget eco-room eco-layout eco-final eco-netlist eco-gds
 
 $(ECO_DIR)/layout.inputs: $(LAYOUT)/final.done $(ECO_DIR)/src.done FORCE
-	@{ sha256sum $(ECO_INPUTS); echo '$(ORFS_VARS) $(STAGE_OVERRIDES)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
+	@{ sha256sum $(ECO_INPUTS); echo '$(ORFS_VARS) $(STAGE_OVERRIDES)'; } > $@.new$(STAMP_TMP)
+	@if cmp -s $@.new$(STAMP_TMP) $@; then rm -f $@.new$(STAMP_TMP); else mv $@.new$(STAMP_TMP) $@; echo "eco: inputs changed"; fi
 
 # The ECO starts from the final database of 1.0, its constraints and wires.
 # The steps below run in turn from the final target, which clears them first.

@@ -21,8 +21,8 @@ GRADE_ECO_DIR := $(BUILD)/grade_1600_eco
 $(ECO2_DIR)/src.inputs: FORCE
 	@mkdir -p $(ECO2_DIR)
 	@{ cd $(REPO) && sha256sum design.json rtl/* tb/*.sv tb/macros/* tests/run_bench.sh tests/unit/* \
-	   $(ECO2_PATCHES) eco/design_json.py grade/design_json.py; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco2-src: inputs changed"; fi
+	   $(ECO2_PATCHES) eco/design_json.py grade/design_json.py; } > $@.new$(STAMP_TMP)
+	@if cmp -s $@.new$(STAMP_TMP) $@; then rm -f $@.new$(STAMP_TMP); else mv $@.new$(STAMP_TMP) $@; echo "eco2-src: inputs changed"; fi
 
 eco2-src: $(ECO2_DIR)/src.done
 
@@ -64,8 +64,8 @@ E2_INPUTS  = $(E2_START)/6_final.odb $(E2_START)/6_final.spef $(E2_START)/6_fina
 # changes, never on a date
 $(E2_DIR)/layout.inputs: FORCE
 	@mkdir -p $(E2_DIR)
-	@{ sha256sum $(E2_INPUTS); echo '$(E2_PERIOD) $(E2_MARGIN) $(E2_INSERTION_PS) $(E2_TOP) $(E2_PREFIX) $(ORFS_VARS) $(STAGE_OVERRIDES)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco stage $(E2_DIR): inputs changed"; fi
+	@{ sha256sum $(E2_INPUTS); echo '$(E2_PERIOD) $(E2_MARGIN) $(E2_INSERTION_PS) $(E2_TOP) $(E2_PREFIX) $(ORFS_VARS) $(STAGE_OVERRIDES)'; } > $@.new$(STAMP_TMP)
+	@if cmp -s $@.new$(STAMP_TMP) $@; then rm -f $@.new$(STAMP_TMP); else mv $@.new$(STAMP_TMP) $@; echo "eco stage $(E2_DIR): inputs changed"; fi
 
 e2-final: $(E2_DIR)/final.done
 
@@ -139,7 +139,9 @@ GRADE_ECO_VARS = E2_DIR=$(GRADE_ECO_DIR) E2_START=$(GRADE_RESULTS) E2_NETLIST_ST
 eco2-final eco2-gds: eco2-src eco-final
 	$(MAKE) --no-print-directory $(patsubst eco2-%,e2-%,$@) $(ECO2_VARS)
 
-grade-eco-final grade-eco-gds: eco2-src grade-final
+# Both wait for the grade's GDS, which the grade's sign-off needs too, so
+# that a parallel make runs the grade's flow once.
+grade-eco-final grade-eco-gds: eco2-src grade-gds
 	$(GRADE_MAKE) $(patsubst grade-eco-%,e2-%,$@) $(GRADE_ECO_VARS)
 
 # ------------------------------------------------------------------------------

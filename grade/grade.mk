@@ -34,8 +34,8 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f $(REPO)/Makefile $(GRADE_VARS)
 $(GRADE_DIR)/src.inputs: $(ECO_DIR)/src.done FORCE
 	@mkdir -p $(GRADE_DIR)
 	@{ cd $(REPO) && sha256sum $(ECO_DIR)/src.inputs $(GRADE_PATCHES) grade/design_json.py; \
-	   echo '$(GRADE_PERIOD)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "grade-src: inputs changed"; fi
+	   echo '$(GRADE_PERIOD)'; } > $@.new$(STAMP_TMP)
+	@if cmp -s $@.new$(STAMP_TMP) $@; then rm -f $@.new$(STAMP_TMP); else mv $@.new$(STAMP_TMP) $@; echo "grade-src: inputs changed"; fi
 
 grade-src: $(GRADE_DIR)/src.done
 
