@@ -68,7 +68,9 @@ K2    K1, tap buffers             ECO final    -53.8       -      +9.2    -     
 K3    K2, repair on routed wires  ECO final    -24.3       -      +9.24   -          -     -            -
 K4    K3, second round            ECO final    -21.5       -      +9.24   -          -     -            -
 K5    K4, shifted thresholds      ECO final    +18.3       -      +9.24   -          0     -            -
+K5    as above                    sign-off     +18.5       0      +8.69   -          0     98,774       14,946 (cells)
 K6    K5, late clock branches     ECO final    +8.7        -      +9.24   -          0     -            -
+K6    as above                    sign-off     +9.0        0      +7.89   -          0     98,774       14,946 (cells)
 ====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
 
 2 Records
@@ -107,6 +109,6 @@ databases of E13 and G2, recorded in "Release 1.3, exact staging FIFO
 room". Their WNS is the flow's own final figure at SS (router extraction
 for N, OpenROAD extraction for K) and their hold the final report's at FF.
 The sign-off rows give full runs with ``--record`` in the working
-checkout. The placed cell count of N4 is 1.1's less the 159 removed cells
-plus the 418 added.
+checkout. The placed cell counts of N4 and K5/K6 are their starts' less the
+removed cells plus the added ones (159 and 418 on E13, 253 and 663 on G2).
 
