@@ -31,7 +31,9 @@ LAYOUT_SETTINGS ?= $(FLOW)/config.mk
 ORFS_VARS := DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(LAYOUT) \
              SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
              NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
-ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
+# The flow's steps run one at a time, even under a parallel make, since its
+# targets of one call (route, then fill) do not wait for each other.
+ORFS      := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_VARS)
 RESULTS   := $(LAYOUT)/results/asap7/cxl_ingress/base
 
 .PHONY: all synth floorplan place cts grt route final gds signoff check check-bad image outline clean FORCE
@@ -45,7 +47,7 @@ all: place
 # changes, so a stage reruns on new content and never on a newer date.
 # Settings given on the command line count too, but for those of the checks.
 STAGE_OVERRIDES = $(filter-out CHECK_ARGS=% SIGNOFF_ARGS=% SIGNOFF_OUT=% SIGNOFF_ECO_OUT=% SIGNOFF_GRADE_OUT=% \
-                              SIGNOFF_ECO2_OUT=% SIGNOFF_GRADE_ECO_OUT=%,$(MAKEOVERRIDES))
+                              SIGNOFF_ECO2_OUT=% SIGNOFF_GRADE_ECO_OUT=% SIGNOFF_CORES=%,$(MAKEOVERRIDES))
 # Each make writes its new stamps under its own process number, since two
 # parts of `make -j2 release` may weigh the same inputs at once.
 STAMP_TMP := .$(shell echo $$PPID)
@@ -244,8 +246,9 @@ include $(FLOW)/views.mk
 # the command's run on its layout and then the project's scripts on it. Every
 # part always runs and writes its exit status; the target fails when any
 # part fails or left no status. The parts share no build folder, so
-# `make -j2 release` runs two configurations side by side. SIGNOFF_CORES
-# pins the command's cores a run. The release adds the command's release
+# `make -j3 release SIGNOFF_CORES=5` runs three configurations side by
+# side, each part's scripts one at a time. SIGNOFF_CORES pins the command's
+# cores a run. The release adds the command's release
 # bars, under which nothing may be open.
 SIGNOFF_OUT           ?= build/signoff/cxl_ingress
 SIGNOFF_ECO_OUT       ?= build/signoff/cxl_ingress-eco
@@ -265,7 +268,7 @@ define signoff_part
 signoff-$(1): $(2)
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1); status=0; \
 	signoff run -j $(SIGNOFF_CORES) $(3) --out $(4) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(5) || status=1; \
+	$(MAKE) -j1 --no-print-directory -k $(5) || status=1; \
 	echo $$$$status > $(SIGNOFF_STATUS)/$(1)
 endef
 $(eval $(call signoff_part,main,gds,signoff/cxl_ingress.toml,$(SIGNOFF_OUT),$(OWN_CHECKS)))

@@ -48,7 +48,7 @@ eco-synth: eco-src
 ECO_LAYOUT  := $(ECO_DIR)/layout
 ECO_RESULTS := $(ECO_LAYOUT)/results/asap7/cxl_ingress/base
 ECO_ROOM    := $(ECO_DIR)/room
-ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ECO     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                $(subst WORK_HOME=$(LAYOUT),WORK_HOME=$(ECO_LAYOUT),$(ORFS_VARS))
 
 # The whole ECO reruns when the content of 1.0's final database or of any

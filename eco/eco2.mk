@@ -50,7 +50,7 @@ $(ECO2_DIR)/src.done: $(ECO2_DIR)/src.inputs
 E2_LAYOUT  = $(E2_DIR)/layout
 E2_RESULTS = $(E2_LAYOUT)/results/asap7/cxl_ingress/base
 E2_LOGIC   = $(E2_DIR)/logic
-ORFS_E2    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_E2    = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
              $(subst WORK_HOME=$(LAYOUT),WORK_HOME=$(E2_LAYOUT),$(ORFS_VARS))
 E2_INPUTS  = $(E2_START)/6_final.odb $(E2_START)/6_final.spef $(E2_START)/6_final.sdc \
              $(E2_FILES) $(E2_TAPS) $(E2_NETLIST_START) \
