@@ -246,9 +246,10 @@ include $(FLOW)/views.mk
 # the command's run on its layout and then the project's scripts on it. Every
 # part always runs and writes its exit status; the target fails when any
 # part fails or left no status. The parts share no build folder, so
-# `make -j3 release SIGNOFF_CORES=5` runs three configurations side by
-# side, each part's scripts one at a time. SIGNOFF_CORES pins the command's
-# cores a run. The release adds the command's release
+# `make -j2 release` runs two configurations side by side, each part's
+# scripts one at a time. A sign-off run takes up to 13 GB, and three side by
+# side ran out of memory on a 47 GB machine. SIGNOFF_CORES pins the
+# command's cores a run. The release adds the command's release
 # bars, under which nothing may be open.
 SIGNOFF_OUT           ?= build/signoff/cxl_ingress
 SIGNOFF_ECO_OUT       ?= build/signoff/cxl_ingress-eco
