@@ -136,7 +136,10 @@ GRADE_ECO_VARS = E2_DIR=$(GRADE_ECO_DIR) E2_START=$(GRADE_RESULTS) E2_NETLIST_ST
                            $(REPO)/eco/room2_eco.sv $(REPO)/eco/flags2_eco.sv"
 
 .PHONY: eco2-final eco2-gds grade-eco-final grade-eco-gds
-eco2-final eco2-gds: eco2-src eco-final
+# The splice of the reference netlist starts from release 1.1's ECO
+# netlist, which the ECO part of a parallel release may not have written
+# yet, so it is a prerequisite here too.
+eco2-final eco2-gds: eco2-src eco-final eco-netlist
 	$(MAKE) --no-print-directory $(patsubst eco2-%,e2-%,$@) $(ECO2_VARS)
 
 # Both wait for the grade's GDS, which the grade's sign-off needs too, so

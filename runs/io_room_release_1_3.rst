@@ -117,7 +117,15 @@ reached their case, and print the link clock where it happens:
   refused at c, and subport 2's clean flit offers two entries at c+1, at
   link clock 1789;
 - CR-2 again with subport 0 failing, added for a surviving mutant of the
-  room (testplan section 6.1).
+  room (testplan section 6.1);
+- the later entries of a refused flit, in CR-1's setting: subport 0's
+  clean 256-byte flit is surely refused at entry 5 in clock c with 16
+  places taken, its entries 6 and 7 take no place at c+1, and subport 2's
+  flit offered alone at c+2 with 15 places taken must be accepted. The
+  sequence computes that room itself and fails a refusal of the flit. It
+  was added for the second surviving mutant of section 6.1 of the
+  testplan, which now fails test=ioroom and test=backpressure at every seed
+  from 1 to 20.
 
 Each fails on release 1.1's RTL with the model's refusal message and passes
 on release 1.3's. The seed regression, ``tests/seeds.mk``, now runs 2,000
@@ -137,7 +145,17 @@ RTL 1.1, final bench of 1.3        backpressure, ioroom    2,005    0 of 4,010 p
 
 The run of ``make seeds-eco2`` used the bench before the CR-2 sequence with
 subport 0 failing was added, and the two rows below it repeat the runs that
-hold the room sequences with the final bench.
+hold the room sequences with the bench of that sequence. With the
+later-entries sequence added, release 1.3's sources pass backpressure and
+ioroom at the same 2,005 seeds (4,010 of 4,010) and iofull at 200 seeds
+from 30001.
+
+The 22 seeds that release 1.1 refused were run on the routed netlist of N4
+with the kit's cell models (``make seeds-netlist-eco2
+NETLIST=build/eco2/reports/6_final.v``, bench before the later-entries
+sequence): backpressure, iofull and ioroom passed at all of them, 66 of 66
+runs. The netlist bench took 75 minutes to build with one compile job,
+since one of its files needs 14 GB.
 
 5 ECO stages
 ============
@@ -239,11 +257,11 @@ failed.
 - The clean-checkout ``make release`` of the five configurations has not
   been run, so release 1.3 has no release commit. Both new configurations
   passed full sign-off runs in the working checkout.
-- Mutant 22 of the sixth draw (``room_live`` counting the later entries of
-  a refused flit) survives: the bench's model counts those entries in its
-  upper bound, and no sequence found reaches a sure refusal beside them
-  (testplan section 6.1). Four of six extra draws of the mutant check miss
-  the bar of all logic on survivors outside the new logic.
+- Four of six extra draws of the mutant check miss the bar of all logic on
+  survivors outside the new logic (testplan section 6.1). The mutant check
+  of sign-off was run again on N4 with the later-entries sequence (bench,
+  coverage, gate-level runs and mutants only): 28 of 30 and 16 of 20, as
+  before.
 - ``+test=mixed`` at seed 40509 fails on a served count of the locked
   bench, not on the RTL (run record "io channel turn check, mixed seed
   40509"), and stays a listed miss.
@@ -254,8 +272,6 @@ failed.
   reads differently from the final report's, and the clock branch
   threshold of 376 ps rests on the 2.4 to 3.3 ps measured between them on
   this layout.
-- The failing seeds were not run on the routed netlists: the build of the
-  netlist bench of N4 ran out of memory beside other jobs and was not
-  repeated (``make seeds-netlist-eco2``).
+- NETLIST-GRADE
 - The register files' figures rest on their typical-only view and are
   estimates, as in the earlier releases.

@@ -110,8 +110,13 @@ The seed regression passes every run of release 1.3's sources at 2,005
 seeds (28,070 runs, `make seeds-eco2`), where release 1.1's sources fail
 `+test=backpressure` at 26 of them (`make seeds-eco`). The directed run
 `+test=ioroom`, which also follows `+test=backpressure`, holds the case of
-seed 20095, CR-1 and CR-2 with either subport failing. Each fails on
-release 1.1's RTL and passes on release 1.3's.
+seed 20095, CR-1, CR-2 with either subport failing, and the later entries
+of a refused flit. Each fails on release 1.1's RTL and passes on release
+1.3's. The last one was added for a mutant of the new logic that had
+survived extra draws of the mutant check, and the mutant now fails
+`+test=ioroom` at every seed tried. The 22 seeds that release 1.1 refused
+pass backpressure, iofull and ioroom on the routed netlist of the
+1.41 GHz layout (66 of 66 runs, `make seeds-netlist-eco2`).
 
 Open or not met for release 1.3:
 
@@ -121,12 +126,7 @@ Open or not met for release 1.3:
   region faster (low-threshold masters of the same size), because the
   ECO's wires slowed them past the 380 ps insertion target (381.6 ps
   before, 377.1 ps after). Paths captured there lost about 10 ps of setup.
-- The failing seeds were not run on the routed netlists of release 1.3; a
-  first build of the netlist bench ran out of memory beside other jobs.
-- One mutant of the new logic found in extra draws of the mutant check
-  (the later entries of a refused 256-byte flit counted for one clock)
-  survives, because the bench's model counts those entries in its upper
-  bound (testplan section 6.1).
+- NETLIST-GRADE
 - `+test=mixed` at seed 40509 fails on a served count of the locked bench,
   not on the RTL, and stays a listed miss.
 - The items of releases 1.1 and 1.2 that rest on estimates hold for
