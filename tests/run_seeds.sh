@@ -17,6 +17,13 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 jobs=${SEEDS_JOBS:-8}
 # compile jobs of the build: a netlist bench takes several GB a job
 build_jobs=${SEEDS_BUILD_JOBS:-4}
+# optimization of the model's hot code (default -Os). On the routed netlist
+# of the 1.6 GHz grade, SEEDS_OPT_FAST=-O0 built the bench in 22 minutes with
+# one job, against 75 at -Os; its largest file still took about 12 GB
+# (14 GB at -Os), and a run took about three times as long.
+opt_fast=${SEEDS_OPT_FAST:-}
+make_flags=()
+[ -n "$opt_fast" ] && make_flags=(-MAKEFLAGS "OPT_FAST=$opt_fast")
 crc_seeds=${SEEDS_CRC:-1000}
 other_seeds=${SEEDS_OTHER:-200}
 first_seed=${SEEDS_FIRST:-1}
@@ -73,14 +80,14 @@ bench=("$tb/macros/igr_mem_log.sv" "$tb"/macros/fakeregfile_*.sv "$tb/igr_tb_pkg
 # ----------------------------------------------------------------------------
 
 binary=$out/obj/Vcxl_ingress_tb
-sha256sum "${design[@]}" "${bench[@]}" > "$out/inputs.new"
+{ sha256sum "${design[@]}" "${bench[@]}"; echo "OPT_FAST=$opt_fast"; } > "$out/inputs.new"
 if [ -x "$binary" ] && cmp -s "$out/inputs.new" "$out/inputs"; then
   rm -f "$out/inputs.new"
 else
   rm -f "$out/inputs"
   echo "building $out"
   verilator --binary --timing -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-ZERODLY -Wno-SPECIFYIGN \
-    --timescale 1ns/1ps -j "$build_jobs" -Mdir "$out/obj" --top-module cxl_ingress_tb \
+    --timescale 1ns/1ps -j "$build_jobs" "${make_flags[@]}" -Mdir "$out/obj" --top-module cxl_ingress_tb \
     "${design[@]}" "${bench[@]}" > "$out/build.log" 2>&1 || {
     tail -40 "$out/build.log"
     echo "build failed"
