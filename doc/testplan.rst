@@ -425,6 +425,11 @@ second CR-2 sequence
 release 1.3, final bench           backpressure, ioroom    4,010 of 4,010 pass
 RTL 1.1, final bench of 1.3        backpressure, ioroom    0 of 4,010 pass, each failing on a
                                                            refusal that the model leaves room for
+routed netlist of release 1.3 at   backpressure, iofull,   66 of 66 pass (bench before the
+709 ps (N4), at the 22 seeds       ioroom                  later-entries sequence)
+routed netlist of the grade's      backpressure, iofull,   66 of 66 pass (final bench, model
+release 1.3 at 625 ps (K6), at     ioroom                  built with SEEDS_OPT_FAST=-O0)
+the 22 seeds
 =================================  ======================  ==========================================
 
 ``+test=mixed`` at seed 40509, outside these ranges, fails under the benches

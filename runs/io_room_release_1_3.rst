@@ -157,6 +157,16 @@ sequence): backpressure, iofull and ioroom passed at all of them, 66 of 66
 runs. The netlist bench took 75 minutes to build with one compile job,
 since one of its files needs 14 GB.
 
+The same 66 runs passed on the routed netlist of K6 at the grade's link
+clock, with the later-entries sequence (``PERIOD_NS=0.625 make
+seeds-netlist-eco2 NETLIST=build/grade_1600_eco/reports/6_final.v
+SEEDS_NETLIST_NAME=grade_eco``). Its build at -Os was killed twice for
+memory beside the release run's sign-off runs, so it was built with
+``SEEDS_OPT_FAST=-O0`` (22 minutes with one compile job). That call ran the
+22 backpressure runs at 4 jobs and was then stopped, and a second call of
+``tests/run_seeds.sh`` on a copy of the built bench ran iofull and ioroom
+(44 runs with 7 jobs in 1,037 s). All 66 passed.
+
 5 ECO stages
 ============
 
@@ -217,7 +227,8 @@ those branches.
 
 Both configurations ran a full sign-off with ``--record`` in the working
 checkout, with the lock compared. Their figures are listed below against
-their starts' release runs.
+their starts' release runs. The release run of commit 1989e62 (section 7
+of this record) gave the same figures for both.
 
 =====================================  ==============  ==============  ==============  ==============
 Figure                                 1.1 (E13)       1.3 (N4)        1.2 (G2)        1.3 grade (K6)
@@ -251,12 +262,117 @@ only the connections, and reports the same tree as on the placed DEF. The
 views of both layouts passed ``make views-check``, and each bad case
 failed.
 
-7 Not run, open or unchecked
-============================
+7 Release run
+=============
 
-- The clean-checkout ``make release`` of the five configurations has not
-  been run, so release 1.3 has no release commit. Both new configurations
-  passed full sign-off runs in the working checkout.
+``make -j2 -Otarget release`` ran in a clean clone of commit 1989e62, with
+an empty build folder, an empty HOME and the lock beside the checkout, and
+exited 0 after 139 minutes. The five configurations passed with the
+release bars:
+
+==========================  ==========  ==========================================
+Configuration               Verdict     Items
+==========================  ==========  ==========================================
+cxl_ingress                 PASS        29 passed
+cxl_ingress-eco             PASS        30 passed
+cxl_ingress_1600            PASS        30 passed
+cxl_ingress-eco2            PASS        30 passed
+cxl_ingress_1600-eco        PASS        30 passed
+==========================  ==========  ==========================================
+
+``record`` passed on 19 of 19 figures of each, and every figure equals its
+row in ``runs/signoff.csv`` up to the rounding of the file. The final DEFs
+of cxl_ingress-eco2 and cxl_ingress_1600-eco are the same files (equal MD5
+sums) as those of N4 and K6 in the working checkout. The project's scripts
+passed after each part, and the bad cases that run with them failed as they
+should. Two release runs before it did not finish: one of commit 5d8918a
+with three parts side by side ran out of memory (the kernel ended the
+sign-off runs of three parts; cxl_ingress passed) and was ended by a
+restart of the machine, and one of commit 0464a48 stopped after 45 minutes
+with cxl_ingress and cxl_ingress_1600 passed, since release 1.3's ECO on
+the 1.1 layout started before release 1.1's ECO netlist was written. Commit
+1989e62 adds that prerequisite.
+
+The command's check lines of the two new configurations in that run's log,
+in the order in which their checks ended, cxl_ingress-eco2 first::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  design       14 of 14 items passed, 114 s
+    PASS  frozen       4 of 4 items passed, 230 s
+    PASS  crossings    3 of 3 items passed, 306 s
+    PASS  lvs          7 of 7 items passed, 316 s
+    PASS  equiv        6 of 6 items passed, 334 s
+    PASS  bench        16 of 16 items passed, 613 s
+    PASS  electrical   13 of 13 items passed, 664 s
+    PASS  parasitics   3 of 3 items passed, 667 s
+    PASS  slack        42 of 42 items passed, 673 s
+    PASS  macros       11 of 11 items passed, 673 s
+    PASS  corners      11 of 11 items passed, 675 s
+    PASS  coverage     3 of 3 items passed, 862 s
+    PASS  rtl          7 of 7 items passed, 1191 s
+    PASS  power        3 of 3 items passed, 1371 s
+    PASS  routing      6 of 6 items passed, 1411 s
+    PASS  gatesim      24 of 24 items passed, 1425 s
+    PASS  ir           2 of 2 items passed, 1526 s
+    PASS  drc          3 of 3 items passed, 1529 s
+    PASS  mutants      2 of 2 items passed, 1750 s
+    PASS  exceptions   3 of 3 items passed, 2181 s
+    PASS  clocks       16 of 16 items passed, 2182 s
+    PASS  constrained  19 of 19 items passed, 2182 s
+    PASS  sdc          21 of 21 items passed, 2183 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cxl_ingress-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and cxl_ingress_1600-eco::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 57 s
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  grid         7 of 7 items passed, 88 s
+    PASS  structure    7 of 7 items passed, 88 s
+    PASS  design       14 of 14 items passed, 199 s
+    PASS  frozen       4 of 4 items passed, 284 s
+    PASS  electrical   13 of 13 items passed, 391 s
+    PASS  parasitics   3 of 3 items passed, 396 s
+    PASS  slack        42 of 42 items passed, 402 s
+    PASS  corners      11 of 11 items passed, 404 s
+    PASS  lvs          7 of 7 items passed, 436 s
+    PASS  equiv        6 of 6 items passed, 594 s
+    PASS  crossings    3 of 3 items passed, 716 s
+    PASS  bench        16 of 16 items passed, 935 s
+    PASS  coverage     3 of 3 items passed, 1095 s
+    PASS  macros       11 of 11 items passed, 1302 s
+    PASS  power        3 of 3 items passed, 1328 s
+    PASS  routing      6 of 6 items passed, 1535 s
+    PASS  rtl          7 of 7 items passed, 1590 s
+    PASS  ir           2 of 2 items passed, 1618 s
+    PASS  gatesim      24 of 24 items passed, 1686 s
+    PASS  drc          3 of 3 items passed, 1703 s
+    PASS  mutants      2 of 2 items passed, 1935 s
+    PASS  exceptions   3 of 3 items passed, 2178 s
+    PASS  clocks       16 of 16 items passed, 2178 s
+    PASS  constrained  19 of 19 items passed, 2178 s
+    PASS  sdc          21 of 21 items passed, 2179 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cxl_ingress_1600-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+8 Open or unchecked
+===================
+
 - Four of six extra draws of the mutant check miss the bar of all logic on
   survivors outside the new logic (testplan section 6.1). The mutant check
   of sign-off was run again on N4 with the later-entries sequence (bench,
@@ -272,6 +388,5 @@ failed.
   reads differently from the final report's, and the clock branch
   threshold of 376 ps rests on the 2.4 to 3.3 ps measured between them on
   this layout.
-- NETLIST-GRADE
 - The register files' figures rest on their typical-only view and are
   estimates, as in the earlier releases.

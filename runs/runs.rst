@@ -111,4 +111,6 @@ for N, OpenROAD extraction for K) and their hold the final report's at FF.
 The sign-off rows give full runs with ``--record`` in the working
 checkout. The placed cell counts of N4 and K5/K6 are their starts' less the
 removed cells plus the added ones (159 and 418 on E13, 253 and 663 on G2).
+The release run of commit 1989e62 rebuilt N4 and K6 with the same final
+DEFs and passed both with the same figures (section 7 of that record).
 

@@ -56,7 +56,7 @@ divided clocks' insertion is given for clk_core and clk_io in turn.
 The register files have only a typical view, so every figure on their
 paths, and their share of the power, is an estimate.
 
-## Release 1.3, exact staging FIFO room (signed off in the working checkout)
+## Release 1.3, exact staging FIFO room
 
 Releases 1.1 and 1.2 refused clean io flits of a partner that keeps to its
 credits, beside another subport's CXL.cache, CXL.mem or NULL entries, a
@@ -74,15 +74,36 @@ a `[frozen]` table on its start DEF that keeps ports, pins, pin order and
 outline, and goals of no cell moved and the removed cells counted. The run
 record is "Release 1.3, exact staging FIFO room" in `runs/`.
 
-Both configurations passed a full sign-off with `--record` in the working
-checkout, with the lock compared:
+Release 1.3 is commit `1989e62`. `make -j2 -Otarget release` ran in a
+clean clone of that commit with an empty `build/`, an empty HOME and the
+locked limits beside the checkout. It rebuilt 1.0 to GDS, applied release
+1.1's ECO, built the grade from synthesis to GDS, applied release 1.3's
+ECOs to the 1.1 layout and to the grade, ran all five configurations with
+the release bars, two at a time at 7 cores each, with the project's scripts
+after each, and exited 0 after 139 minutes:
 
-    SIGNOFF PASS cxl_ingress-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS cxl_ingress_1600-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cxl_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress_1600-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The clean-checkout `make release` of all five configurations has not been
-run yet, so release 1.3 has no release commit. The figures of both layouts
-are listed below against their starts.
+`record` passed on all 19 figures of each configuration against
+`runs/signoff.csv`, whose rows for the two new configurations come from the
+full `--record` runs of N4 and K6 in the working checkout, and every figure
+of the release run equals its recorded value to the file's rounding; the
+final DEFs of both new layouts are the same files as N4's and K6's. The
+project's scripts passed on all five layouts, and the bad cases that run
+with them failed as they should. Two earlier release runs of the same
+sources did not finish. The first, of commit `5d8918a` with three parts
+side by side, ran out of memory: the kernel ended the sign-off runs of
+three parts, only `cxl_ingress` passed, and a restart of the machine ended
+it. The second, of commit `0464a48`, stopped after 45 minutes, with
+`cxl_ingress` and `cxl_ingress_1600` passed, because release 1.3's ECO on
+the 1.1 layout started before 1.1's ECO netlist was written; commit
+`1989e62` adds that prerequisite. Later commits change documents and the
+seed regression's script only. The figures of both new layouts are listed
+below against their starts.
 
 | Item | 1.1 (E13) | 1.3 (N4) | 1.2 (G2) | 1.3 grade (K6) |
 |---|---|---|---|---|
@@ -115,18 +136,16 @@ of a refused flit. Each fails on release 1.1's RTL and passes on release
 1.3's. The last one was added for a mutant of the new logic that had
 survived extra draws of the mutant check, and the mutant now fails
 `+test=ioroom` at every seed tried. The 22 seeds that release 1.1 refused
-pass backpressure, iofull and ioroom on the routed netlist of the
-1.41 GHz layout (66 of 66 runs, `make seeds-netlist-eco2`).
+pass backpressure, iofull and ioroom on the routed netlists of both
+layouts, each at its own link clock (66 of 66 runs on each, `make
+seeds-netlist-eco2`).
 
 Open or not met for release 1.3:
 
-- The clean-checkout `make release` of the five configurations has not
-  been run.
 - The grade's release 1.3 layout makes four clock branches of the io
   region faster (low-threshold masters of the same size), because the
   ECO's wires slowed them past the 380 ps insertion target (381.6 ps
   before, 377.1 ps after). Paths captured there lost about 10 ps of setup.
-- NETLIST-GRADE
 - `+test=mixed` at seed 40509 fails on a served count of the locked bench,
   not on the RTL, and stays a listed miss.
 - The items of releases 1.1 and 1.2 that rest on estimates hold for
