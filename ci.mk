@@ -26,6 +26,14 @@ CI_GRADE_LOG    = $(CI_OUT)/grade_lane.log
 # ran out of memory.
 CI_SIGNOFF_CORES ?= 7
 
+# A run on a final layout (slack at every mode and corner, routing,
+# equivalence, rtl) held about 9 GB in the command's own process, and each
+# of its 7 timers about 2.4 GB. Two of them at once, one from each lane, ran
+# out of memory on a 47 GB machine, so they take this lock in turn; the
+# other lane's layout, front and early steps go on meanwhile.
+CI_FINAL_LOCK    = $(abspath $(CI_OUT))/final.lock
+CI_FINAL_SIGNOFF = mkdir -p $(CI_OUT) && flock $(CI_FINAL_LOCK) signoff run -j $(CI_SIGNOFF_CORES)
+
 # Each step runs even where an earlier one failed, so that one run shows
 # every fault; the last line counts them.
 # $(1) steps
@@ -91,7 +99,7 @@ ci-early:
 # Placement, macros, supply connections, router violations and opens, and
 # slack in both modes. A miss passes only as a row of signoff/pending.
 ci-final:
-	signoff run -j $(CI_SIGNOFF_CORES) $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(CI_OUT)/final
+	$(CI_FINAL_SIGNOFF) $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack --out $(CI_OUT)/final
 
 # ------------------------------------------------------------------------------
 # Equivalence, floorplan and pin order
@@ -127,7 +135,7 @@ ci-eco-layout:
 # As for 1.0, no cell of 1.0 moved or removed, and the routed netlist
 # against its synthesized netlist and the patched RTL
 ci-eco-final:
-	signoff run -j $(CI_SIGNOFF_CORES) $(CI_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/eco_final
+	$(CI_FINAL_SIGNOFF) $(CI_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/eco_final
 
 ci-eco-equiv:
 	$(MAKE) --no-print-directory eco-equiv
@@ -151,7 +159,7 @@ ci-grade-early:
 # full sign-off. Here the pin table stands in for them, so that this lane
 # waits for nothing of 1.0's.
 ci-grade-final:
-	signoff run -j $(CI_SIGNOFF_CORES) $(CI_GRADE_CONFIG) --only placement,macros,grid,routing,slack --out $(CI_OUT)/grade_final
+	$(CI_FINAL_SIGNOFF) $(CI_GRADE_CONFIG) --only placement,macros,grid,routing,slack --out $(CI_OUT)/grade_final
 
 ci-grade-equiv:
 	$(MAKE) --no-print-directory grade-equiv
@@ -181,7 +189,7 @@ ci-eco2-layout:
 # No cell of the start moved, the removed cells within their goal, and the
 # routed netlist against its reference and release 1.3's RTL
 ci-eco2-final:
-	signoff run -j $(CI_SIGNOFF_CORES) $(CI_ECO2_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/eco2_final
+	$(CI_FINAL_SIGNOFF) $(CI_ECO2_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/eco2_final
 
 ci-eco2-equiv:
 	$(MAKE) --no-print-directory eco2-equiv
@@ -194,7 +202,7 @@ ci-grade-eco-layout:
 	test -s $(GRADE_ECO_DIR)/layout/results/asap7/cxl_ingress/base/6_final.def
 
 ci-grade-eco-final:
-	signoff run -j $(CI_SIGNOFF_CORES) $(CI_GRADE_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/grade_eco_final
+	$(CI_FINAL_SIGNOFF) $(CI_GRADE_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/grade_eco_final
 
 ci-grade-eco-equiv:
 	$(MAKE) --no-print-directory grade-eco-equiv
