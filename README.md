@@ -146,6 +146,13 @@ Open or not met for release 1.3:
   region faster (low-threshold masters of the same size), because the
   ECO's wires slowed them past the 380 ps insertion target (381.6 ps
   before, 377.1 ps after). Paths captured there lost about 10 ps of setup.
+- The grade's VSS drop stays at 2.97% against 3%, as in release 1.2; an
+  ECO cannot strengthen the grid (CR-4).
+- Four of six extra draws of the mutant check, beyond sign-off's own,
+  miss the bar of all logic on survivors outside the new logic (testplan
+  section 6.1).
+- The netlist runs on the 1.41 GHz layout used the bench before the
+  later-entries sequence; those on the grade used the final bench.
 - `+test=mixed` at seed 40509 fails on a served count of the locked bench,
   not on the RTL, and stays a listed miss.
 - The items of releases 1.1 and 1.2 that rest on estimates hold for
@@ -412,36 +419,39 @@ synthesis, the layout flow at full size to the final database and GDS,
 grid, routing and slack on the final DEF, equivalence of the routed netlist
 with the RTL and the floorplan check. For release 1.1 it then runs the same
 front-end checks on the patched sources under
-`signoff/cxl_ingress_eco.toml`, the ECO on the routed 1.0 database, sign-off
-of placement, macros, grid, routing, slack, frozen items, equivalence and
-rtl on the ECO layout, the equivalence of the routed ECO netlist with the
-patched RTL, and the check of the committed pin table against the ECO
-layout's pins. The second lane builds the 1.6 GHz grade: its synthesis and
-layout to GDS, `signoff --early` on its placement, sign-off of placement,
-macros, grid, routing and slack on its final DEF, the equivalence of its
-routed netlist with its RTL, the floorplan check and the pin table. The
-grade shares its sources and bench with the ECO configuration, so their
-front-end checks run once. Its frozen outline and pins are compared with
-1.0's in the full sign-off only. Release 1.3's ECOs follow their starts:
-the first lane runs the ECO on the 1.1 layout, sign-off of placement,
-macros, grid, routing, slack, frozen items, equivalence and rtl on it, the
-equivalence of its routed netlist with release 1.3's RTL and the floorplan
-check; the grade lane runs the front-end checks of release 1.3's sources
-and the same steps for the ECO on the grade. Each sign-off run in CI takes
-7 cores.
-A clean checkout with an empty HOME ran it at commit `e107933` in 36.2
-minutes, before release 1.3's steps: the first lane passed 13 of 13 steps
-and the grade lane 6 of 6. A dry run of commit `a279ac1`, with release
-1.3's steps, ran while sign-off and seed runs of the working checkout
-loaded the same machine, and took 104 minutes. The grade lane passed 11 of
-11 steps, among them release 1.3's front-end checks and the grade's ECO
-with its sign-off steps, equivalence and floorplan check. The first lane
-passed 14 of 17. Its three failures came from that load and not from the
-design: the routing check of `ci-final` ran past its 30-minute time-out
-(about 8 minutes in the runs before), and the machine ran out of memory
-during `ci-eco-final` and during the slack check of `ci-eco2-final`, whose
-other checks passed. A dry run on an unloaded machine has not been
-repeated since.
+`signoff/cxl_ingress_eco.toml`, the ECO on the routed 1.0 database,
+sign-off of placement, macros, grid, routing, slack, frozen items,
+equivalence and rtl on the ECO layout, the equivalence of the routed ECO
+netlist with the patched RTL, and the check of the committed pin table
+against the ECO layout's pins. The second lane builds the 1.6 GHz grade:
+its synthesis and layout to GDS, `signoff --early` on its placement,
+sign-off of placement, macros, grid, routing and slack on its final DEF,
+the equivalence of its routed netlist with its RTL, the floorplan check and
+the pin table. The grade shares its sources and bench with the ECO
+configuration, so their front-end checks run once. Its frozen outline and
+pins are compared with 1.0's in the full sign-off only. Release 1.3's ECOs
+follow their starts: the first lane runs the ECO on the 1.1 layout,
+sign-off of placement, macros, grid, routing, slack, frozen items,
+equivalence and rtl on it, the equivalence of its routed netlist with
+release 1.3's RTL and the floorplan check; the grade lane runs the
+front-end checks of release 1.3's sources and the same steps for the ECO on
+the grade. Each sign-off run in CI takes 7 cores, and the runs on final
+layouts (`ci-final`, `ci-eco-final`, `ci-eco2-final`, `ci-grade-final` and
+`ci-grade-eco-final`) take a lock in turn across the two lanes. A clean
+checkout with an empty HOME ran CI at commit `e107933` in 36.2 minutes,
+before release 1.3's steps: the first lane passed 13 of 13 steps and the
+grade lane 6 of 6. With release 1.3's steps, a dry run of commit `343bea1`
+on an otherwise idle machine passed 26 of 28 steps in 36 minutes:
+`ci-eco-final` and `ci-grade-eco-final` ran at the same time, and the
+kernel ended both for lack of memory. An earlier dry run of commit
+`a279ac1`, beside other work, had lost `ci-eco-final` and `ci-eco2-final`
+the same way and `ci-final` to its time-out. The lock came from that. With
+the lock, a clean checkout of commit `e998363` with an empty HOME, on an
+otherwise idle machine, passed CI in 47.9 minutes: the first lane 17 of 17
+steps and the grade lane 11 of 11. Its longest steps were `ci-eco-final`
+(748 s) and `ci-final` (551 s), both with a wait for the lock; `ci-final`
+alone took 360 s in the run before. That leaves 12 minutes under an hour,
+and the lock is the first place to look for time.
 
 `make signoff` rebuilds 1.0 to GDS, applies the ECO, builds the grade,
 applies release 1.3's ECOs to both, and runs the whole sign-off of all five
