@@ -101,8 +101,8 @@ three parts, only `cxl_ingress` passed, and a restart of the machine ended
 it. The second, of commit `0464a48`, stopped after 45 minutes, with
 `cxl_ingress` and `cxl_ingress_1600` passed, because release 1.3's ECO on
 the 1.1 layout started before 1.1's ECO netlist was written; commit
-`1989e62` adds that prerequisite. Later commits change documents and the
-seed regression's script only. The figures of both new layouts are listed
+`1989e62` adds that prerequisite. Later commits change documents, the seed
+regression's script and CI only. The figures of both new layouts are listed
 below against their starts.
 
 | Item | 1.1 (E13) | 1.3 (N4) | 1.2 (G2) | 1.3 grade (K6) |
