@@ -15,6 +15,7 @@
     "rtl/igr_framer.sv",
     "rtl/igr_iobuf_read.sv",
     "rtl/igr_iobuf_write.sv",
+    "rtl/igr_iobuf_room.sv",
     "rtl/igr_ram_128x64.sv",
     "rtl/igr_ram_64x64.sv",
     "rtl/igr_rx.sv",

@@ -323,6 +323,9 @@ module cxl_ingress
   logic [3:0]      drop_io;
   logic [3:0]      cm_refused;
   logic [3:0]      io_refused;
+  logic [3:0]      offer_io;
+  logic [3:0]      offer_first;
+  logic [3:0]      offer_fail;
 
   igr_steer #(
     .CFG_VENDOR (CFG_VENDOR),
@@ -355,6 +358,9 @@ module cxl_ingress
     .io_valid      (io_valid),
     .io_first      (io_first),
     .ent_data      (ent_data),
+    .offer_io      (offer_io),
+    .offer_first   (offer_first),
+    .offer_fail    (offer_fail),
     .commit_cm_now (commit_cm_now),
     .commit_cm     (commit_cm),
     .commit_io     (commit_io),
@@ -695,33 +701,37 @@ module cxl_ingress
     .FRAMERS  (FRAMERS),
     .SP_BUILT (SP_BUILT)
   ) u_iobuf_write (
-    .clk        (clk_lnk_g),
-    .rst_n      (rst_lnk_sync_n),
-    .io_rst     (io_rst),
-    .sp_width   (sp_width),
-    .sp_f256    (iobuf_f256),
-    .io_base    (io_base),
-    .io_size    (io_size),
-    .io_valid   (io_valid),
-    .io_first   (io_first),
-    .ent_data   (ent_data),
-    .sp_up      (sub_up),
-    .commit_io  (commit_io),
-    .rewind     (rewind),
-    .link_down  (link_down),
-    .io_rd      (io_rd),
-    .freeze_ack (io_freeze_ack),
-    .zero_ack   (io_zero_ack),
-    .io_idle    (io_idle),
-    .io_wen     (iobuf_wen),
-    .io_waddr   (iobuf_waddr),
-    .io_wdata   (iobuf_wdata),
-    .io_vis     (io_vis),
-    .io_freeze  (io_freeze),
-    .io_zero    (io_zero),
-    .io_refused (io_refused),
-    .io_reads   (io_reads),
-    .io_busy    (io_busy)
+    .clk          (clk_lnk_g),
+    .rst_n        (rst_lnk_sync_n),
+    .io_rst       (io_rst),
+    .sp_width     (sp_width),
+    .sp_f256      (iobuf_f256),
+    .io_base      (io_base),
+    .io_size      (io_size),
+    .io_valid     (io_valid),
+    .offered      (fr_valid),
+    .offer_io     (offer_io),
+    .offer_first  (offer_first),
+    .offer_fail   (offer_fail),
+    .io_first     (io_first),
+    .ent_data     (ent_data),
+    .sp_up        (sub_up),
+    .commit_io    (commit_io),
+    .rewind       (rewind),
+    .link_down    (link_down),
+    .io_rd        (io_rd),
+    .freeze_ack   (io_freeze_ack),
+    .zero_ack     (io_zero_ack),
+    .io_idle      (io_idle),
+    .io_wen       (iobuf_wen),
+    .io_waddr     (iobuf_waddr),
+    .io_wdata     (iobuf_wdata),
+    .io_vis       (io_vis),
+    .io_freeze    (io_freeze),
+    .io_zero      (io_zero),
+    .io_refused   (io_refused),
+    .io_reads     (io_reads),
+    .io_busy      (io_busy)
   );
 
   igr_iobuf_read #(

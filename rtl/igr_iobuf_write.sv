@@ -18,6 +18,10 @@ module igr_iobuf_write #(
 
   // Entries
   input  logic [3:0][2:0]        io_valid,
+  input  logic [3:0][2:0]        offered,
+  input  logic [3:0]             offer_io,
+  input  logic [3:0]             offer_first,
+  input  logic [3:0]             offer_fail,
   input  logic [3:0]             io_first,
   input  logic [3:0][2:0][255:0] ent_data,
 
@@ -468,6 +472,50 @@ module igr_iobuf_write #(
     end
   end
 
+  // ==========================================================================
+  // Staging FIFO room
+  // ==========================================================================
+
+  // An entry that finds no place in the staging FIFO is refused with its
+  // flit, through the same flags as a full partition. Entries of rewound
+  // flits keep their places until popped, so the credit caps alone do not
+  // bound the FIFO after a CRC failure. The flags are set a clock ahead, so
+  // that they add nothing to the refusal path.
+  logic [3:0][2:0] room_low;
+  logic [3:0][2:0] room_live;
+  logic [3:0]      carry_live;
+  logic [3:0]      offer_room;
+
+  // Entries refused now, or killed by a rewind or a link down, take no
+  // place, and the later entries of a flit refused now or before are
+  // dropped in the next clock. An io reset empties the FIFO, so the room
+  // leaves it out and stays clear of its slow net.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      logic room_kill;
+
+      room_kill     = rewind[s] | link_down[s];
+      carry_live[s] = carry_valid_q[s] & ~room_kill;
+      for (int k = 0; k < 3; k++) begin
+        room_live[s][k] = io_valid[s][k] & ~io_refused[s] & ~(refused_q[s] & ~io_first[s]) & ~room_kill;
+      end
+      offer_room[s] = offer_io[s] & ~(~offer_first[s] & ((refused_q[s] & ~io_first[s]) | io_refused[s]));
+    end
+  end
+
+  igr_iobuf_room #(
+    .SP_BUILT (SP_BUILT)
+  ) u_room (
+    .dual         (sp_width[0][2]),
+    .count        (count_q),
+    .carry        (carry_live),
+    .entering     (room_live),
+    .offered      (offered),
+    .offered_io   (offer_room),
+    .offered_fail (offer_fail),
+    .room_low     (room_low)
+  );
+
   for (genvar s = 0; s < 4; s++) begin : g_subport
     if (SP_BUILT[s]) begin : g_built
       logic [5:0] phys_d;
@@ -498,7 +546,7 @@ module igr_iobuf_write #(
           wr_ptr_q[s]    <= wr_ptr_d[s];
           vis_q[s]       <= vis_d[s];
           free_q[s]      <= free_d[s];
-          free_low_q[s]  <= free_low_d[s];
+          free_low_q[s]  <= free_low_d[s] | room_low[s];
           held_q[s]      <= held_d[s];
           tag_cur_q[s]   <= tag_cur_d[s];
           tag_com_q[s]   <= tag_com_d[s];

@@ -44,6 +44,11 @@ module igr_steer
   output logic [3:0]             io_first,
   output logic [3:0][2:0][255:0] ent_data,
 
+  // Class of the entries that the engines offer now, for the io room
+  output logic [3:0]             offer_io,
+  output logic [3:0]             offer_first,
+  output logic [3:0]             offer_fail,
+
   // Flit results, with the cm commit also unregistered for the flit buffer
   output logic [3:0]             commit_cm_now,
   output logic [3:0]             commit_cm,
@@ -183,6 +188,16 @@ module igr_steer
       cm_first_d[s] = sof & keep_new & (cls_new == CLS_CM);
       io_first_d[s] = sof & keep_new & (cls_new == CLS_IO);
       capture_en[s] = sof & keep_new & (cls_new == CLS_CFG);
+
+      // The io room reads the class from registers alone. A configuration
+      // message, a domain reset and a falling link still count as io there.
+      if (fr_sof[s]) begin
+        offer_io[s] = (fr_pid[s] == PID_IO) & ~(window_q[s] & ~fr_replay[s]);
+      end else begin
+        offer_io[s] = cur_keep_q[s] & (cur_cls_q[s] == CLS_IO);
+      end
+      offer_first[s] = fr_sof[s];
+      offer_fail[s]  = fail[s];
 
       // Current flit
       cur_keep_d[s] = sp_up[s] & keep;

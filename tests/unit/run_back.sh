@@ -18,7 +18,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -GFRAMERS=$framers \
   "$rtl/igr_rx.sv" "$rtl/igr_crc16.sv" "$rtl/igr_crc64.sv" "$rtl/igr_framer.sv" \
   "$rtl/igr_steer.sv" "$rtl/igr_config.sv" "$rtl/igr_credits.sv" \
   "$rtl/igr_fbuf_write.sv" "$rtl/igr_fbuf_read.sv" \
-  "$rtl/igr_iobuf_write.sv" "$rtl/igr_iobuf_read.sv" \
+  "$rtl/igr_iobuf_write.sv" "$rtl/igr_iobuf_room.sv" "$rtl/igr_iobuf_read.sv" \
   "$rtl/igr_ram_128x64.sv" "$rtl/igr_ram_64x64.sv" "$rtl/cxl_ingress.sv" \
   "$here/../../tb/cells/asap7_cells.sv" \
   "$here/back_regfile_128x64.sv" "$here/back_regfile_64x64.sv" "$here/back_tb.sv"
