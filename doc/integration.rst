@@ -138,8 +138,9 @@ The link layer abuts the ingress pins and must keep the following rules.
   error pulses and credit returns that it samples at the first two link
   edges after it drops ``lnk_up_i[s]``.
 - ``lnk_up_i[s]`` stays low for at least two link clocks and then until
-  ``lnk_busy_o[s]`` is sampled low. A high ``lnk_busy_o[s]`` on a subport
-  that is up means that a pending setting waits for that link to go down.
+  ``lnk_busy_o[s]`` is sampled low. It may rise only in a clock in which
+  ``lnk_busy_o[s]`` is low. A high ``lnk_busy_o[s]`` on a subport that is
+  up means that a pending setting waits for that link to go down.
 
 5 Floorplan and pins
 ====================

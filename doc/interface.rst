@@ -187,8 +187,9 @@ The channel sends whole flits, so ``io_subport_o`` is constant from
 ``io_sof_o`` to ``io_eof_o``. The flits of one subport leave in the order in
 which they were committed. The order between subports is free, except that
 the partitions are served in turn. A subport with a committed flit
-therefore waits for at most one flit of each other subport. Configuration
-messages never appear on the channel (Section 3.1).
+therefore waits for at most one flit of each other subport, counted from
+the first io edge at which the flit's first entry has been written.
+Configuration messages never appear on the channel (Section 3.1).
 
 2.4 Credits
 -----------
@@ -210,8 +211,9 @@ subport is up:
 - the credits returned since link up never exceed the allotment plus the
   flits of that class committed, captured or dropped clean in a reset since
   link up,
-- the entries held plus n times the credits outstanding never exceed
-  n times the allotment, where n is the number of entries per flit.
+- the entries held (committed and not yet read from the buffer) plus
+  n times the credits outstanding never exceed n times the allotment, where
+  n is the number of entries per flit.
 
 A partner that sends a flit without a credit breaks the protocol. The block
 then refuses the flit when the buffer is full (Section 2.5) and otherwise
@@ -281,7 +283,8 @@ subport s waits, and it is sampled low within the bound of the
 specification, sections 3.2 and 3.3. It is also high while a pending
 setting that affects an up subport waits, and that does not disturb the
 subport's traffic. The link layer must hold ``lnk_up_i[s]`` low at E+1 and
-then until it samples ``lnk_busy_o[s]`` low.
+then until it samples ``lnk_busy_o[s]`` low, and ``lnk_up_i[s]`` may rise
+only in a clock in which ``lnk_busy_o[s]`` is low.
 
 The subport comes up at the first link edge at which ``lnk_up_i[s]`` is
 sampled high while ``lnk_busy_o[s]`` is low, provided that ``lnk_up_i[s]``
@@ -289,9 +292,10 @@ has been sampled low since the block left its last master reset. The block
 leaves the master reset within 3 link clocks after ``rst_lnk_n`` rises, so
 a link layer that holds ``lnk_up_i`` low for at least 4 link clocks after
 that rise meets the condition. Samples taken while the subport is absent
-from the bifurcation also count. At link up the first valid slice starts a
-flit, and the credits are returned as the specification, section 3.1,
-describes.
+from the bifurcation also count. The slice sampled at the edge at which the
+subport comes up is the first slice of the new link. The first valid slice
+starts a flit, and the credits are returned as the specification, section
+3.1, describes.
 
 3 Configuration
 ===============
@@ -323,12 +327,18 @@ io allotment of each present subport            n times it exceeds the partition
                                                 size in entries
 io allotments of the present subports together  the sum of n times each exceeds
                                                 32 entries
+Partition size of each present subport          it is zero
 Partition sizes together (bytes 18 to 21)       the sum exceeds 8 units
+Bits 7 to 4 of bytes 18 to 21                   any of them is one, absent
+                                                subports' bytes included
 ==============================================  ===================================
 
 Here w is the subport's number of quarters and n its number of entries per
 flit in the new setting. The fields of a subport absent from the new
 bifurcation are taken as zero. Bits 7 to 4 of payload byte 17 are ignored.
+A setting that gives every present subport an io allotment of 0 is
+accepted, and only a master reset then restores the configuration, because
+a message needs an io credit.
 
 3.2 Registers
 -------------

@@ -186,7 +186,10 @@ subport's lowest channel after a master reset, a core reset or a new
 setting, and is kept across a link down (Section 3.2). A beat is one entry, with ``sof`` on a
 flit's entry 0, ``eof`` on its last entry and ``mem`` for CXL.mem. The read
 side reads place p of bank c as soon as C has passed it and the channel has
-room, so a bank is read every core clock while its channel is ready.
+room, so a bank is read every core clock while its channel is ready. An
+entry that has been read can still wait for its transfer, because a channel
+holds up to two such entries (its output register and the macro's read
+data).
 
 2.4 io buffer
 -------------
@@ -205,9 +208,12 @@ io buffer. It is bypassed when empty, so the first entry of a lone io flit is
 written 3 link clocks after its word, and the last entry of a 256-byte io
 flit at x16 is written 7 link clocks after the word that carried it. A
 partition's committed entries become visible to the io side only once they
-are written. Entries of a rewound flit still in the staging FIFO are
+are written. Entries of a rewound flit that enter the staging FIFO up to
+edge k+4, at which its CRC failure or refusal result is registered, are
 dropped there, but keep their places until they reach its head, which
-takes one link clock each without a write.
+takes one link clock each without a write. The result kills the subport's
+held entry and its entries offered at edge k+5, with the pulse. A link down
+at edge E does the same at E+1.
 
 The entries that a subport's engine completes in one clock are offered to
 the FIFO together at edge k+2 (Section 2.1). Each subport moves one of them
@@ -227,8 +233,8 @@ held entry that a rewind or a link down kills in the clock. An entry that
 another subport's engine completes in the clock counts only if it will enter
 the FIFO as io in the next clock: its flit carries the io protocol ID and
 lies outside a discard window, its subport reports no CRC failure and no
-refusal result in the clock (such a result drops the entries offered in that
-clock and kills the subport's held entry), and it is not a later entry of a
+refusal result in the clock (such a result kills the subport's held entry
+and its entries offered in the next clock), and it is not a later entry of a
 flit refused in the clock or before. Entries of another subport's flit that
 the same decision refuses in the next clock count, as the rule above
 requires.
@@ -360,17 +366,18 @@ unfinished, or while a pending setting that affects the subport waits. The
 link layer must hold ``lnk_up_i[s]`` low until ``lnk_busy_o[s]`` is low, and
 the block takes the subport up only when ``lnk_up_i[s]`` is high,
 ``lnk_busy_o[s]`` is low and ``lnk_up_i[s]`` has been sampled low since the
-last master reset ended. A subport that is up stays up while ``lnk_up_i[s]``
-is high, even while a pending setting raises ``lnk_busy_o[s]``; the setting
-waits for the link layer to take the link down. While a subport is down it
-takes no input and returns no credit. The link layer ignores credit returns
-while it holds ``lnk_up_i[s]`` low and starts from zero credits when it
-raises it, because the block sees the fall one clock late and may return a
-credit in that clock. A master reset must also take every subport of the
-link layer down, and the link layer holds ``lnk_up_i`` low for at least 5
-link clocks after ``rst_lnk_n`` rises (three synchronizer stages and the
-input register), so that the block samples it low; otherwise the subport
-never comes up.
+last master reset ended. The slice sampled at the edge that takes the
+subport up is the first slice of the new link. A subport that is up stays
+up while ``lnk_up_i[s]`` is high, even while a pending setting raises
+``lnk_busy_o[s]``; the setting waits for the link layer to take the link
+down. While a subport is down it takes no input and returns no credit. The
+link layer ignores credit returns while it holds ``lnk_up_i[s]`` low and
+starts from zero credits when it raises it, because the block sees the fall
+one clock late and may return a credit in that clock. A master reset must
+also take every subport of the link layer down, and the link layer holds
+``lnk_up_i`` low for at least 5 link clocks after ``rst_lnk_n`` rises (three
+synchronizer stages and the input register), so that the block samples it
+low; otherwise the subport never comes up.
 
 3.3 Configuration message
 -------------------------
@@ -397,24 +404,25 @@ reset. It is not written to the io buffer, never appears on the io channel
 and returns its io credit at once. The setting is checked against the caps of
 Section 3.1 and the engines present, and otherwise becomes the pending
 setting, replacing any earlier one. The checks also require the unused bits
-of bytes 16 and 18 to 21 to be zero and every present subport to have a
-partition of at least one unit; fields of subports absent from the new
-bifurcation are ignored and held as zero. If two clean messages are captured
-in one clock, the one of the lower subport wins.
+of bytes 16 and 18 to 21 to be zero, absent subports' bytes included, and
+every present subport to have a partition of at least one unit. The fields
+of subports absent from the new bifurcation are otherwise ignored and held
+as zero. If two clean messages are captured in one clock, the one of the
+lower subport wins.
 
 A subport is affected by a pending setting when any of its flit mode, banks,
-partition or allotments would change, or when the bifurcation changes (then
-every subport is affected). The pending setting takes effect once every
-affected subport is down with its drain finished. The pointers of the
-affected subports then restart at zero. The flit buffer does this in a
-handshake with the core side, so ``lnk_busy_o`` of the affected subports is
-sampled low at most 6 link clocks after the latest of the bounds of Section
-3.2 over the affected subports that drained.
+partition (its size or its place) or allotments would change, or when the
+bifurcation changes (then every subport is affected). The pending setting
+takes effect once every affected subport is down with its drain finished.
+The pointers of the affected subports then restart at zero. The flit
+buffer does this in a handshake with the core side, so ``lnk_busy_o`` of the
+affected subports is sampled low at most 6 link clocks after the latest of
+the bounds of Section 3.2 over the affected subports that drained.
 
 The default setting, after a master reset, is x16 with 68-byte flits, the
-whole io buffer in partition 0, a cm allotment of 255 and an io allotment of
-16 on subport 0. The allotments are single bytes in the message, so 255 is
-the largest that can be set.
+whole io buffer in partition 0, a cm allotment of 256 (the cap of 128w/n
+flits) and an io allotment of 16 on subport 0. The allotments are single
+bytes in the message, so a message can carry at most 255.
 
 3.4 CRC failures and replay
 ---------------------------
@@ -452,8 +460,9 @@ and clk_io are timed as synchronous paths. The divided clocks come from
 integrated clock gates whose enables are decoded from a two-bit phase counter
 on clk_lnk. Their rising edges coincide with rising edges of clk_lnk, with a
 high time of half a link period, and their extra latency is one clock gate.
-The phase counter has no reset, since every state is legal, and keeps
-counting through every reset, so the divided clocks run at their own rates
+Every rising edge of clk_io is also a rising edge of clk_core. The phase
+counter has no reset, since every state is legal, and keeps counting
+through every reset, so the divided clocks run at their own rates
 at all times. ``lnk_core_ph_o`` is high in each link clock that begins with a
 rising edge of clk_core. clk_io is forwarded to the management complex on
 ``io_clk_o``.
