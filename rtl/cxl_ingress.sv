@@ -144,6 +144,7 @@ module cxl_ingress
   logic [3:0]   rx_valid_q;
   logic [3:0]   lnk_up_q;
   logic [3:0]   lnk_replay_q;
+  logic [3:0]   mark_open;
 
   igr_rx u_rx (
     .clk          (clk_lnk_g),
@@ -253,7 +254,7 @@ module cxl_ingress
         .rst_n        (rst_lnk_sync_n),
         .rx_data_q    (rx_data_q),
         .rx_valid_q   (rx_valid_q),
-        .lnk_replay_q (lnk_replay_q),
+        .lnk_replay_q (lnk_replay_q & mark_open),
         .cfg_quarters (eng_quarters[e]),
         .cfg_flit256  (eng_f256[e]),
         .eng_up       (eng_up[e]),
@@ -352,6 +353,7 @@ module cxl_ingress
     .sub_up        (sub_up),
     .link_down     (link_down),
     .link_up       (link_up),
+    .mark_open     (mark_open),
     .cm_valid      (cm_valid),
     .cm_mem        (cm_mem),
     .cm_first      (cm_first),

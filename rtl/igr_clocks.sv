@@ -23,8 +23,6 @@ module igr_clocks (
   logic       core_enable;
   logic       io_enable;
   logic       core_phase_q;
-  logic       core_async_rst_n;
-  logic       io_async_rst_n;
 
   // Root clock
   igr_clk_mux u_root_mux (
@@ -70,25 +68,29 @@ module igr_clocks (
   assign io_clk_o      = clk_io;
 
   // Reset synchronizers
-  assign core_async_rst_n = rst_core_n & rst_lnk_n;
-  assign io_async_rst_n   = rst_io_n & rst_lnk_n;
-
+  // The link side reads the core and io resets as synchronous inputs, so
+  // rst_core_n and rst_io_n are sampled and assert on a clock edge. An
+  // asynchronous assert could fall between the link flops that take one
+  // flit's result. The master reset clears every domain at once.
   igr_sync_reset u_sync_lnk (
-    .clk         (clk_lnk_g),
-    .async_rst_n (rst_lnk_n),
-    .sync_rst_n  (rst_lnk_sync_n)
+    .clk           (clk_lnk_g),
+    .async_rst_n   (rst_lnk_n),
+    .sampled_rst_n (1'b1),
+    .sync_rst_n    (rst_lnk_sync_n)
   );
 
   igr_sync_reset u_sync_core (
-    .clk         (clk_core),
-    .async_rst_n (core_async_rst_n),
-    .sync_rst_n  (rst_core_sync_n)
+    .clk           (clk_core),
+    .async_rst_n   (rst_lnk_n),
+    .sampled_rst_n (rst_core_n),
+    .sync_rst_n    (rst_core_sync_n)
   );
 
   igr_sync_reset u_sync_io (
-    .clk         (clk_io),
-    .async_rst_n (io_async_rst_n),
-    .sync_rst_n  (rst_io_sync_n)
+    .clk           (clk_io),
+    .async_rst_n   (rst_lnk_n),
+    .sampled_rst_n (rst_io_n),
+    .sync_rst_n    (rst_io_sync_n)
   );
 
 endmodule

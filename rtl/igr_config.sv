@@ -185,6 +185,8 @@ module igr_config
   logic [3:0]      affected_q;
   logic            accept;
   logic            apply;
+  logic [3:0]      busy_q;
+  logic [3:0]      busy_seen_q;
 
   assign accept = cand_valid_q & cand_ok_q & (cand_psum_q <= 5'd8) & (cand_iosum_q <= 11'd32);
 
@@ -383,11 +385,13 @@ module igr_config
     end
   end
 
-  // Apply once every affected subport is down with its drain finished
+  // Apply once every affected subport is down with its drain finished, and
+  // not before its busy has been shown, so that no link comes up at the
+  // apply edge
   always_comb begin
     apply = pend_valid_q & aff_valid_q;
     for (int s = 0; s < 4; s++) begin
-      if (affected_q[s] & (sp_up[s] | link_down[s] | cm_busy[s] | io_busy[s])) begin
+      if (affected_q[s] & (sp_up[s] | link_down[s] | cm_busy[s] | io_busy[s] | ~busy_q[s])) begin
         apply = 1'b0;
       end
     end
@@ -417,19 +421,39 @@ module igr_config
   // Busy
   // ==========================================================================
 
-  logic [3:0] busy_q;
+  logic [3:0] setting_busy_d;
+  logic [3:0] setting_busy_q;
+
+  // A pending setting raises busy only on the subports that it affects, once
+  // they are known. While a newer message's set is worked out, the older
+  // set stays busy.
+  always_comb begin
+    if (~pend_valid_q) begin
+      setting_busy_d = '0;
+    end else if (aff_valid_q) begin
+      setting_busy_d = affected_q;
+    end else begin
+      setting_busy_d = setting_busy_q;
+    end
+  end
 
   // The drains start two clocks after the link falls, so the fall itself
   // raises busy to have it high at the second edge after the fall
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_q <= '0;
+      busy_q         <= '0;
+      setting_busy_q <= '0;
+      busy_seen_q    <= '0;
     end else begin
-      busy_q <= (link_fall | link_down | cm_busy | io_busy | ({4{pend_valid_q}} & (affected_q | ~{4{aff_valid_q}}))) & SP_BUILT;
+      busy_q         <= (link_fall | link_down | cm_busy | io_busy | setting_busy_d) & SP_BUILT;
+      setting_busy_q <= setting_busy_d & SP_BUILT;
+      busy_seen_q    <= busy_q;
     end
   end
 
-  assign sp_busy    = busy_q | cm_busy | io_busy;
+  // The link layer samples lnk_busy_o a clock after it is registered, and a
+  // subport comes up against that sampled value
+  assign sp_busy    = busy_seen_q;
   assign lnk_busy_o = busy_q;
 
   // ==========================================================================

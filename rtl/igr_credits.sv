@@ -31,8 +31,9 @@ module igr_credits #(
   output logic [3:0]             lnk_crd_io_o
 );
 
-  // Q counts allotment less P in flits; R counts (A - P) x n less held entries,
-  // so a credit goes back while R >= n
+  // Q counts allotment less P in flits. R counts (A - P) x n less the places
+  // from the oldest unread one to the committed pointer, so a credit goes
+  // back while R >= n.
   logic [3:0][8:0]  cm_q;
   logic [3:0][10:0] cm_r;
   logic [3:0][7:0]  io_q;

@@ -70,7 +70,6 @@ module igr_fbuf_write #(
 
   logic [3:0][7:0]   tent_q;
   logic [3:0][7:0]   com_q;
-  logic [3:0][7:0]   rd_shadow_q;
   logic [3:0][9:0]   place_q;
   logic [3:0][1:0]   rot_q;
   logic [3:0]        hold_valid_q;
@@ -81,6 +80,14 @@ module igr_fbuf_write #(
   logic [3:0][2:0]   wait_q;
   logic [3:0][9:0]   dist_q;
   logic [3:0][9:0]   min_q;
+  logic [3:0][9:0]   place_early_q;
+  logic [3:0][9:0]   place_late_q;
+  logic [1:0][9:0]   far_pair_q;
+  logic [3:0][9:0]   far_single_q;
+  logic [3:0][9:0]   oldest_q;
+  logic [3:0][9:0]   oldest_prev_q;
+  logic [3:0][3:0]   quiet_q;
+  logic [3:0][2:0]   reads_q;
   logic [3:0][127:0] mem_q;
   logic [3:0][1:0]   sel_q;
   logic [3:0][7:0]   next_q;
@@ -183,19 +190,6 @@ module igr_fbuf_write #(
   assign mem_bits   = mem_q;
   assign com_ptr    = com_q;
   assign com_next   = next_q;
-
-  // ==========================================================================
-  // Read counts for credits
-  // ==========================================================================
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      cm_reads[s] = '0;
-    end
-    for (int c = 0; c < 4; c++) begin
-      cm_reads[bank_owner[c]] = cm_reads[bank_owner[c]] + {2'd0, rd_ptr[c] != rd_shadow_q[c]};
-    end
-  end
 
   // ==========================================================================
   // Pointers and drain
@@ -427,7 +421,6 @@ module igr_fbuf_write #(
     if (!rst_n) begin
       tent_q      <= '0;
       com_q       <= '0;
-      rd_shadow_q <= '0;
       dist_q      <= '0;
       pair_q      <= '0;
       sel_q       <= '0;
@@ -437,7 +430,6 @@ module igr_fbuf_write #(
       next_q      <= next_d;
       tent_q      <= tent_d;
       com_q       <= com_d;
-      rd_shadow_q <= rd_ptr;
       dist_q      <= dist_d;
       pair_q      <= pair_d;
     end
@@ -499,6 +491,77 @@ module igr_fbuf_write #(
       assign hold_mem_q[s]   = 1'b0;
     end
   end
+
+  // ==========================================================================
+  // Oldest unread place for credits
+  // ==========================================================================
+
+  // A credit needs a place in every bank of the subport, so the credits
+  // follow the oldest unread place, not the reads of each channel. From the
+  // unread distances it is the committed place less the farthest distance,
+  // a pipeline of three clocks, and each advance of it frees that many
+  // places. Pointer moves of a drain, a restart or a core reset are not
+  // reads, so no advance counts until four quiet clocks have passed.
+  logic [1:0][9:0] far_pair_d;
+  logic [3:0][9:0] oldest_d;
+  logic [3:0][2:0] reads_d;
+  logic [3:0]      quiet;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      far_pair_d[p] = (dist_q[2*p] < dist_q[2*p+1]) ? dist_q[2*p+1] : dist_q[2*p];
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      logic [9:0] far;
+      logic [9:0] advance;
+
+      if (width[s][2]) begin
+        far         = (far_pair_q[0] < far_pair_q[1]) ? far_pair_q[1] : far_pair_q[0];
+        oldest_d[s] = (place_late_q[s] + 10'd3 - far) & 10'h3FF;
+      end else if (width[s][1]) begin
+        far         = (s == 0) ? far_pair_q[0] : far_pair_q[1];
+        oldest_d[s] = (place_late_q[s] + 10'd1 - far) & 10'h1FF;
+      end else begin
+        far         = far_single_q[s];
+        oldest_d[s] = (place_late_q[s] - far) & 10'h0FF;
+      end
+
+      advance = (oldest_q[s] - oldest_prev_q[s]) & (width[s][2] ? 10'h3FF : width[s][1] ? 10'h1FF : 10'h0FF);
+      quiet[s] = ~core_rst & (state_q[s] == ST_IDLE);
+      if (quiet[s] & (&quiet_q[s]) & (advance <= 10'd4)) begin
+        reads_d[s] = advance[2:0];
+      end else begin
+        reads_d[s] = '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_early_q <= '0;
+      place_late_q  <= '0;
+      far_pair_q    <= '0;
+      far_single_q  <= '0;
+      oldest_q      <= '0;
+      oldest_prev_q <= '0;
+      quiet_q       <= '0;
+      reads_q       <= '0;
+    end else begin
+      place_early_q <= place_q;
+      place_late_q  <= place_early_q;
+      far_pair_q    <= far_pair_d;
+      far_single_q  <= dist_q;
+      oldest_q      <= oldest_d;
+      oldest_prev_q <= oldest_q;
+      for (int s = 0; s < 4; s++) begin
+        quiet_q[s] <= {quiet_q[s][2:0], quiet[s]};
+      end
+      reads_q       <= reads_d;
+    end
+  end
+
+  assign cm_reads = reads_q;
 
   assign cm_freeze = freeze_q;
   assign cm_zero   = zero_q;

@@ -35,6 +35,7 @@ module igr_steer
   output logic [3:0]             sub_up,
   output logic [3:0]             link_down,
   output logic [3:0]             link_up,
+  output logic [3:0]             mark_open,
 
   // Entries to the writers
   output logic [3:0][2:0]        cm_valid,
@@ -84,6 +85,8 @@ module igr_steer
   logic [3:0]              down_q;
   logic [3:0]              rise_q;
   logic [3:0]              window_q;
+  logic [3:0]              mark_open_q;
+  logic [3:0]              fail_q;
   logic [3:0]              cur_keep_q;
   logic [3:0][1:0]         cur_cls_q;
   logic [3:0]              cur_mem_q;
@@ -92,6 +95,7 @@ module igr_steer
   logic [3:0][111:0]       capture_q;
 
   logic [3:0]              window_d;
+  logic [3:0]              mark_open_d;
   logic [3:0]              cur_keep_d;
   logic [3:0][1:0]         cur_cls_d;
   logic [3:0]              cur_mem_d;
@@ -168,7 +172,7 @@ module igr_steer
         cls_new = CLS_NONE;
       end
 
-      // A flit that starts in the clock of a failure is still in flight, so its replay mark is ignored
+      // The engines pass on only marks sampled while mark_open_q was set
       sof       = sp_up[s] & fr_sof[s];
       win_new   = fail[s] | (window_q[s] & ~fr_replay[s]);
       ddrop_new = ((cls_new == CLS_CM) & (core_rst | fr_dom_rst[s][0])) |
@@ -214,6 +218,10 @@ module igr_steer
       if (~sp_up[s]) begin
         window_d[s] = 1'b0;
       end
+
+      // The link layer samples the pulse a clock after fail_q, and only a
+      // mark sampled from that edge on is a replay
+      mark_open_d[s] = window_d[s] & ~fail[s] & (mark_open_q[s] | fail_q[s]);
 
       // Queue pop
       queue_d[s] = queue_q[s];
@@ -273,7 +281,6 @@ module igr_steer
   logic [3:0]      commit_io_q;
   logic [3:0]      drop_cm_q;
   logic [3:0]      drop_io_q;
-  logic [3:0]      fail_q;
 
   for (genvar s = 0; s < 4; s++) begin : g_subport
     if (SP_BUILT[s]) begin : g_built
@@ -286,6 +293,7 @@ module igr_steer
           down_q[s]      <= 1'b0;
           rise_q[s]      <= 1'b0;
           window_q[s]    <= 1'b0;
+          mark_open_q[s] <= 1'b0;
           cur_keep_q[s]  <= 1'b0;
           cur_cls_q[s]   <= '0;
           cur_mem_q[s]   <= 1'b0;
@@ -307,6 +315,7 @@ module igr_steer
           down_q[s]      <= down_now[s];
           rise_q[s]      <= rise_now[s];
           window_q[s]    <= window_d[s];
+          mark_open_q[s] <= mark_open_d[s];
           cur_keep_q[s]  <= cur_keep_d[s];
           cur_cls_q[s]   <= cur_cls_d[s];
           cur_mem_q[s]   <= cur_mem_d[s];
@@ -348,6 +357,7 @@ module igr_steer
       assign down_q[s]      = 1'b0;
       assign rise_q[s]      = 1'b0;
       assign window_q[s]    = 1'b0;
+      assign mark_open_q[s] = 1'b0;
       assign cur_keep_q[s]  = 1'b0;
       assign cur_cls_q[s]   = '0;
       assign cur_mem_q[s]   = 1'b0;
@@ -371,6 +381,7 @@ module igr_steer
   assign sub_up        = up_q;
   assign link_down     = down_q;
   assign link_up       = rise_q;
+  assign mark_open     = mark_open_q;
   assign cm_valid      = cm_valid_q;
   assign cm_mem        = cm_mem_q;
   assign cm_first      = cm_first_q;
