@@ -211,9 +211,12 @@ subport is up:
 - the credits returned since link up never exceed the allotment plus the
   flits of that class committed, captured or dropped clean in a reset since
   link up,
-- the entries held (committed and not yet read from the buffer) plus
-  n times the credits outstanding never exceed n times the allotment, where
-  n is the number of entries per flit.
+- the places held plus n times the credits outstanding never exceed n
+  times the allotment, where n is the number of entries per flit. For io
+  the places held are the committed entries not yet read. For cm they run
+  from the oldest place in the subport's banks that no channel has read to
+  the committed place, so every credit has a place in each bank of the
+  subport, however unequal the readies of its channels.
 
 A partner that sends a flit without a credit breaks the protocol. The block
 then refuses the flit when the buffer is full (Section 2.5) and otherwise
@@ -386,12 +389,25 @@ and changes nothing that the ports show. ``lnk_busy_o`` of an affected
 subport that is absent from the active bifurcation is high until the
 setting takes effect.
 
+For a message whose last byte is sampled at edge k, ``lnk_busy_o`` of the
+affected subports is high from the clock that begins at edge k+10, and the
+setting takes effect at edge k+11 at the earliest, so that no link comes up
+at that edge. ``lnk_busy_o`` of the other subports does not change. When the
+message replaces a pending setting, the subports that the earlier setting
+affects stay busy until edge k+10.
+
 4 Resets
 ========
 
-Each reset is asserted asynchronously and takes effect in its domain at the
-first edge of the domain's clock after the assertion. A beat that a
-receiver samples at that edge was offered before the reset and counts.
+The master reset, ``rst_lnk_n``, is asserted asynchronously and takes
+effect in every domain at the first edge of the domain's clock after the
+assertion. ``rst_core_n`` and ``rst_io_n`` are sampled at the rising edges
+of clk_core and clk_io. Let c be the first such edge at which the reset is
+sampled low. It takes effect in its domain at the third edge of the
+domain's clock after c, and on the link side (drops and credit returns of
+the class) at the link edge before that one. A reset released before c is
+not seen. A beat that a receiver samples at the edge at which its domain
+enters reset was offered before the reset and counts.
 From that edge until the domain leaves reset, every valid of the domain is
 low and every ready of the domain is ignored. A domain leaves reset within
 three of its own clock periods after its reset rises, which is 3 link

@@ -111,7 +111,7 @@ the entry is bits 8i+7 to 8i.
 -----------
 
 A subport's flits are contiguous in its slice from the first valid slice
-after its link comes up. A slice is valid when ``rx_valid_i`` is high for
+sampled at or after the edge at which its link comes up. A slice is valid when ``rx_valid_i`` is high for
 every quarter of the slice; the quarter valids of one subport are asserted
 together. With 256-byte flits every flit starts on a slice boundary. With
 68-byte flits the boundary moves by 4 bytes a flit against the slice, so a
@@ -253,11 +253,6 @@ and counts an entry of another subport that will not take a place:
 A clean io flit that keeps to its credits is therefore refused only where
 the FIFO is full by this count, or in one of these cases, and either happens
 only after a CRC failure has left entries of rewound flits in the FIFO.
-Release 1.0 lacks this refusal: there an entry that found no place was lost
-while its flit was committed. Release 1.1 counted every entry of the clock
-before as accepted and every entry of another subport whatever its class, so
-it refused clean flits beside another subport's CXL.cache or CXL.mem
-entries, a discard window or a refusal, where this count finds room.
 
 The io channel sends one entry an io clock, with ``sof``, ``eof`` and the
 subport number, and takes whole flits from the partitions in turn (round
@@ -280,9 +275,15 @@ The block keeps, for each subport and class, the number P of credits that
 the partner holds or has spent on flits not yet committed. It returns a
 credit whenever
 
-    (P + 1) x n + (committed entries not yet read) <= allotment x n
+    (P + 1) x n + H <= allotment x n
 
-and the subport is up, then adds one to P. P falls by one when a clean flit
+and the subport is up, then adds one to P. For io, H is the number of
+committed entries not yet read from the subport's partition. For cm, H is
+C minus the subport's oldest unread place, the oldest place in its banks
+that no channel has read (Section 2.2). The reads of running channels free
+no place in the bank of a stalled one, so a stalled channel of a ganged
+subport holds back the credits. The block sees reads a few link clocks
+late, which only delays returns. P falls by one when a clean flit
 of that class is committed, or when a clean configuration message is
 captured (Section 3.3). A failed flit, a refused flit and every flit of a
 discard window leave P as it is, because the replay uses the same credit.
@@ -431,12 +432,14 @@ A flit whose CRC fails outside a discard window, or whose write was refused,
 pulses ``lnk_crc_err_o[s]`` for one link clock, moves T back to C and opens
 the subport's discard window. Every later flit of the subport is dropped,
 clean or not, until the flit marked by ``lnk_replay_i[s]``, which closes the
-window and is treated as a new flit. ``lnk_replay_i[s]`` outside a window is
-ignored. Whether a flit lies in the window is decided at its first entry.
-Flits already in the pipeline when a failure result arrives are dropped with
-the window, and a flit whose first byte comes in the clock of the failure
-ignores its replay mark. A failed NULL flit or flit with an unknown protocol ID also
-opens the window, since the link layer replays it.
+window and is treated as a new flit. A mark counts only when it is sampled
+with the flit's first byte at edge k+6 of the failed flit, where the link
+layer samples the pulse, or later while the window is open. A mark sampled
+earlier or outside a window is ignored, so the flits between the failed
+flit and the pulse are dropped with the window whatever their marks.
+Whether a flit lies in the window is decided at its first entry, from the
+marks so sampled. A failed NULL flit or flit with an unknown protocol ID
+also opens the window, since the link layer replays it.
 
 4 Clocks, resets and modes
 ==========================
@@ -475,7 +478,12 @@ every register runs on clk_scan.
 ----------
 
 There are three asynchronous resets, asserted low, each synchronized into
-its own domain with an asynchronous assert and a synchronous release. Every
+its own domain by three stages with a synchronous release. ``rst_lnk_n``
+asserts at once in every domain. ``rst_core_n`` and ``rst_io_n`` are
+sampled at the edges of clk_core and clk_io and assert on such an edge, so
+the link side, which reads them too, sees them as synchronous inputs. They
+reach the link side a link clock before the core domain and three link
+clocks before the io domain (the interface document, section 4). Every
 other flip-flop has a synchronous reset. The table below gives the effect of
 each reset alone and its minimum length.
 
@@ -486,23 +494,24 @@ rst_lnk_n     Resets every domain and restores the default setting. It        32
               counts as a link down on every subport, and a subport takes
               no input and returns no credit until it has seen ``lnk_up_i``
               low and then high.
-rst_core_n    Resets the core domain and empties the flit buffer. CRC         16 link clocks
+rst_core_n    Resets the core domain and empties the flit buffer. CRC         22 link clocks
               checks, discard windows and replay go on, and the link side
               returns at once the credit of every discarded clean flit,
               held or arriving, outside a discard window.
-rst_io_n      The same for the io domain, the io buffer, the staging FIFO     32 link clocks
+rst_io_n      The same for the io domain, the io buffer, the staging FIFO     44 link clocks
               and io credits. The flit path runs on.
 ============  ==============================================================  ===================
 
-A cm flit whose first byte is sampled while the core domain is in reset is
-dropped whole, with its credit returned if it is clean and outside a discard
-window. The same holds for io flits and the io domain. The first entry of a
+A cm flit whose first byte is sampled while the link side sees the core
+reset is dropped whole, with its credit returned if it is clean and outside
+a discard window. The same holds for io flits and the io reset. The first entry of a
 flit leaves the framer only once the flit is complete (a 68-byte flit, or a
 256-byte flit narrower than x16), so the framer carries the reset state seen
 since the first byte to that entry. No port accepts or offers a
 transfer while the logic behind it is in reset. The lengths cover the
-three-stage synchronizers on the slowest clock of each domain and the
-handshakes that the reset clears.
+three-stage synchronizers on the slowest clock of each domain, at the
+assertion of a sampled reset as well as at its release, and the handshakes
+that the reset clears.
 
 4.3 Modes
 ---------
