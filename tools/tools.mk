@@ -4,7 +4,7 @@
 
 TOOLS_DIR    ?= tools
 DESIGN_JSON  ?= design.json
-THREADS      ?= 8
+THREADS      ?= 7
 FLOW_HOME    ?= /opt/orfs/flow
 export FLOW_HOME
 
