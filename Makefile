@@ -8,23 +8,21 @@ LAYOUT    ?= $(BUILD)/layout
 FLOW      := $(REPO)/flow
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 7
 
 # Synthesis, and the layout tool where it names one, come from the tools
 # include. Its paths count from the repository, so make runs from there.
 -include $(REPO)/tools/tools.mk
 -include $(REPO)/ci.mk
 -include $(REPO)/flow/reports.mk
--include $(REPO)/eco/eco.mk
 -include $(REPO)/grade/grade.mk
--include $(REPO)/eco/eco2.mk
 -include $(REPO)/tests/seeds.mk
 OPENROAD_EXE ?= $(shell command -v openroad)
 NETLIST   ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/cxl_ingress.v)
 FUNC_SDC  ?= $(REPO)/constraints/func.sdc
 
 # The settings file that the flow reads, and every file whose content
-# counts for the stamps. A grade's settings include 1.0's.
+# counts for the stamps. The grade's settings include the 1.41 GHz block's.
 LAYOUT_CONFIG   ?= $(FLOW)/config.mk
 LAYOUT_SETTINGS ?= $(FLOW)/config.mk
 
@@ -46,8 +44,7 @@ all: place
 # A stamp is rewritten only when the content of its inputs or settings
 # changes, so a stage reruns on new content and never on a newer date.
 # Settings given on the command line count too, but for those of the checks.
-STAGE_OVERRIDES = $(filter-out CHECK_ARGS=% SIGNOFF_ARGS=% SIGNOFF_OUT=% SIGNOFF_ECO_OUT=% SIGNOFF_GRADE_OUT=% \
-                              SIGNOFF_ECO2_OUT=% SIGNOFF_GRADE_ECO_OUT=% SIGNOFF_CORES=%,$(MAKEOVERRIDES))
+STAGE_OVERRIDES = $(filter-out CHECK_ARGS=% SIGNOFF_ARGS=% SIGNOFF_OUT=% SIGNOFF_GRADE_OUT=% SIGNOFF_CORES=%,$(MAKEOVERRIDES))
 # Each make writes its new stamps under its own process number, since two
 # parts of `make -j2 release` may weigh the same inputs at once.
 STAMP_TMP := .$(shell echo $$PPID)
@@ -68,6 +65,34 @@ define write_defs
 	    || { echo "DEF of $$stem failed"; exit 1; }; \
 	done
 endef
+
+# ----------------------------------------------------------------------------
+# Sources and testbench
+# ----------------------------------------------------------------------------
+
+# The testbench and the first bench patch are locked, so the later bench
+# patches apply to a copy with the RTL beside it. Its design.json names the
+# copied files from the repository root, as the sign-off configurations
+# read it.
+SOURCE_DIR    := $(BUILD)/source
+SOURCE_JSON   := $(BUILD)/design.json
+BENCH_PATCHES := $(wildcard $(REPO)/eco/bench.patch $(REPO)/eco/bench2.patch $(REPO)/eco/bench3.patch)
+
+.PHONY: source
+$(BUILD)/source.inputs: FORCE
+	@mkdir -p $(BUILD)
+	@{ cd $(REPO) && sha256sum design.json rtl/* tb/*.sv tb/macros/* tests/run_bench.sh tests/unit/* \
+	   $(BENCH_PATCHES) eco/design_json.py; } > $@.new$(STAMP_TMP)
+	@if cmp -s $@.new$(STAMP_TMP) $@; then rm -f $@.new$(STAMP_TMP); else mv $@.new$(STAMP_TMP) $@; echo "source: inputs changed"; fi
+
+source: $(BUILD)/source.done
+
+$(BUILD)/source.done: $(BUILD)/source.inputs
+	rm -rf $(SOURCE_DIR) && mkdir -p $(SOURCE_DIR)/tests
+	cd $(REPO) && cp -r design.json rtl tb $(SOURCE_DIR)/ && cp -r tests/run_bench.sh tests/unit $(SOURCE_DIR)/tests/
+	for patch in $(BENCH_PATCHES); do patch -d $(SOURCE_DIR) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 $(REPO)/eco/design_json.py $(SOURCE_DIR)/design.json build/source > $(SOURCE_JSON)
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -238,28 +263,21 @@ include $(FLOW)/views.mk
 # Sign-off: the command on the routed block, then the project's own scripts
 # ----------------------------------------------------------------------------
 
-# 1.0 is rebuilt and signed off, the ECO of release 1.1 is applied to its
-# routed database and signed off with its own configuration, the 1.6 GHz
-# grade is built from the sources of release 1.1 and signed off with its
-# own, and release 1.3's ECOs follow on the final databases of 1.1 and of
-# the grade, each with its own configuration. Each configuration's part is
-# the command's run on its layout and then the project's scripts on it. Every
-# part always runs and writes its exit status; the target fails when any
-# part fails or left no status. The parts share no build folder, so
-# `make -j2 release` runs two configurations side by side, each part's
-# scripts one at a time. A sign-off run takes up to 13 GB, and three side by
-# side ran out of memory on a 47 GB machine. SIGNOFF_CORES pins the
-# command's cores a run. The release adds the command's release
-# bars, under which nothing may be open.
+# Both grades are rebuilt from the sources and signed off, each with its own
+# configuration. Each configuration's part is the command's run on its
+# layout and then the project's scripts on it. Every part always runs and
+# writes its exit status; the target fails when any part fails or left no
+# status. The parts share no build folder, so `make -j2 release` runs both
+# side by side, each part's scripts one at a time. A sign-off run takes up
+# to 13 GB, and three side by side ran out of memory on a 47 GB machine.
+# SIGNOFF_CORES pins the command's cores a run. The release adds the
+# command's release bars, under which nothing may be open.
 SIGNOFF_OUT           ?= build/signoff/cxl_ingress
-SIGNOFF_ECO_OUT       ?= build/signoff/cxl_ingress-eco
 SIGNOFF_GRADE_OUT     ?= build/signoff/cxl_ingress_1600
-SIGNOFF_ECO2_OUT      ?= build/signoff/cxl_ingress-eco2
-SIGNOFF_GRADE_ECO_OUT ?= build/signoff/cxl_ingress_1600-eco
 SIGNOFF_STATUS        ?= build/signoff/status
 SIGNOFF_CORES         ?= 7
 SIGNOFF_ARGS          ?=
-SIGNOFF_PARTS         := main eco grade eco2 grade-eco
+SIGNOFF_PARTS         := main grade
 OWN_CHECKS            := scan-sim scan-sim-bad xstate xstate-bad xstate-netlist reports reports-bad
 
 # $(1) part, $(2) layout target, $(3) configuration, $(4) output folder,
@@ -272,11 +290,24 @@ signoff-$(1): $(2)
 	$(MAKE) -j1 --no-print-directory -k $(5) || status=1; \
 	echo $$$$status > $(SIGNOFF_STATUS)/$(1)
 endef
-$(eval $(call signoff_part,main,gds,signoff/cxl_ingress.toml,$(SIGNOFF_OUT),$(OWN_CHECKS)))
-$(eval $(call signoff_part,eco,eco-gds,signoff/cxl_ingress_eco.toml,$(SIGNOFF_ECO_OUT),eco-checks))
+$(eval $(call signoff_part,main,gds source,signoff/cxl_ingress.toml,$(SIGNOFF_OUT),main-checks))
 $(eval $(call signoff_part,grade,grade-gds,signoff/cxl_ingress_1600.toml,$(SIGNOFF_GRADE_OUT),grade-checks))
-$(eval $(call signoff_part,eco2,eco2-gds,signoff/cxl_ingress_eco2.toml,$(SIGNOFF_ECO2_OUT),eco2-checks))
-$(eval $(call signoff_part,grade-eco,grade-eco-gds,signoff/cxl_ingress_1600_eco.toml,$(SIGNOFF_GRADE_ECO_OUT),grade-eco-checks))
+
+# The project's scripts on the 1.41 GHz layout, the floorplan check and the
+# routed netlist against the RTL, scan held off, with the stages of the
+# synthesis as guides
+.PHONY: main-checks layout-equiv
+main-checks: gds
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check check-bad || status=1; \
+	$(MAKE) --no-print-directory layout-equiv || status=1; \
+	exit $$status
+
+layout-equiv: gds synth
+	$(MAKE) --no-print-directory report-views
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=build/reports/6_final.v EQUIV_NAME=layout \
+	  EQUIV_HOLD=scan_en EQUIV_REMOVE=scan_out
 
 signoff: $(addprefix signoff-,$(SIGNOFF_PARTS))
 	@status=0; \

@@ -5,20 +5,14 @@
 SIGNOFF_CONFIG ?= signoff/cxl_ingress.toml
 CI_OUT         ?= build/ci
 CI_FRONT       ?= lock,design,bench,mutants,coverage
-CI_STEPS       ?= tools front synth layout early final equiv floorplan \
-                  eco-front eco-layout eco-final eco-equiv pins \
-                  eco2-layout eco2-final eco2-equiv eco2-floorplan
-CI_ECO_CONFIG  ?= signoff/cxl_ingress_eco.toml
+CI_STEPS       ?= tools front synth layout early final equiv floorplan pins
 FLOORPLAN_CHECK = $(firstword $(wildcard flow/check_floorplan.*))
 
-# The grade's steps need nothing of 1.0's or the ECO's, so they run in a
-# second lane beside them, with its output kept in its own log until the
-# end. The grade shares its sources and bench with the ECO, whose front
-# steps check them once for both. Release 1.3's ECOs follow their starts
-# in each lane, and the front steps of release 1.3's sources go in the
-# grade's lane, which is the shorter.
-CI_GRADE_STEPS ?= grade-layout grade-early grade-final grade-equiv grade-floorplan grade-pins \
-                  eco2-front grade-eco-layout grade-eco-final grade-eco-equiv grade-eco-floorplan
+# The grade's steps need nothing of the 1.41 GHz layout's, so they run in
+# a second lane beside them, with its output kept in its own log until the
+# end. The grade shares its sources and bench with the 1.41 GHz block,
+# whose front steps check them once for both.
+CI_GRADE_STEPS ?= grade-layout grade-early grade-final grade-equiv grade-floorplan grade-pins
 CI_GRADE_LOG    = $(CI_OUT)/grade_lane.log
 
 # Two sign-off runs can meet, one from each lane, so each takes about half
@@ -57,7 +51,7 @@ ci:
 	$(MAKE) --no-print-directory ci-lane; main_status=$$?; \
 	wait $$grade; grade_status=$$?; \
 	echo "=== grade lane, from $(CI_GRADE_LOG)"; cat $(CI_GRADE_LOG); \
-	echo "ci: 1.0 and ECO lane exit $$main_status, grade lane exit $$grade_status, $$(( $$(date +%s) - start )) s"; \
+	echo "ci: 1.41 GHz lane exit $$main_status, grade lane exit $$grade_status, $$(( $$(date +%s) - start )) s"; \
 	test $$main_status -eq 0 -a $$grade_status -eq 0
 
 ci-lane:
@@ -74,6 +68,7 @@ ci-tools:
 	$(MAKE) --no-print-directory tools-check
 
 ci-front:
+	$(MAKE) --no-print-directory source
 	signoff run -j $(CI_SIGNOFF_CORES) $(SIGNOFF_CONFIG) --only $(CI_FRONT) --out $(CI_OUT)/front
 
 # ------------------------------------------------------------------------------
@@ -114,34 +109,13 @@ ci-equiv:
 ci-floorplan:
 	$(MAKE) --no-print-directory check check-bad
 
-# The committed pin table must match the pins of the ECO layout, from which
-# the views are written, and reject a moved pin.
+# The committed pin table must match the pins of the layout, from which the
+# views are written, and reject a moved pin.
 ci-pins:
 	$(MAKE) --no-print-directory pin-check pin-check-bad
 
 # ------------------------------------------------------------------------------
-# Release 1.1: the ECO on the 1.0 database
-# ------------------------------------------------------------------------------
-
-# The patched RTL and bench under the ECO's configuration
-ci-eco-front:
-	$(MAKE) --no-print-directory eco-src
-	signoff run -j $(CI_SIGNOFF_CORES) $(CI_ECO_CONFIG) --only $(CI_FRONT) --out $(CI_OUT)/eco_front
-
-ci-eco-layout:
-	$(MAKE) --no-print-directory eco-gds
-	test -s $(ECO_RESULTS)/6_final.def
-
-# As for 1.0, no cell of 1.0 moved or removed, and the routed netlist
-# against its synthesized netlist and the patched RTL
-ci-eco-final:
-	$(CI_FINAL_SIGNOFF) $(CI_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/eco_final
-
-ci-eco-equiv:
-	$(MAKE) --no-print-directory eco-equiv
-
-# ------------------------------------------------------------------------------
-# Release 1.2: the 1.6 GHz grade
+# The 1.6 GHz grade
 # ------------------------------------------------------------------------------
 
 CI_GRADE_CONFIG ?= signoff/cxl_ingress_1600.toml
@@ -155,9 +129,9 @@ ci-grade-early:
 	$(MAKE) --no-print-directory placed-def $(GRADE_CHECK_VARS) PLACED_DEF=$(GRADE_LAYOUT)/placed.def
 	signoff run -j $(CI_SIGNOFF_CORES) $(CI_GRADE_CONFIG) --early $(GRADE_LAYOUT)/placed.def --out $(CI_OUT)/grade_early
 
-# The frozen outline and pins are compared with 1.0's final DEF in the
-# full sign-off. Here the pin table stands in for them, so that this lane
-# waits for nothing of 1.0's.
+# The frozen outline and pins are compared with the 1.41 GHz layout's final
+# DEF in the full sign-off. Here the pin table stands in for them, so that
+# this lane waits for nothing of the other lane's.
 ci-grade-final:
 	$(CI_FINAL_SIGNOFF) $(CI_GRADE_CONFIG) --only placement,macros,grid,routing,slack --out $(CI_OUT)/grade_final
 
@@ -169,43 +143,3 @@ ci-grade-floorplan:
 
 ci-grade-pins:
 	$(MAKE) --no-print-directory pin-check pin-check-bad $(GRADE_VIEW_VARS)
-
-# ------------------------------------------------------------------------------
-# Release 1.3: the ECOs on the 1.1 and 1.2 databases
-# ------------------------------------------------------------------------------
-
-CI_ECO2_CONFIG      ?= signoff/cxl_ingress_eco2.toml
-CI_GRADE_ECO_CONFIG ?= signoff/cxl_ingress_1600_eco.toml
-
-# Release 1.3's RTL and both bench patches
-ci-eco2-front:
-	$(MAKE) --no-print-directory eco2-src
-	signoff run -j $(CI_SIGNOFF_CORES) $(CI_ECO2_CONFIG) --only $(CI_FRONT) --out $(CI_OUT)/eco2_front
-
-ci-eco2-layout:
-	$(MAKE) --no-print-directory eco2-gds
-	test -s $(ECO2_DIR)/layout/results/asap7/cxl_ingress/base/6_final.def
-
-# No cell of the start moved, the removed cells within their goal, and the
-# routed netlist against its reference and release 1.3's RTL
-ci-eco2-final:
-	$(CI_FINAL_SIGNOFF) $(CI_ECO2_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/eco2_final
-
-ci-eco2-equiv:
-	$(MAKE) --no-print-directory eco2-equiv
-
-ci-eco2-floorplan:
-	$(MAKE) --no-print-directory eco2-floorplan
-
-ci-grade-eco-layout:
-	$(MAKE) --no-print-directory grade-eco-gds
-	test -s $(GRADE_ECO_DIR)/layout/results/asap7/cxl_ingress/base/6_final.def
-
-ci-grade-eco-final:
-	$(CI_FINAL_SIGNOFF) $(CI_GRADE_ECO_CONFIG) --only placement,macros,grid,routing,slack,frozen,equiv,rtl --out $(CI_OUT)/grade_eco_final
-
-ci-grade-eco-equiv:
-	$(MAKE) --no-print-directory grade-eco-equiv
-
-ci-grade-eco-floorplan:
-	$(MAKE) --no-print-directory grade-eco-floorplan

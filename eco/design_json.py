@@ -3,8 +3,8 @@
 # design_json.py  Design description of the patched copy
 # ============================================================================
 """Print the patched copy's design.json with its RTL and bench files named
-from the repository root, so that the ECO's sign-off configuration reads
-the copy and not the sources of 1.0."""
+from the repository root, so that a sign-off configuration reads the copy
+with the patched bench."""
 
 import json
 import sys

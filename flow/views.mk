@@ -3,9 +3,8 @@
 # ==============================================================================
 
 # Everything here reads the final results of the layout as they stand
-# (make eco-gds first) and writes only below VIEWS. The views are those of
-# the released layout, release 1.1, which is the ECO on the 1.0 database.
-VIEW_RESULTS   ?= $(ECO_RESULTS)
+# (make gds first) and writes only below VIEWS.
+VIEW_RESULTS   ?= $(RESULTS)
 VIEWS          ?= $(BUILD)/views
 VIEW_WORK       = $(VIEWS)/work
 VIEW_REPORTS    = $(VIEWS)/reports

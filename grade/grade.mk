@@ -29,11 +29,11 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f $(REPO)/Makefile $(GRADE_VARS)
 # Sources
 # ------------------------------------------------------------------------------
 
-# The function of release 1.1, synthesized in: 1.0's RTL with the ECO's
-# patches, then the grade's own patch, if any, on top.
-$(GRADE_DIR)/src.inputs: $(ECO_DIR)/src.done FORCE
+# The sources and patched testbench of the 1.41 GHz block, then the
+# grade's own patch, if any, on top.
+$(GRADE_DIR)/src.inputs: $(BUILD)/source.done FORCE
 	@mkdir -p $(GRADE_DIR)
-	@{ cd $(REPO) && sha256sum $(ECO_DIR)/src.inputs $(GRADE_PATCHES) grade/design_json.py; \
+	@{ cd $(REPO) && sha256sum $(BUILD)/source.inputs $(GRADE_PATCHES) grade/design_json.py; \
 	   echo '$(GRADE_PERIOD)'; } > $@.new$(STAMP_TMP)
 	@if cmp -s $@.new$(STAMP_TMP) $@; then rm -f $@.new$(STAMP_TMP); else mv $@.new$(STAMP_TMP) $@; echo "grade-src: inputs changed"; fi
 
@@ -41,7 +41,7 @@ grade-src: $(GRADE_DIR)/src.done
 
 $(GRADE_DIR)/src.done: $(GRADE_DIR)/src.inputs
 	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
-	cp -r $(ECO_SRC)/. $(GRADE_SRC)/
+	cp -r $(SOURCE_DIR)/. $(GRADE_SRC)/
 	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 $(REPO)/eco/design_json.py $(GRADE_SRC)/design.json build/grade_1600/src > $(GRADE_DIR)/design.copy.json
 	python3 $(REPO)/grade/design_json.py $(GRADE_DIR)/design.copy.json $(GRADE_PERIOD) \
@@ -72,7 +72,8 @@ grade-check grade-check-bad: grade-src
 # The scan shift simulation, the four-state runs on RTL and netlist, the
 # SLVT, clock and path reports under the grade's constraints, the floorplan
 # check and the equivalence of the routed netlist with the grade's RTL. The
-# bad cases of the simulations and reports run on 1.0, whose files they edit.
+# bad cases of the simulations and reports run on the 1.41 GHz block, whose
+# files they edit.
 GRADE_REPORTS := $(GRADE_DIR)/reports
 GRADE_CHECK_VARS = LAYOUT_DIR=$(GRADE_LAYOUT) REPORT_RESULTS=$(GRADE_RESULTS) REPORTS_DIR=$(GRADE_REPORTS) \
                    DESIGN_JSON=$(GRADE_JSON) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_NETLIST=$(GRADE_NETLIST) \
@@ -96,17 +97,11 @@ grade-equiv: grade-gds grade-synth
 	  EQUIV_NAME=grade EQUIV_HOLD=scan_en EQUIV_REMOVE=scan_out
 
 # ------------------------------------------------------------------------------
-# Failing endpoints of release 1.1 under the grade's constraints
-# ------------------------------------------------------------------------------
-
-include $(REPO)/grade/endpoints.mk
-
-# ------------------------------------------------------------------------------
 # Hand-off views of the grade
 # ------------------------------------------------------------------------------
 
-# The views of release 1.1 and of the grade are written side by side, each
-# with its own constraints. The grade's sit in its own build folder.
+# The views of the 1.41 GHz block and of the grade are written side by
+# side, each with its own constraints. The grade's sit in its own build folder.
 # The reset arc of rst_lnk_n serves three synchronizers, and the model
 # counts from the earliest clock among them. In G2 their clocks arrive
 # 8.2 ps apart at FF (174.2 and 182.4 ps), so the model reads up to that

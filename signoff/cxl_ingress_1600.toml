@@ -123,7 +123,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from   = ["rst_lnk_n", "rst_core_n", "rst_io_n"]
 modes  = ["func"]
-reason = "asynchronous resets, each released through its own three-stage synchronizer"
+reason = "asynchronous resets, each released through its own three-stage synchronizer; rst_core_n and rst_io_n are also asserted through it on a clk_core or clk_io edge, so the link side reads them as synchronous inputs, and rst_lnk_n clears every domain at once"
 
 # ------------------------------------------------------------------------------
 # Power
