@@ -391,8 +391,8 @@ setting takes effect.
 
 For a message whose last byte is sampled at edge k, ``lnk_busy_o`` of the
 affected subports is high from the clock that begins at edge k+10, and the
-setting takes effect at edge k+11 at the earliest, so that no link comes up
-at that edge. ``lnk_busy_o`` of the other subports does not change. When the
+setting takes effect at edge k+12 at the earliest, once the link layer has
+sampled that busy, so that no link comes up in the same clock. ``lnk_busy_o`` of the other subports does not change. When the
 message replaces a pending setting, the subports that the earlier setting
 affects stay busy until edge k+10.
 
@@ -405,7 +405,9 @@ assertion. ``rst_core_n`` and ``rst_io_n`` are sampled at the rising edges
 of clk_core and clk_io. Let c be the first such edge at which the reset is
 sampled low. It takes effect in its domain at the third edge of the
 domain's clock after c, and on the link side (drops and credit returns of
-the class) at the link edge before that one. A reset released before c is
+the class) at the first link edge after the second edge of the domain's
+clock after c, which is one link edge before the core domain enters reset
+and three before the io domain. A reset released before c is
 not seen. A beat that a receiver samples at the edge at which its domain
 enters reset was offered before the reset and counts.
 From that edge until the domain leaves reset, every valid of the domain is

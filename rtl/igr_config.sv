@@ -386,12 +386,12 @@ module igr_config
   end
 
   // Apply once every affected subport is down with its drain finished, and
-  // not before its busy has been shown, so that no link comes up at the
-  // apply edge
+  // not before the link layer has sampled its busy, so that no link comes
+  // up in the clock of the apply
   always_comb begin
     apply = pend_valid_q & aff_valid_q;
     for (int s = 0; s < 4; s++) begin
-      if (affected_q[s] & (sp_up[s] | link_down[s] | cm_busy[s] | io_busy[s] | ~busy_q[s])) begin
+      if (affected_q[s] & (sp_up[s] | link_down[s] | cm_busy[s] | io_busy[s] | ~busy_seen_q[s])) begin
         apply = 1'b0;
       end
     end
