@@ -267,14 +267,16 @@ include $(FLOW)/views.mk
 # configuration. Each configuration's part is the command's run on its
 # layout and then the project's scripts on it. Every part always runs and
 # writes its exit status; the target fails when any part fails or left no
-# status. The parts share no build folder, so `make -j2 release` runs both
-# side by side, each part's scripts one at a time. A sign-off run takes up
-# to 13 GB, and three side by side ran out of memory on a 47 GB machine.
-# SIGNOFF_CORES pins the command's cores a run. The release adds the
-# command's release bars, under which nothing may be open.
+# status. The parts share no build folder, so `make -j2 release` builds both
+# layouts side by side. The two sign-off runs take a lock in turn, since
+# their routing checks at once ran out of memory on a 47 GB machine; each
+# part's scripts run beside the other part's sign-off. SIGNOFF_CORES pins
+# the command's cores a run. The release adds the command's release bars,
+# under which nothing may be open.
 SIGNOFF_OUT           ?= build/signoff/cxl_ingress
 SIGNOFF_GRADE_OUT     ?= build/signoff/cxl_ingress_1600
 SIGNOFF_STATUS        ?= build/signoff/status
+SIGNOFF_LOCK           = $(abspath $(SIGNOFF_STATUS))/signoff.lock
 SIGNOFF_CORES         ?= 7
 SIGNOFF_ARGS          ?=
 SIGNOFF_PARTS         := main grade
@@ -286,7 +288,7 @@ define signoff_part
 .PHONY: signoff-$(1)
 signoff-$(1): $(2)
 	@mkdir -p $(SIGNOFF_STATUS); rm -f $(SIGNOFF_STATUS)/$(1); status=0; \
-	signoff run -j $(SIGNOFF_CORES) $(3) --out $(4) $(SIGNOFF_ARGS) || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run -j $(SIGNOFF_CORES) $(3) --out $(4) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -j1 --no-print-directory -k $(5) || status=1; \
 	echo $$$$status > $(SIGNOFF_STATUS)/$(1)
 endef
