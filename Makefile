@@ -44,7 +44,8 @@ all: place
 # A stamp is rewritten only when the content of its inputs or settings
 # changes, so a stage reruns on new content and never on a newer date.
 # Settings given on the command line count too, but for those of the checks.
-STAGE_OVERRIDES = $(filter-out CHECK_ARGS=% SIGNOFF_ARGS=% SIGNOFF_OUT=% SIGNOFF_GRADE_OUT=% SIGNOFF_CORES=%,$(MAKEOVERRIDES))
+# They are sorted, since a nested make lists them in another order.
+STAGE_OVERRIDES = $(sort $(filter-out CHECK_ARGS=% SIGNOFF_ARGS=% SIGNOFF_OUT=% SIGNOFF_GRADE_OUT=% SIGNOFF_CORES=%,$(MAKEOVERRIDES)))
 # Each make writes its new stamps under its own process number, since two
 # parts of `make -j2 release` may weigh the same inputs at once.
 STAMP_TMP := .$(shell echo $$PPID)

@@ -65,10 +65,30 @@ if {$listed != [llength $unconstrained]} {
   puts "  FAIL  check_setup counts $listed unconstrained endpoints but lists [llength $unconstrained]"
   incr failures
 }
+# The first stage of a synchronizer that samples an asynchronous reset has
+# no clocked startpoint, so check_setup lists it, but set_max_delay from the
+# reset port times it. It counts as timed only where such a path is found.
 set untimed {}
 foreach name $unconstrained {
   if {[dict exists $clock_ports $name]} {
     puts "  clock port $name carries [dict get $clock_ports $name] and has no data check"
+    continue
+  }
+  set endpoint [get_pins -quiet $name]
+  if {[llength $endpoint] == 0} {
+    set endpoint [get_ports -quiet $name]
+  }
+  set bounded {}
+  if {[llength $endpoint] == 1} {
+    foreach path [find_timing_paths -to $endpoint -path_delay max -group_path_count 10] {
+      set start [get_full_name [get_property $path startpoint]]
+      if {[llength [get_ports -quiet $start]] == 1 && [get_property $path slack] < 1e6} {
+        lappend bounded $start
+      }
+    }
+  }
+  if {[llength $bounded] > 0} {
+    puts "  $name is timed by set_max_delay alone, from [lsort -unique $bounded]"
   } else {
     lappend untimed $name
   }
