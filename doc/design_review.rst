@@ -474,3 +474,93 @@ and runs that cover them.
      - Cells left without a load are removed by query, repeated until none
        is left: 159 cells on release 1.1.
      - The ECO log and the cells_removed goal of cxl_ingress-eco2
+
+6 Review of release 1.4
+=======================
+
+Five faults of release 1.3 were found in simulation at FRAMERS 2, 3 and 4
+and by reading its reset paths (RF-1 to RF-5). Each breaks a rule of the
+interface document or the specification, and each was mended in the RTL
+and laid out anew in both grades. The mended RTL was then reviewed by a
+reviewer who had no part in it, working cases clock by clock and in a
+directed bench of its own at FRAMERS 2, 3 and 4. It gave RV-1 and RV-2. The
+findings are listed below with the tests and runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - x16, 68-byte flits, channel 3's ready held low from edge 468 while
+       channels 0 to 2 read on. Credits kept coming (451 returned by edge
+       752), bank 3 filled and the clean flit sampled at edge 747 was
+       refused, then every replay of it.
+     - serious
+     - Credits follow the subport's oldest unread place, the committed
+       place less the farthest unread distance of its banks, so reads of
+       running channels free no credit (specification section 3.1).
+     - test=stallcredit, in test=linkdown
+   * - RF-2
+     - 2x8, a message on subport 0 that changes only its cm allotment.
+       lnk_busy_o was 0b0101 in the clock from edge k+9.
+     - serious
+     - A pending setting raises busy only on the subports that it
+       affects, once they are known (interface section 3.3).
+     - test=busyscope, in test=config
+   * - RF-3
+     - x16, 256-byte flits, a clean flit G marked at its first byte at
+       edge k+4 after a failed flit F. G closed the window and was
+       delivered twice, the first time ahead of F.
+     - serious
+     - A mark counts only when sampled from edge k+6, where the link
+       layer samples the pulse (specification section 3.4).
+     - test=earlymark, in test=replay
+   * - RF-4
+     - 2x8, subport 2 raised lnk_up_i while busy was low and was sampled
+       at the edge that registered busy high: it did not come up, and was
+       taken up later in mid-stream. With a new setting, a subport came up
+       at the edge that registered busy low.
+     - serious
+     - The rise reads lnk_busy_o as the link layer sampled it at the same
+       edge (interface section 2.6).
+     - test=upedge, in test=config
+   * - RF-5
+     - rst_core_n or rst_io_n asserted alone in traffic: the asynchronous
+       clear of the synchronizer reached the link side's commit and drop
+       flops unsynchronized, so a clean flit could lose its credit.
+     - serious
+     - rst_core_n and rst_io_n are sampled by their synchronizers and
+       assert on a clock edge, so the link side reads them as synchronous
+       inputs; the minimum lengths grow by three domain clocks
+       (specification section 4.2, interface section 4).
+     - test=resetassert, in test=resets
+   * - RV-1
+     - With RF-2 and RF-4 mended as first written, a setting that affects
+       only subport 2 could take effect at edge k+11 although subport 2
+       came up at k+10, against busy that it sampled low at k+10. Its
+       framing then changed under a live link.
+     - serious
+     - A setting takes effect only once the link layer has sampled the
+       affected subports' busy, from edge k+12.
+     - test=upedge, third case
+   * - RV-2
+     - Interface section 4 put the link side's edge of an io reset one
+       link edge before the io domain's, where it is three.
+     - minor
+     - The text gives the first link edge after the second edge of the
+       domain's clock.
+     - Documentation. test=resetassert (io cases)
+
+Checked and found to hold: the oldest unread place at widths 4, 2 and 1,
+unchanged by commits and advancing at most w places a core clock; the four
+quiet clocks over every pointer jump of a drain, a restart, a core reset
+and a bank changing owner; no refusal and no lost credit under random
+readies with a nearly stalled channel, core resets of 22 to 41 link clocks
+and link downs at every bifurcation; busy of unaffected subports unchanged;
+marks sampled at k+0 to k+5 ignored and from k+6 counted at x16 and 2x8;
+case (b) of RF-4 up at X+1; the core reset's edges and the minimum lengths.

@@ -33,6 +33,7 @@ tests/run_seeds.sh         seed regression of a source set or a netlist
 tests/seeds.mk             targets of the seed regression
 eco/bench.patch            bench of release 1.1, applied to a copy
 eco/bench2.patch           bench of release 1.3, applied after it
+eco/bench3.patch           bench of release 1.4, applied after both
 =========================  ===================================================
 
 1.1 Stimulus
@@ -104,9 +105,9 @@ credits                held plus owed entries never above allotment times n
                        (plus 4 entries of read-ahead a channel), never more
                        credits than the allotment, none while down or absent,
                        exactly the allotment once quiescent
-resets                 no fabric or io valid from the first edge of the
-                       domain after a reset is asserted until after release,
-                       and no unknown output after reset
+resets                 no fabric or io valid from the edge at which the
+                       domain enters reset (interface section 4) until
+                       after release, and no unknown output after reset
 clock phase            ``lnk_core_ph_o`` alternates every link clock
 link-down busy         ``lnk_busy_o`` of a subport that was up is high at the
                        second edge after ``lnk_up_i`` is sampled low
@@ -314,7 +315,45 @@ test=masterup, staging  2x8 io bursts with subport 2  partitions served in turn 
                         subport while committed
                         entries wait in the staging
                         FIFO
+test=stallcredit,       a ganged channel stalled      no refusal; places held or  3.1
+linkdown                while cache flits go back to  owed from the oldest
+                        back on credits: x16 68-byte  undelivered entry never
+                        with channel 3 (the default   above allotment times n
+                        setting) and 256-byte with    plus two entries a bank;
+                        channel 1, 2x8 with either    the link layer runs out of
+                        subport's channel stalled     credits
+test=busyscope,         2x8, one message changing a   the other subport's busy    3.3
+config                  single field of subport 0 or  stays low; the affected
+                        2 (cm or io allotment,        busy is registered high at
+                        partition) sent on either     k+10
+                        subport
+test=upedge, config     lnk_up_i raised in the clock  up at the sampled edge,     3.2, 3.3
+                        before busy is registered     credits returned, busy
+                        high for a setting, with the  held until that link goes
+                        setting changing both or      down, setting applied only
+                        only subport 2; absent        then; after a setting, the
+                        subport 2 holding lnk_up_i    stream from the slice of
+                        high while a setting makes    X+1 framed clean
+                        it present
+test=earlymark,         a failed flit F and the next  G dropped with the window,  3.4
+replay                  flit G marked at its first    F and G delivered once
+                        byte at k+4 or k+5 (x16,      each, in order
+                        256-byte, mem and io) or at
+                        k+3 to k+5 (2x8, 256-byte,
+                        both subports)
+test=resetassert,       core and io resets asserted   valid high at sampling      4.2
+resets                  at a random time inside a     edges c to c+2 and low
+                        link clock, one subport       from c+3, first reset
+                        streaming and the other       credit two link edges
+                        holding its allotment behind  after c+2, no transfer in
+                        a stalled channel             reset, every credit back
 ======================  ============================  ==========================  ==========
+
+The bench may have twelve runs, so each sequence of release 1.4 follows the
+run named beside it, from a master reset once that run's traffic has
+drained, and runs alone under its own name. ``+case=N`` runs one case of a
+sequence alone. Each fails on the RTL of release 1.3 (the four runs that
+carry them fail there too) and passes on release 1.4's.
 
 3 Design-review findings
 ========================
@@ -334,6 +373,13 @@ DR-5     link down in a discard window and mid-flit, clean      test=linkdown
 DR-6     master reset mid-traffic, no valid in reset, no X      test=resets
 DR-7     master reset with ``lnk_up_i`` high in 4x4, retrain    test=masterup
 DR-8     core reset with CRC failures inside it                 test=resets
+RF-1     credits with a stalled channel of a ganged subport     test=stallcredit
+RF-2     busy only on the subports that a setting affects       test=busyscope
+RF-3     replay mark sampled before the pulse                   test=earlymark
+RF-4     link up against busy as the link layer sampled it      test=upedge
+RF-5     reset asserted at any time inside a link clock         test=resetassert
+RV-1     setting applied to a subport that came up at k+10      test=upedge
+RV-2     link side's edge of an io reset                        test=resetassert
 =======  ====================================================  =================
 
 4 Limits

@@ -18,10 +18,10 @@ SEEDS_RUN    = SEEDS_JOBS=$(SEEDS_JOBS) SEEDS_BUILD_JOBS=$(SEEDS_BUILD_JOBS) SEE
                SEEDS_OTHER=$(SEEDS_OTHER) SEEDS_EXTRA="$(SEEDS_EXTRA)" \
                FLOW_HOME=$(FLOW_HOME) $(REPO)/tests/run_seeds.sh
 
-# Runs of the bench with its three patches
-SEEDS_RUNS_NEW ?=
+# Runs of the bench with its three patches. The directed sequences of
+# release 1.4 run inside replay, linkdown, config and resets.
 SEEDS_RUNS := workload crc replay linkdown config backpressure pidswap resets resetmin masterup mixed drain \
-              iofull ioroom $(SEEDS_RUNS_NEW)
+              iofull ioroom
 
 .PHONY: seeds seeds-netlist
 
@@ -43,4 +43,4 @@ seeds-netlist: source
 	@test -s "$(NETLIST)" || { echo "seeds-netlist: NETLIST=$(NETLIST) is missing"; exit 1; }
 	NETLIST=$(abspath $(NETLIST)) SEEDS_LIST="$(SEEDS_REFUSED)" $(SEEDS_RUN) \
 	  $(SEEDS_DIR)/netlist_$(SEEDS_NETLIST_NAME) $(SOURCE_DIR)/rtl $(SOURCE_DIR)/tb \
-	  backpressure iofull ioroom $(SEEDS_RUNS_NEW)
+	  backpressure iofull ioroom
