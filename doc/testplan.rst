@@ -411,22 +411,19 @@ the netlist the kit's flop models switch their outputs in the time step of
 the clock edge, so the script delays them by 2 ps, so that a flop behind a
 deeper clock buffer still takes the old value.
 
-The targets of ``tests/seeds.mk`` are listed below.
+The targets of ``tests/seeds.mk`` are listed below. The targets of the
+earlier releases, named in the tables of results below, run at the commit
+that builds those releases.
 
 ==================  ==========================================================
 Target              Sources
 ==================  ==========================================================
-seeds-1.0           RTL and bench of release 1.0 as they are
-seeds-1.0-bench     RTL of release 1.0 with the bench of release 1.1
-seeds-eco           patched copy of ``make eco-src`` (release 1.1)
-seeds-eco-bench2    RTL of release 1.1 with the bench of release 1.3
-seeds-eco2          patched copy of ``make eco2-src`` (release 1.3)
-seeds-netlist       ``NETLIST=``, a gate-level netlist with the bench of
-                    release 1.1, test=crc at the nine seeds that lost an io
-                    entry in release 1.0 and test=iofull at the same seeds
-seeds-netlist-eco2  ``NETLIST=``, a routed netlist of release 1.3 with its
-                    bench, test=backpressure, iofull and ioroom at the 22
-                    seeds that release 1.1 refused
+seeds               the RTL and the bench with its three patches
+                    (``make source``), every run but those that run alone
+                    inside others
+seeds-netlist       ``NETLIST=``, a routed netlist with the same bench,
+                    test=backpressure, iofull and ioroom at the 22 seeds
+                    that release 1.1 refused
 ==================  ==========================================================
 
 The results at seeds 1 to 1,000 (crc) and 1 to 200 are listed below. Every
@@ -478,6 +475,15 @@ release 1.3 at 625 ps (K6), at     ioroom                  built with SEEDS_OPT_
 the 22 seeds
 =================================  ======================  ==========================================
 
+Release 1.4's sources were run at 305 seeds a run (``SEEDS_CRC=300
+SEEDS_OTHER=300``, from 30001 with the five refused seeds), not the 2,005 of
+the defaults, to fit the release's time: 4,270 of 4,270 runs of the 14 runs
+passed, in 38 minutes at 4 jobs with the model built at ``-O0``. The
+directed sequences of release 1.4 ran inside test=replay, linkdown, config
+and resets at every seed. No netlist run was made for release 1.4; the
+sign-off's own runs of the bench on the synthesized and final netlists
+passed on both grades.
+
 ``+test=mixed`` at seed 40509, outside these ranges, fails under the benches
 of releases 1.1 and 1.3 with ``io channel starts a second flit of subport 2
 while subport 0 waits with a committed flit``. The RTL and the check's
@@ -517,6 +523,12 @@ alone, catches 28 of 30 (93.3 %), mutant 10 by test=crc, and 16 of 20 in
 control logic (80.0 %). The full sign-off of the 1.6 GHz grade, whose RTL
 and bench are the same and whose draw was the same, gave the same counts
 (run G2), with survivors 20, 33, 95, 99, 100 and 103.
+
+The full sign-off runs of release 1.4 on both grades (runs L3 and H3) caught
+28 of 30 mutants (93.3 %) and 16 of 20 in control logic (80.0 %), with line
+coverage at 98.8 % and branch coverage at 97.3 %. Their survivors 20, 34,
+95, 99, 100 and 103 make the changes of mutants 19, 32, 95, 99, 100 and 103
+below, at lines that the mend moved (315, 128, 134, 115, 176 and 321).
 
 The eight survivors of the earlier draw are listed below with their outcome.
 Each was applied to a copy of the RTL and every run was repeated on it. For

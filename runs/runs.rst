@@ -71,6 +71,11 @@ K5    K4, shifted thresholds      ECO final    +18.3       -      +9.24   -     
 K5    as above                    sign-off     +18.5       0      +8.69   -          0     98,774       14,946 (cells)
 K6    K5, late clock branches     ECO final    +8.7        -      +9.24   -          0     -            -
 K6    as above                    sign-off     +9.0        0      +7.89   -          0     98,774       14,946 (cells)
+L1    1.4 RTL, first form         sign-off     +35.6       0      +9.72   101        3     99,374       14,767 (cells)
+L2    L1, markers rerouted        sign-off     +35.6       0      +9.72   101        0     -            -
+H1    1.4 RTL at 625 ps           sign-off     +29.5       0      +9.04   41         0     100,622      14,882 (cells)
+L3    RTL b4d441d (RV-1)          sign-off     +30.9       0      +10.0   134        0     99,476       14,821 (cells)
+H3    L3's RTL at 625 ps          sign-off     +13.9       0      +8.38   120        0     101,811      14,989 (cells)
 ====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
 
 2 Records
@@ -114,3 +119,13 @@ removed cells plus the added ones (159 and 418 on E13, 253 and 663 on G2).
 The release run of commit 1989e62 rebuilt N4 and K6 with the same final
 DEFs and passed both with the same figures (section 7 of that record).
 
+Runs L1 to L3 and H1 to H3 are the layouts of release 1.4 at 1.41 and
+1.6 GHz, laid out anew from the mended RTL, recorded in "Release 1.4, five
+interface faults". L1 and H1 took the first form of the mend, L3 and H3 the
+form with RV-1's fix (commit b4d441d). L1's and H1's figures come from
+partial sign-off runs of the layout and timing checks, L2's from one of
+routing, slack and equivalence, and L3's and H3's from full runs with
+``--record`` in the working checkout. The DRC column counts the router's
+markers, and overflow the global router's tracks. H2, the grade with the
+reroute moved into the common hook, gave the same final DEF as H1 and has
+no row.
