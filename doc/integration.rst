@@ -99,7 +99,10 @@ budget. ``io_clk_o`` runs through every reset at its own rate.
 
 The three resets are asserted asynchronously and released inside the block
 through three-stage synchronizers, so the chip may drive them from any
-source without timing them to clk_lnk. clk_lnk must run while a reset is
+source without timing them to clk_lnk. ``rst_core_n`` and ``rst_io_n`` are
+sampled by their synchronizers, so they take effect three of their domain's
+clocks after the first edge that samples them low (Interface of the CXL
+bifurcation ingress, section 4). clk_lnk must run while a reset is
 asserted, because the minimum lengths count link clocks. The lengths are
 those of the specification, section 4.2, and are repeated below with what
 the neighbours must do.
@@ -109,9 +112,9 @@ Reset           Minimum length  Neighbours
 ==============  ==============  ===========================================================
 ``rst_lnk_n``   32 link clocks  Every link must retrain. The fabric receivers and the
                                 management complex must drop a partial flit.
-``rst_core_n``  16 link clocks  The fabric receivers must drop a partial flit. The link
+``rst_core_n``  22 link clocks  The fabric receivers must drop a partial flit. The link
                                 layer carries on and receives the freed credits.
-``rst_io_n``    32 link clocks  The management complex must drop a partial flit. The link
+``rst_io_n``    44 link clocks  The management complex must drop a partial flit. The link
                                 layer carries on and receives the freed credits.
 ==============  ==============  ===========================================================
 
