@@ -160,6 +160,16 @@ pins. They are timed by the reset ports' ``set_max_delay``, which the
 timer's list of unconstrained endpoints does not count, so the report now
 counts such a pin as timed where it finds that path, and says so.
 
+The release run of commit 70bd3bb (``make -j2 -Otarget release`` in a
+clean clone, empty ``build/`` and HOME) exited 0 after 72 minutes. It built
+the same final DEFs as L3 and H3 and gave::
+
+    SIGNOFF PASS cxl_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``record`` passing on every figure of both, and the project's scripts
+passing on both layouts.
+
 6 Bench and seeds
 =================
 
@@ -208,3 +218,10 @@ a mutant of its mended line. The seed regression ran at 305 seeds a run
   new credit and mark rules.
 - The figures on register-file paths and their power rest on their
   typical-only view.
+- ``make views`` and ``make views-check`` ran on L3 and H3 in the working
+  checkout. The LEF, SDC and pin-table checks passed and each bad case
+  failed, but the model check fails one of 27 rows, the hold of the
+  ``lnk_`` inputs: the func model reads 5.2 ps (SS) and 4.3 ps (FF) more
+  slack than L3 itself at ``lnk_replay_i[0]`` (41.5 and 19.4 ps in the
+  block), and 5.8 ps more than H3 at SS at ``lnk_up_i[0]`` (92.1 ps in the
+  block), against 2 ps allowed. The cause was not traced.

@@ -23,10 +23,11 @@ engines in the southern band, signal wires drawn. The grade's picture is
 ## Targets against results
 
 The table below compares the specification's targets with release 1.4's
-two layouts, L3 at 1.41 GHz and H3 at 1.6 GHz. The figures come from the full sign-off runs of both layouts with
-`--record` in the working checkout (run record "Release 1.4, five interface
-faults", section 5), and from the project's clock, path and SLVT reports on
-the same layouts. Where a target
+two layouts, L3 at 1.41 GHz and H3 at 1.6 GHz. The figures come from the release run of commit `70bd3bb`, which equal
+those of the full sign-off runs of both layouts with `--record` in the
+working checkout (run record "Release 1.4, five interface faults", section
+5), and from the project's clock, path and SLVT reports on the same
+layouts. Where a target
 differs between the grades, the grade's is given in parentheses.
 
 | Target | Specification | 1.41 GHz (L3) | 1.6 GHz (H3) |
@@ -89,21 +90,32 @@ Both grades are laid out anew from `rtl/`, so the ECO stages of releases
 builds releases 1.0 to 1.3 with `make release`. The run record is
 "Release 1.4, five interface faults" in `runs/`.
 
-Release 1.4's figures come from the working checkout, whose layout and
-sign-off inputs are those of commit `70bd3bb`. A clean-checkout `make -j2
--Otarget release` of that commit, with an empty `build/` and HOME and the
-locked limits beside it, was started and had not finished at this
-commit.
+Release 1.4 is commit `70bd3bb`. `make -j2 -Otarget release` ran in a
+clean clone of that commit with an empty `build/`, an empty HOME and the
+locked limits beside the checkout. It built both grades from synthesis to
+GDS side by side, ran both configurations with the release bars one after
+the other, with the project's scripts after each, and exited 0 after 72
+minutes:
+
+    SIGNOFF PASS cxl_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+`record` passed on every figure of both configurations against
+`runs/signoff.csv`, whose rows come from the full `--record` runs of L3 and
+H3 in the working checkout, and the final DEFs of both grades are the same
+files as L3's and H3's. The project's scripts passed on both layouts and
+their bad cases failed as they should. Later commits change documents
+only.
 
 Closed for release 1.4: the five faults and RV-1, each with a directed
 bench sequence that fails on release 1.3 and passes now; the ten document
-corrections; both grades laid out from the mended RTL and signed off, L3
-with SIGNOFF PASS (28 passed) and H3 with every check passed, routing in a
-run of its own; the project's scripts on both layouts (scan shift through
+corrections; both grades laid out from the mended RTL and signed off with
+SIGNOFF PASS in the release run; the project's scripts on both layouts (scan shift through
 all 16 chains, four-state runs on RTL and netlist, SLVT, clock and path
 reports at SS and FF, floorplan check, equivalence of the routed netlist
 with the RTL); the seed regression of the sources at 305 seeds a run
-(4,270 of 4,270 passed); the hand-off views of L3.
+(4,270 of 4,270 passed); the hand-off views of both layouts, whose LEF, SDC and pin-table checks
+pass.
 
 Open, not run or resting on estimates:
 
@@ -127,7 +139,10 @@ Open, not run or resting on estimates:
   bump map (50 um a rail, 16 um pads), since the chip has none yet.
 - The register files have only a typical view (0.7 V, 25 C), so figures on
   their paths and their share of the power are estimates.
-- The hand-off views of the grade were not written again for H3.
+- The model check of the hand-off views fails one row of 27: the func
+  model reads the hold of the `lnk_` inputs 4 to 6 ps above the block's
+  own figure (L3 at SS and FF, H3 at SS), against 2 ps allowed, where the
+  block has 19 ps or more. The cause was not traced (run record section 7).
 
 ## Earlier releases
 
