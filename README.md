@@ -173,13 +173,9 @@ the RTL, the floorplan check and the check of the committed pin table. The
 second lane does the same for the 1.6 GHz grade, whose front-end checks
 are those of the first lane. The sign-off runs on final layouts take a
 lock in turn, since two at once ran out of memory. A clean checkout of
-commit `7e7f026`, before the third bench patch, with an empty HOME, ran CI
-in 23 minutes: the grade lane passed 6 of 6 steps and the first lane 8 of
-9, failing only `ci-front` on the bench runs whose reset windows the third
-bench patch moves. The front step alone, in a clean checkout of commit
-`70bd3bb` with that patch, passed in 349 seconds (lock, design, bench,
-coverage and mutants, 28 of 30 and 16 of 20). The whole CI was not run
-again after that commit.
+commit `255de5c` with an empty HOME passed CI in 22.3 minutes: the first
+lane 9 of 9 steps (the front step in 321 seconds, `ci-final` in 511) and
+the grade lane 6 of 6.
 
 `make signoff` rebuilds both grades from the sources to GDS and runs the
 whole sign-off of both configurations and the project's own scripts: scan
