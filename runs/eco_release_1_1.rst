@@ -2,9 +2,9 @@
 .. eco_release_1_1.rst  Record of the release 1.1 ECO, runs E1 to E13
 .. ============================================================================
 
-===========================================
+============================================
 Release 1.1, functional ECO on the 1.0 block
-===========================================
+============================================
 
 1 Fault
 =======

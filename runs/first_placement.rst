@@ -22,18 +22,18 @@ rejected the bad case of ``tests/cases`` on six items, as it must. The
 early sign-off run on the placed DEF passed lock and the tap rule. The
 figures are listed below.
 
-=============================  ==========================================
-Figure                         P1
-=============================  ==========================================
-Die                            127.656 x 255.312 um
-Utilization at the floorplan   56.3% (cells and macros, before taps)
-Instances placed               101,633 (taps, port and repair buffers in)
-Scan chains                    16, 13,959 flops (14 clk_lnk, 1 clk_core,
-                               1 clk_io), largest scan_en fanout 45
-Channels between columns       18.00 to 18.05 um, 38 um west of the array
-WNS / TNS after global place   -111.1 ps / -13,485 ps
-WNS / TNS after detailed place -76.7 ps / -509 ps
-=============================  ==========================================
+==============================  ==========================================
+Figure                          P1
+==============================  ==========================================
+Die                             127.656 x 255.312 um
+Utilization at the floorplan    56.3% (cells and macros, before taps)
+Instances placed                101,633 (taps, port and repair buffers in)
+Scan chains                     16, 13,959 flops (14 clk_lnk, 1 clk_core,
+                                1 clk_io), largest scan_en fanout 45
+Channels between columns        18.00 to 18.05 um, 38 um west of the array
+WNS / TNS after global place    -111.1 ps / -13,485 ps
+WNS / TNS after detailed place  -76.7 ps / -509 ps
+==============================  ==========================================
 
 3 Worst path and what follows
 =============================
