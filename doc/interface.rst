@@ -188,7 +188,8 @@ The channel sends whole flits, so ``io_subport_o`` is constant from
 which they were committed. The order between subports is free, except that
 the partitions are served in turn. A subport with a committed flit
 therefore waits for at most one flit of each other subport, counted from
-the first io edge at which the flit's first entry has been written.
+two io clocks after the flit is committed and its first entry has been
+written.
 Configuration messages never appear on the channel (Section 3.1).
 
 2.4 Credits
