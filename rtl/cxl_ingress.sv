@@ -145,6 +145,7 @@ module cxl_ingress
   logic [3:0]   lnk_up_q;
   logic [3:0]   lnk_replay_q;
   logic [3:0]   mark_open;
+  logic [3:0]   offer_fail;
 
   igr_rx u_rx (
     .clk          (clk_lnk_g),
@@ -255,6 +256,7 @@ module cxl_ingress
         .rx_data_q    (rx_data_q),
         .rx_valid_q   (rx_valid_q),
         .lnk_replay_q (lnk_replay_q & mark_open),
+        .flit_fail    (offer_fail[engine_subport(e)]),
         .cfg_quarters (eng_quarters[e]),
         .cfg_flit256  (eng_f256[e]),
         .eng_up       (eng_up[e]),
@@ -326,7 +328,6 @@ module cxl_ingress
   logic [3:0]      io_refused;
   logic [3:0]      offer_io;
   logic [3:0]      offer_first;
-  logic [3:0]      offer_fail;
 
   igr_steer #(
     .CFG_VENDOR (CFG_VENDOR),

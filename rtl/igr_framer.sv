@@ -14,6 +14,7 @@ module igr_framer
   input  logic [511:0]        rx_data_q,
   input  logic [3:0]          rx_valid_q,
   input  logic [3:0]          lnk_replay_q,
+  input  logic                flit_fail,
 
   // Setting and state
   input  logic [2:0]          cfg_quarters,
@@ -240,8 +241,11 @@ module igr_framer
   // A slice starts a flit at offset zero or after a completed one
   assign start = cfg_flit256 ? first_chunk : empty[0] || full[0];
 
+  // A mark still held here when the subport's steer stage fails a flit was
+  // sampled before the link layer sees that pulse, so it is dropped rather
+  // than close the new window
   always_ff @(posedge clk) begin
-    if (!rst_n || !up) begin
+    if (!rst_n || !up || flit_fail) begin
       replay_hold_q <= 1'b0;
     end else if (take && start) begin
       replay_hold_q <= replay_in;
@@ -339,14 +343,14 @@ module igr_framer
       valid_q     <= valid_256;
       flit_sof    <= sof_256;
       flit_eof    <= last_chunk;
-      flit_replay <= width_64 ? replay_in : replay_hold_q;
+      flit_replay <= (width_64 ? replay_in : replay_hold_q) && !flit_fail;
       flit_dom_rst <= width_64 ? dom_rst : rst_hold_q | dom_rst;
       crc16_go_q  <= 1'b0;
     end else begin
       valid_q     <= valid_68;
       flit_sof    <= full[0];
       flit_eof    <= full[0];
-      flit_replay <= replay_hold_q;
+      flit_replay <= replay_hold_q && !flit_fail;
       flit_dom_rst <= rst_hold_q | dom_rst;
       crc16_go_q  <= full[0];
     end

@@ -172,7 +172,8 @@ module igr_steer
         cls_new = CLS_NONE;
       end
 
-      // The engines pass on only marks sampled while mark_open_q was set
+      // The engines pass on only marks sampled while mark_open_q was set,
+      // and drop the marks that they hold when fail is set
       sof       = sp_up[s] & fr_sof[s];
       win_new   = fail[s] | (window_q[s] & ~fr_replay[s]);
       ddrop_new = ((cls_new == CLS_CM) & (core_rst | fr_dom_rst[s][0])) |
