@@ -77,7 +77,7 @@ endef
 # read it.
 SOURCE_DIR    := $(BUILD)/source
 SOURCE_JSON   := $(BUILD)/design.json
-BENCH_PATCHES := $(wildcard $(REPO)/eco/bench.patch $(REPO)/eco/bench2.patch $(REPO)/eco/bench3.patch)
+BENCH_PATCHES := $(wildcard $(REPO)/eco/bench.patch $(REPO)/eco/bench2.patch $(REPO)/eco/bench3.patch $(REPO)/eco/bench4.patch)
 
 .PHONY: source
 $(BUILD)/source.inputs: FORCE
