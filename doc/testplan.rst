@@ -341,6 +341,23 @@ replay                  flit G marked at its first    F and G delivered once
                         256-byte, mem and io) or at
                         k+3 to k+5 (2x8, 256-byte,
                         both subports)
+test=heldmark,          F fails and so does its       G dropped with the window   3.4
+replay                  replay F'; G follows F' and   of F' without a pulse, F
+                        is marked when replayed, in   and G delivered once each,
+                        the last slice of F'          in order
+                        (68-byte) or the next
+                        (256-byte), then pauses 2 or
+                        3 slices (x16 and 2x8, both
+                        flit modes, cm and io, G
+                        clean or corrupted)
+                        replay F'; G follows F' and   of F' without a pulse, F
+                        is marked when replayed, in   and G delivered once each,
+                        F''s last slice (68-byte) or  in order
+                        the next (256-byte), then
+                        pauses 2 or 3 slices (x16
+                        and 2x8, both flit modes,
+                        cm and io, G clean or
+                        corrupted)
 test=resetassert,       core and io resets asserted   valid high at sampling      4.2
 resets                  at a random time inside a     edges c to c+2 and low
                         link clock, one subport       from c+3, first reset
@@ -349,11 +366,13 @@ resets                  at a random time inside a     edges c to c+2 and low
                         a stalled channel             reset, every credit back
 ======================  ============================  ==========================  ==========
 
-The bench may have twelve runs, so each sequence of release 1.4 follows the
-run named beside it, from a master reset once that run's traffic has
-drained, and runs alone under its own name. ``+case=N`` runs one case of a
-sequence alone. Each fails on the RTL of release 1.3 (the four runs that
-carry them fail there too) and passes on release 1.4's.
+The bench may have twelve runs, so each sequence of releases 1.4 and 1.5
+follows the run named beside it, from a master reset once that run's
+traffic has drained, and runs alone under its own name. ``+case=N`` runs one
+case of a sequence alone. Each sequence of release 1.4 fails on the RTL of
+release 1.3 (the four runs that carry them fail there too) and passes on
+release 1.4's. test=heldmark fails on the RTL of release 1.4 in its six
+68-byte cases (test=replay fails there too) and passes on release 1.5's.
 
 3 Design-review findings
 ========================
@@ -380,6 +399,7 @@ RF-4     link up against busy as the link layer sampled it      test=upedge
 RF-5     reset asserted at any time inside a link clock         test=resetassert
 RV-1     setting applied to a subport that came up at k+10      test=upedge
 RV-2     link side's edge of an io reset                        test=resetassert
+RF-6     replay mark held in an engine across a failure         test=heldmark
 =======  ====================================================  =================
 
 4 Limits
