@@ -564,3 +564,46 @@ readies with a nearly stalled channel, core resets of 22 to 41 link clocks
 and link downs at every bifurcation; busy of unaffected subports unchanged;
 marks sampled at k+0 to k+5 ignored and from k+6 counted at x16 and 2x8;
 case (b) of RF-4 up at X+1; the core reset's edges and the minimum lengths.
+
+7 Review of release 1.5
+=======================
+
+One case of RF-3's cause was left in release 1.4 and was found in
+simulation at FRAMERS 2, 3 and 4 (RF-6). It was mended in the framing
+engine and laid out anew in both grades. The mended RTL was then reviewed
+by a reviewer who had no part in it, working cases clock by clock, in a
+directed sweep and random runs of its own at FRAMERS 4 (marks at every lag
+around single and repeated failures, in every bifurcation and flit mode)
+and in the bench's runs at FRAMERS 2. It found no fault. Refusals, the
+other cause of a pulse, came up in only a few of those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-6
+     - x16, 68-byte flits: F fails, its replay F' (marked at edge 569)
+       fails again with its last byte at k' = 570, and G starts in that
+       slice with a mark sampled at 570, then pauses three slices. The
+       mark passed the gate while F's window was still open in the steer
+       stage, was held in the engine until G's first entry left it after
+       F''s result at k'+4, and closed F''s window: G was delivered twice,
+       the first time ahead of F. The same at 2x8, 4x4 and x8+2x4.
+     - serious
+     - The steer stage's failure or refusal of a flit drops every mark
+       that the subport's engine holds in that clock, since such a mark
+       was sampled by edge k+4, before the link layer samples the pulse
+       (specification section 3.4).
+     - test=heldmark, in test=replay
+
+Checked and found to hold: no mark that counts is held in an engine at a
+failure, since the window and the mark gate stay closed from the failing
+flit's first entry to its result; marks sampled at k+4 are cleared, at k+5
+gated and from k+6 passed; the clear reaches the engine of the failing
+subport at every bifurcation. In 256-byte mode no mark that passes the gate
+is still held at a failure, so the clear never acts there.

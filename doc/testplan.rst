@@ -344,20 +344,11 @@ replay                  flit G marked at its first    F and G delivered once
 test=heldmark,          F fails and so does its       G dropped with the window   3.4
 replay                  replay F'; G follows F' and   of F' without a pulse, F
                         is marked when replayed, in   and G delivered once each,
-                        the last slice of F'          in order
-                        (68-byte) or the next
-                        (256-byte), then pauses 2 or
-                        3 slices (x16 and 2x8, both
+                        the last slice of F' or the   in order
+                        next, then pauses 2 or 3
+                        slices (x16 and 2x8, both
                         flit modes, cm and io, G
                         clean or corrupted)
-                        replay F'; G follows F' and   of F' without a pulse, F
-                        is marked when replayed, in   and G delivered once each,
-                        F''s last slice (68-byte) or  in order
-                        the next (256-byte), then
-                        pauses 2 or 3 slices (x16
-                        and 2x8, both flit modes,
-                        cm and io, G clean or
-                        corrupted)
 test=resetassert,       core and io resets asserted   valid high at sampling      4.2
 resets                  at a random time inside a     edges c to c+2 and low
                         link clock, one subport       from c+3, first reset
@@ -438,7 +429,7 @@ that builds those releases.
 ==================  ==========================================================
 Target              Sources
 ==================  ==========================================================
-seeds               the RTL and the bench with its three patches
+seeds               the RTL and the bench with its four patches
                     (``make source``), every run but those that run alone
                     inside others
 seeds-netlist       ``NETLIST=``, a routed netlist with the same bench,

@@ -18,8 +18,8 @@ SEEDS_RUN    = SEEDS_JOBS=$(SEEDS_JOBS) SEEDS_BUILD_JOBS=$(SEEDS_BUILD_JOBS) SEE
                SEEDS_OTHER=$(SEEDS_OTHER) SEEDS_EXTRA="$(SEEDS_EXTRA)" \
                FLOW_HOME=$(FLOW_HOME) $(REPO)/tests/run_seeds.sh
 
-# Runs of the bench with its three patches. The directed sequences of
-# release 1.4 run inside replay, linkdown, config and resets.
+# Runs of the bench with its four patches. The directed sequences of
+# releases 1.4 and 1.5 run inside replay, linkdown, config and resets.
 SEEDS_RUNS := workload crc replay linkdown config backpressure pidswap resets resetmin masterup mixed drain \
               iofull ioroom
 
