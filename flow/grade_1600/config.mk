@@ -15,6 +15,16 @@ include $(GRADE_FLOW_DIR)/../config.mk
 export SDC_FILE             = $(REPO_DIR)/constraints/grade_1600/func.sdc
 
 # ----------------------------------------------------------------------------
+# Supply grid
+# ----------------------------------------------------------------------------
+
+# The south-west corner of the framing band lies farthest from the assumed
+# VSS bumps, and at this clock its rails added 2 to 3 mV between the core
+# M5 straps there (VSS 3.05% in H4). The core M5 straps stand at half the
+# pitch of the 1.41 GHz block.
+export PDN_M5_PITCH         = 2.7
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
