@@ -689,3 +689,9 @@ with the clock, 1.70 mW for each ``fakeregfile_128x64`` and 0.91 mW for each
 be added on the shared front end or the io writer, which hold the write
 latency at its limit of 7 link clocks. The grade is signed off as
 ``cxl_ingress_1600``, with its own constraints and layout settings.
+
+The grade's core M5 straps stand at a 2.7 um pitch, half that of section
+6.5, and its grid is otherwise the same. At 1.6 GHz the south-west corner of
+the framing band, which lies farthest from the assumed VSS bumps, came to
+3.05% on VSS at the 5.4 um pitch, with 2 to 3 mV of it on the rails between
+two M5 straps.
