@@ -540,6 +540,10 @@ The full sign-off runs of release 1.4 on both grades (runs L3 and H3) caught
 coverage at 98.8 % and branch coverage at 97.3 %. Their survivors 20, 34,
 95, 99, 100 and 103 make the changes of mutants 19, 32, 95, 99, 100 and 103
 below, at lines that the mend moved (315, 128, 134, 115, 176 and 321).
+Those of release 1.5 (runs L4 and H6) gave the same counts and coverage,
+with survivors 20, 34, 95, 100, 101 and 104, the same six changes, two of
+them one line further down (``igr_framer.sv`` line 116 and ``igr_steer.sv``
+line 177).
 
 The eight survivors of the earlier draw are listed below with their outcome.
 Each was applied to a copy of the RTL and every run was repeated on it. For

@@ -76,6 +76,10 @@ L2    L1, markers rerouted        sign-off     +35.6       0      +9.72   101   
 H1    1.4 RTL at 625 ps           sign-off     +29.5       0      +9.04   41         0     100,622      14,882 (cells)
 L3    RTL b4d441d (RV-1)          sign-off     +30.9       0      +10.0   134        0     99,476       14,821 (cells)
 H3    L3's RTL at 625 ps          sign-off     +13.9       0      +8.38   120        0     101,811      14,989 (cells)
+L4    1.5 RTL (RF-6)              sign-off     +23.3       0      +9.48   82         0     100,667      14,835 (cells)
+H4    L4's RTL at 625 ps          sign-off     +16.2       0      +5.85   94         0     100,613      14,967 (cells)
+H5    H4, grade M5 at 2.7 um      route        -           -      -       114        6     -            -
+H6    H5, markers rerouted first  sign-off     +27.6       0      +9.27   114        0     101,218      14,947 (cells)
 ====  ==========================  ===========  ==========  =====  ======  =========  ====  ===========  ===================
 
 2 Records
@@ -129,3 +133,12 @@ routing, slack and equivalence, and L3's and H3's from full runs with
 markers, and overflow the global router's tracks. H2, the grade with the
 reroute moved into the common hook, gave the same final DEF as H1 and has
 no row.
+
+Runs L4 and H4 to H6 are the layouts of release 1.5, laid out anew from
+the mended RTL, recorded in "Release 1.5, replay mark held across a
+failure". L4's, H4's and H6's figures come from full sign-off runs with
+``--record`` in the working checkout. H4 failed the drop on VSS (3.05%),
+which the grade's denser core M5 straps of H5 and H6 mend. H5 stopped in
+the route hook, whose extraction refused a short among the router's six
+markers, and H6 is H5 routed again with the markers rerouted before the
+extraction.

@@ -2,20 +2,20 @@ name,figure,value
 cxl_ingress,bench_cm_rate_pct,100
 cxl_ingress,bench_fabric_latency_core,5
 cxl_ingress,bench_write_latency_lnk,7
-cxl_ingress,cell_area_um2,14821
+cxl_ingress,cell_area_um2,14835.1
 cxl_ingress,core_area_um2,31749.2
 cxl_ingress,die_area_um2,32592.1
 cxl_ingress,die_aspect,2
 cxl_ingress,excepted_endpoints,44
 cxl_ingress,exceptions,8
-cxl_ingress,hold_slack_ns,0.010013
+cxl_ingress,hold_slack_ns,0.009478
 cxl_ingress,max_delays_ns,6.418
 cxl_ingress,period_ns,0.709
-cxl_ingress,power_mw,197.586
-cxl_ingress,setup_slack_ns,0.030876
-cxl_ingress,synth_cells,84160
+cxl_ingress,power_mw,196.514
+cxl_ingress,setup_slack_ns,0.023297
+cxl_ingress,synth_cells,84851
 cxl_ingress,timed_endpoints,61878
-cxl_ingress,wire_length_um,967436
+cxl_ingress,wire_length_um,963988
 cxl_ingress-eco,bench_cm_rate_pct,100
 cxl_ingress-eco,bench_fabric_latency_core,5
 cxl_ingress-eco,bench_write_latency_lnk,7
@@ -53,20 +53,20 @@ cxl_ingress-eco2,wire_length_um,974918
 cxl_ingress_1600,bench_cm_rate_pct,100
 cxl_ingress_1600,bench_fabric_latency_core,5
 cxl_ingress_1600,bench_write_latency_lnk,7
-cxl_ingress_1600,cell_area_um2,14989.1
+cxl_ingress_1600,cell_area_um2,14947.2
 cxl_ingress_1600,core_area_um2,31749.2
 cxl_ingress_1600,die_area_um2,32592.1
 cxl_ingress_1600,die_aspect,2
 cxl_ingress_1600,excepted_endpoints,44
 cxl_ingress_1600,exceptions,8
-cxl_ingress_1600,hold_slack_ns,0.00838
+cxl_ingress_1600,hold_slack_ns,0.009267
 cxl_ingress_1600,max_delays_ns,6.25
 cxl_ingress_1600,period_ns,0.625
-cxl_ingress_1600,power_mw,226.765
-cxl_ingress_1600,setup_slack_ns,0.013911
-cxl_ingress_1600,synth_cells,84653
+cxl_ingress_1600,power_mw,225.279
+cxl_ingress_1600,setup_slack_ns,0.0276
+cxl_ingress_1600,synth_cells,84746
 cxl_ingress_1600,timed_endpoints,61878
-cxl_ingress_1600,wire_length_um,966998
+cxl_ingress_1600,wire_length_um,968394
 cxl_ingress_1600-eco,bench_cm_rate_pct,100
 cxl_ingress_1600-eco,bench_fabric_latency_core,5
 cxl_ingress_1600-eco,bench_write_latency_lnk,7
