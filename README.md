@@ -15,134 +15,127 @@ are specified in `doc/interface.rst` and the integration notes are
 
 ![Routed design](doc/images/cxl_ingress_routed.png)
 
-*Routed 1.41 GHz layout of release 1.4, run L3 of `runs/runs.rst`, drawn by
+*Routed 1.41 GHz layout of release 1.5, run L4 of `runs/runs.rst`, drawn by
 `make image`: the register-file array at the east edge, the framing
 engines in the southern band, signal wires drawn. The grade's picture is
-`doc/images/cxl_ingress_1600_routed.png` (run H3, `make grade-image`).*
+`doc/images/cxl_ingress_1600_routed.png` (run H6, `make grade-image`).*
 
 ## Targets against results
 
-The table below compares the specification's targets with release 1.4's
-two layouts, L3 at 1.41 GHz and H3 at 1.6 GHz. The figures come from the release run of commit `70bd3bb`, which equal
-those of the full sign-off runs of both layouts with `--record` in the
-working checkout (run record "Release 1.4, five interface faults", section
-5), and from the project's clock, path and SLVT reports on the same
-layouts. Where a target
-differs between the grades, the grade's is given in parentheses.
+The table below compares the specification's targets with release 1.5's
+two layouts, L4 at 1.41 GHz and H6 at 1.6 GHz. The figures come from the
+full sign-off runs of both layouts with `--record` in the working checkout
+(run record "Release 1.5, replay mark held across a failure", section 5),
+and from the project's clock, path and SLVT reports on the same layouts.
+Where a target differs between the grades, the grade's is given in
+parentheses.
 
-| Target | Specification | 1.41 GHz (L3) | 1.6 GHz (H3) |
+| Target | Specification | 1.41 GHz (L4) | 1.6 GHz (H6) |
 |---|---|---|---|
 | Link clock | 709 ps (625 ps) | 709 ps | 625 ps |
-| Setup, both modes, SS/TT/FF | met | +30.9 ps (func SS) | +13.9 ps (func SS) |
-| Hold, both modes, SS/TT/FF | met | +10.0 ps (func and shift FF) | +8.38 ps (func and shift FF) |
-| Skew in each domain, SS / FF | 60 ps | 23.8 / 25.0 ps | 25.7 / 26.0 ps |
-| Skew on crossings, SS / FF | 60 ps | 25.4 / 12.1 ps | 21.5 / 32.3 ps |
-| Insertion, clk_lnk, SS / FF | 380 ps | 363.8 / 208.7 ps | 369.2 / 219.2 ps |
-| Insertion, clk_core and clk_io, SS | 450 ps | 360.5, 350.7 ps | 370.6, 360.1 ps |
+| Setup, both modes, SS/TT/FF | met | +23.3 ps (func SS) | +27.6 ps (func SS) |
+| Hold, both modes, SS/TT/FF | met | +9.48 ps (func and shift FF) | +9.27 ps (func and shift FF) |
+| Skew in each domain, SS / FF | 60 ps | 26.6 / 30.1 ps | 22.1 / 27.8 ps |
+| Skew on crossings, SS / FF | 60 ps | 16.1 / 23.8 ps | 19.4 / 20.6 ps |
+| Insertion, clk_lnk, SS / FF | 380 ps | 359.5 / 208.3 ps | 365.2 / 211.4 ps |
+| Insertion, clk_core and clk_io, SS | 450 ps | 365.0, 344.7 ps | 360.3, 359.8 ps |
 | Die area | at most 32,600 um2 | 32,592 um2 | 32,592 um2 |
 | Die aspect, height over width | 1.995 to 2.005 | 2.000 | 2.000 |
-| Outline, pins, pin order | the grades alike | | those of L3 (frozen check) |
+| Outline, pins, pin order | the grades alike | | those of L4 (frozen check) |
 | Starting utilization | 56% | 56.5% | 56.6% |
-| Framing band (engine registers, placed) | at most 60% | 13.0% | 14.3% |
-| SLVT share | at most 25% | 7.0% | 18.4% |
+| Framing band (engine registers, placed) | at most 60% | 13.1% | 13.2% |
+| SLVT share | at most 25% | 7.2% | 14.3% |
 | Routing layers | M1 to M7, M8 and M9 power | M2 to M7 | M2 to M7 |
-| Static IR drop, VDD / VSS | 3% per rail | 1.82 / 2.53% | 2.23 / 2.87% |
+| Static IR drop, VDD / VSS | 3% per rail | 1.93 / 2.51% | 1.79 / 2.46% |
 | Cache and mem throughput | 100% | 100% | 100% |
 | Write latency | at most 7 link clocks | 7 | 7 |
 | Fabric latency | at most 6 core clocks | 5 | 5 |
-| Cells | about 80,000 instances | 84,160 synthesized | 84,653 synthesized |
-| Power at SS, workload | none set | 197.6 mW | 226.8 mW |
+| Cells | about 80,000 instances | 84,851 synthesized | 84,746 synthesized |
+| Power at SS, workload | none set | 196.5 mW | 225.3 mW |
 
 The register files have only a typical view, so every figure on their
 paths, and their share of the power, is an estimate.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 mends five faults of release 1.3 against the interface
-document and the specification, and corrects ten gaps in the documents:
+Release 1.5 mends one fault of release 1.4. A replay mark sampled before
+the link layer samples a failure's pulse could pass the mark gate while an
+older discard window was still open in the steer stage, be held in the
+framing engine across the failure, and close the new window, so that a
+flit was delivered twice or pulsed inside a window (specification 3.4,
+interface 2.5). The steer stage's failure or refusal of a flit now drops
+every mark that the subport's engine holds in that clock. The bench gains
+`+test=heldmark` (`eco/bench4.patch`, after the three earlier bench
+patches, since the bench and the first patch are locked), which fails on
+release 1.4 in its six 68-byte cases and passes now (testplan sections 2
+and 3). A review of the mend found no fault (design review section 7).
+Interface section 2.3 now counts the io channel's turn from two io clocks
+after a flit is committed and its first entry written.
 
-- cm credits follow the subport's oldest unread place, so a stalled
-  channel of a ganged subport holds credits back instead of refusing clean
-  flits (specification section 3.1, interface section 2.4);
-- a configuration message raises `lnk_busy_o` only on the subports that it
-  affects, from edge k+10, and takes effect from k+12 (interface 3.3);
-- a replay mark counts only when sampled from edge k+6, where the link
-  layer samples the pulse (specification 3.4, interface 2.5);
-- a subport comes up against `lnk_busy_o` as the link layer sampled it at
-  the same edge (interface 2.6);
-- `rst_core_n` and `rst_io_n` are sampled by their synchronizers and
-  assert on a clock edge, so the link side reads them as synchronous
-  inputs; the minimum lengths are 22 and 44 link clocks (specification
-  4.2, interface 4).
+Both grades are laid out anew from `rtl/`. At 1.6 GHz the first layout
+(H4) came to 3.05% on VSS in the south-west corner of the framing band,
+farthest from the assumed VSS bumps, so the grade's core M5 straps now
+stand at 2.7 um (specification section 7). The route hook also reroutes
+the nets at the router's last markers before it extracts the wires, since
+a short among them made extraction refuse the layout. Neither change
+altered the 1.41 GHz block's databases. The run record is "Release 1.5,
+replay mark held across a failure" in `runs/`.
 
-The RTL in `rtl/` is release 1.3's (1.0 with both earlier RTL patches,
-folded in) with these mends. A review of the mend found one more race
-(a setting could take a subport that came up at edge k+10) and a wrong
-edge in interface section 4; both are mended (design review section 6).
-The bench gains five directed sequences (`eco/bench3.patch`, after the two
-earlier bench patches, since the bench and the first patch are locked),
-each failing on release 1.3 and passing now (testplan sections 2 and 3).
-Both grades are laid out anew from `rtl/`, so the ECO stages of releases
-1.1 and 1.3 are no longer part of the build. They stay in the tree
-(`eco/`, `flow/eco*.tcl`, `flow/eco*_splice.py`,
+The ECO stages of releases 1.1 and 1.3 are not part of the build. They
+stay in the tree (`eco/`, `flow/eco*.tcl`, `flow/eco*_splice.py`,
 `signoff/cxl_ingress_eco.toml`, `signoff/cxl_ingress_eco2.toml`,
 `signoff/cxl_ingress_1600_eco.toml`) and run at commit `d31e8cb`, which
-builds releases 1.0 to 1.3 with `make release`. The run record is
-"Release 1.4, five interface faults" in `runs/`.
+builds releases 1.0 to 1.3 with `make release`.
 
-Release 1.4 is commit `70bd3bb`. `make -j2 -Otarget release` ran in a
-clean clone of that commit with an empty `build/`, an empty HOME and the
-locked limits beside the checkout. It built both grades from synthesis to
-GDS side by side, ran both configurations with the release bars one after
-the other, with the project's scripts after each, and exited 0 after 72
-minutes:
+L4 was signed off in the working checkout at commit `3f7165b` and H6 at
+`269efc6`, both with `--record`. The two flow changes between them left
+L4's databases as they were. The runs gave:
 
-    SIGNOFF PASS cxl_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS cxl_ingress_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cxl_ingress_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-`record` passed on every figure of both configurations against
-`runs/signoff.csv`, whose rows come from the full `--record` runs of L3 and
-H3 in the working checkout, and the final DEFs of both grades are the same
-files as L3's and H3's. The project's scripts passed on both layouts and
-their bad cases failed as they should. Later commits change documents
-only.
+Their figures are in `runs/signoff.csv`. A clean-checkout release run of
+release 1.5 is under way and not yet recorded here.
 
-Closed for release 1.4: the five faults and RV-1, each with a directed
-bench sequence that fails on release 1.3 and passes now; the ten document
-corrections; both grades laid out from the mended RTL and signed off with
-SIGNOFF PASS in the release run; the project's scripts on both layouts (scan shift through
+Closed for release 1.5: the held-mark fault, with a directed bench
+sequence that fails on release 1.4 and passes now; the interface 2.3
+correction; both grades laid out from the mended RTL and signed off with
+SIGNOFF PASS; the project's scripts on both layouts (scan shift through
 all 16 chains, four-state runs on RTL and netlist, SLVT, clock and path
 reports at SS and FF, floorplan check, equivalence of the routed netlist
-with the RTL); the seed regression of the sources at 305 seeds a run
-(4,270 of 4,270 passed); the hand-off views of both layouts, whose LEF, SDC and pin-table checks
-pass.
+with the RTL); the seed regression of the sources at its default 2,005
+seeds a run (28,070 of 28,070 passed); the hand-off views of both layouts,
+whose LEF, SDC and pin-table checks pass.
 
 Open, not run or resting on estimates:
 
-- The seed regression ran 305 seeds a run, not the 2,005 of its defaults,
-  and no seed runs were made on a routed netlist of release 1.4 (the
+- No seed runs were made on a routed netlist of release 1.5 (the
   sign-off's own runs of the bench on both netlists passed).
 - The bench's running credit check still counts undelivered entries, which
-  is weaker than the new place rule; the rule itself is checked only in
+  is weaker than the place rule; the rule itself is checked only in
   `+test=stallcredit`. The sweeps of `+test=resetmin` over a flit's
-  crossing keep offsets that now fall three domain clocks later against the
-  reset's effect. The 4x4 cases of `+test=earlymark` ran only in a build
-  with four framing engines outside the repository.
+  crossing keep offsets that fall three domain clocks later against the
+  reset's effect since release 1.4. The 4x4 and x8+2x4 cases of
+  `+test=earlymark` and `+test=heldmark` ran only in builds with four
+  framing engines outside the repository; in such a build `+test=config`
+  and `+test=resets` fail the same way on releases 1.4 and 1.5, which was
+  not traced.
 - The protocol models (`make -C model`) were not changed or run for the
-  new credit and replay-mark rules.
+  credit and replay-mark rules of releases 1.4 and 1.5.
 - Sign-off's mutant draw leaves six survivors (2 of 30, 4 of 20), the same
-  changes as in release 1.3, each given with its reason in the testplan,
-  section 6.
+  changes as in release 1.4, each given with its reason in the testplan,
+  section 6. In 256-byte mode the new clear never acts, since no mark that
+  passes the gate is still held at a failure there.
 - `+test=mixed` at seed 40509 fails on a served count of the locked bench,
   not on the RTL, and stays a listed miss.
-- The grade's static drop on VSS is 2.87% against 3%, with the assumed
-  bump map (50 um a rail, 16 um pads), since the chip has none yet.
+- The static drop rests on an assumed bump map (50 um a rail, 16 um
+  pads), since the chip has none yet.
 - The register files have only a typical view (0.7 V, 25 C), so figures on
   their paths and their share of the power are estimates.
-- The model check of the hand-off views fails one row of 27: the func
-  model reads the hold of the `lnk_` inputs 4 to 6 ps above the block's
-  own figure (L3 at SS and FF, H3 at SS), against 2 ps allowed, where the
-  block has 19 ps or more. The cause was not traced (run record section 7).
+- The model check of the hand-off views fails one row of 27 on L4: the
+  func model reads the hold of the `lnk_` inputs 3.2 ps above the block's
+  own figure at SS and FF, against 2 ps allowed, where the block has
+  29 ps. H6's views pass all 27 rows. The cause was not traced.
 
 ## Earlier releases
 
@@ -152,10 +145,11 @@ Open, not run or resting on estimates:
 | 1.1 | `499f553` | refusal of io writes that find no place, as an ECO on 1.0 |
 | 1.2 | `ef1497d` | the 1.6 GHz grade, laid out from 1.1's function |
 | 1.3 | `1989e62` | exact room rule of the io staging FIFO, as ECOs on 1.1 and 1.2 |
+| 1.4 | `70bd3bb` | five interface faults mended, both grades laid out from the RTL |
 
 Each was signed off by a clean-checkout `make release` of its commit, with
-SIGNOFF PASS on every configuration; the records are in `runs/`. Release
-1.3's README, at its commit, gives the figures of those layouts.
+SIGNOFF PASS on every configuration; the records are in `runs/`. Each
+release's README, at its commit, gives the figures of its layouts.
 
 ## Use
 
