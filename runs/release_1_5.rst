@@ -182,5 +182,16 @@ equivalence of the routed netlist with the RTL.
 
 - No seed runs were made on a routed netlist of release 1.5; sign-off's own
   runs of the bench on both netlists passed.
-- The views' model check still fails one row of 27 (the hold of the
-  ``lnk_`` inputs), with the cause not traced.
+- ``make views``, ``views-check`` and ``views-check-bad`` ran on L4 and H6
+  in the working checkout. The LEF, SDC and pin-table checks passed and
+  each bad case failed, but the model check fails one row of 27 on both,
+  the hold of the ``lnk_`` inputs: the func model reads 3.2 ps more slack
+  than L4 at SS and FF (29.3 ps in the block at FF), and 5.4 and 4.1 ps
+  more than H6 at SS and FF (97.0 and 39.1 ps in the block), against 2 ps
+  allowed. The cause was not traced.
+- The protocol models (``make -C model``) were not changed or run for the
+  held-mark rule.
+- The 4x4 and x8+2x4 cases of test=heldmark ran only in a build with four
+  framing engines outside the repository, where test=config and
+  test=resets fail the same way on releases 1.4 and 1.5; that was not
+  traced.

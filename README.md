@@ -132,10 +132,12 @@ Open, not run or resting on estimates:
   pads), since the chip has none yet.
 - The register files have only a typical view (0.7 V, 25 C), so figures on
   their paths and their share of the power are estimates.
-- The model check of the hand-off views fails one row of 27 on L4: the
-  func model reads the hold of the `lnk_` inputs 3.2 ps above the block's
-  own figure at SS and FF, against 2 ps allowed, where the block has
-  29 ps. H6's views pass all 27 rows. The cause was not traced.
+- The model check of the hand-off views fails one row of 27 on both
+  layouts: the func model reads the hold of the `lnk_` inputs above the
+  block's own figure, by 3.2 ps on L4 at SS and FF and by 5.4 and 4.1 ps on
+  H6 at SS and FF, against 2 ps allowed, where the block has 29 ps or
+  more. The LEF, SDC and pin-table checks pass and their bad cases fail.
+  The cause was not traced.
 
 ## Earlier releases
 
