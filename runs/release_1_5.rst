@@ -177,6 +177,16 @@ scan shift through all 16 chains, the four-state runs on RTL and netlist,
 SLVT, the clock and path reports at SS and FF, the floorplan check and the
 equivalence of the routed netlist with the RTL.
 
+The release run of commit 1ec9888 (``make -j2 -Otarget release`` in a
+clean clone, empty ``build/`` and HOME) exited 0 after 70 minutes. It built
+the same final DEFs as L4 and H6 and gave::
+
+    SIGNOFF PASS cxl_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with ``record`` passing on every figure of both (19 of 19 items), and the
+project's scripts passing on both layouts.
+
 6 Not done
 ==========
 

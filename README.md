@@ -24,7 +24,8 @@ engines in the southern band, signal wires drawn. The grade's picture is
 
 The table below compares the specification's targets with release 1.5's
 two layouts, L4 at 1.41 GHz and H6 at 1.6 GHz. The figures come from the
-full sign-off runs of both layouts with `--record` in the working checkout
+release run of commit `1ec9888`, which equal those of the full sign-off
+runs of both layouts with `--record` in the working checkout
 (run record "Release 1.5, replay mark held across a failure", section 5),
 and from the project's clock, path and SLVT reports on the same layouts.
 Where a target differs between the grades, the grade's is given in
@@ -94,13 +95,25 @@ L4's databases as they were. The runs gave:
     SIGNOFF PASS cxl_ingress: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cxl_ingress_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-Their figures are in `runs/signoff.csv`. A clean-checkout release run of
-release 1.5 is under way and not yet recorded here.
+Their figures are in `runs/signoff.csv`. Release 1.5 is commit `1ec9888`.
+`make -j2 -Otarget release` ran in a clean clone of that commit with an
+empty `build/`, an empty HOME and the locked limits beside the checkout. It
+built both grades from synthesis to GDS side by side, ran both
+configurations with the release bars one after the other, with the
+project's scripts after each, and exited 0 after 70 minutes:
+
+    SIGNOFF PASS cxl_ingress: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cxl_ingress_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+`record` passed on every figure of both configurations against
+`runs/signoff.csv`, and the final DEFs of both grades are the same files
+as L4's and H6's. The project's scripts passed on both layouts and their
+bad cases failed as they should. Later commits change documents only.
 
 Closed for release 1.5: the held-mark fault, with a directed bench
 sequence that fails on release 1.4 and passes now; the interface 2.3
 correction; both grades laid out from the mended RTL and signed off with
-SIGNOFF PASS; the project's scripts on both layouts (scan shift through
+SIGNOFF PASS in the release run; the project's scripts on both layouts (scan shift through
 all 16 chains, four-state runs on RTL and netlist, SLVT, clock and path
 reports at SS and FF, floorplan check, equivalence of the routed netlist
 with the RTL); the seed regression of the sources at its default 2,005
