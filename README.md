@@ -182,9 +182,10 @@ the RTL, the floorplan check and the check of the committed pin table. The
 second lane does the same for the 1.6 GHz grade, whose front-end checks
 are those of the first lane. The sign-off runs on final layouts take a
 lock in turn, since two at once ran out of memory. A clean checkout of
-commit `255de5c` with an empty HOME passed CI in 22.3 minutes: the first
-lane 9 of 9 steps (the front step in 321 seconds, `ci-final` in 511) and
-the grade lane 6 of 6.
+commit `6b57d8b` with an empty HOME passed CI in 25.8 minutes: the first
+lane 9 of 9 steps (the front step in 333 seconds, `ci-final` in 396) and
+the grade lane 6 of 6 (its layout in 677 seconds, `ci-grade-final` in
+645).
 
 `make signoff` rebuilds both grades from the sources to GDS and runs the
 whole sign-off of both configurations and the project's own scripts: scan
